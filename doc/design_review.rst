@@ -1,0 +1,85 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan later added cases C1 to C3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The root gate enables come from flops that are random or 0 at power-up, so an engine or the packer behind a closed gate sees no edge during reset, resumes mid-block after release, and ``m_axis_tvalid`` can be unknown.
+     - high
+     - Every root gate enable is ORed with the synchronized reset. Register-level gate enables include the reset term. The minimum reset length covers the synchronizer, the gate latency and the longest pipeline.
+     - Gate-level runs from random starts and all ones (sign-off gatesim). Four-state reset check (``make xcheck``). Run ``resets``.
+   * - R2
+     - With five engines, block k+5 arrives while block k is in its final pass. Seeds written straight into the centroids would code block k against block k+5's pixels.
+     - high
+     - A separate seed bank, copied into the centroids when the first pass starts.
+     - The five-engine elaboration of the bench (``make test-engines5``) with neighbouring blocks that differ strongly. Engine occupancy assertion of 160 cycles.
+   * - R3
+     - Closing the per-frame counts when the input's tile count reaches the frame size misses the last blocks, whose modes are known about 190 cycles later. A 2 x 2 frame closes with zero counts.
+     - high
+     - Start and end of frame travel with the block slot, and the counts close when the end-of-frame block leaves the output.
+     - Runs ``workload`` and ``stalls``, which read the counts over the ring after each frame and compare them with the model.
+   * - R4
+     - A core reset alone clears the core's toggle while the ring's request stays set, so a later size write is taken or dropped depending on history. Two writes one ring cycle apart drop the second or tear it.
+     - high
+     - The programmed register is kept apart from the holding register. A transfer is sent whenever none is pending and the two differ, and again after a reset of either domain, each reset being synchronized into the other domain.
+     - Runs ``resets`` and ``ring``: core reset alone with writes before, during and after it, back-to-back writes, reset in each cycle of a transfer, read-back and effect at the next frame.
+   * - R5
+     - Without a ready on the ring, a packet arriving during ``ring_rst_n`` is taken and dropped, and the ring master waits forever.
+     - high
+     - Valid and ready on both ring ports, with ready low in reset.
+     - Run ``resets``: ring reset alone in mid-traffic, requests at hop 0 and hops 1 to 15, and a packet offered in the first cycle after release.
+   * - R6
+     - A 1 x 1 frame after a DMA stall closes every 16 cycles, shorter than the count handshake, so counts are torn or lost. A frame size of 0 never closes.
+     - medium
+     - The smallest legal frame is 2 x 2 tiles. Smaller values act as 2 x 2 and set ``SIZE_ERROR``. A close that finds a transfer pending sets ``COUNT_OVERRUN``.
+     - Run ``stalls`` (stall then release with 2 x 2 frames). Run ``frame`` (sizes 0 and 1 x 1, status bit).
+   * - R7
+     - The plan wrote cluster indices back but recomputed the argmin in the final pass. A pixel at 10 assigned to a centroid at 8, which then moves to 5, codes differently under the two readings.
+     - medium
+     - The final pass codes each pixel with its stored index against that cluster's updated centroid, with no argmin. The model follows the same rule.
+     - Model test of the stored-index rule. Run ``corner`` with blocks whose pixels change cluster in the second update.
+   * - R8
+     - With a wide west band the engine columns start near 66% density and reach 71 to 82% after scan and repair, where legalization costs about 130 ps.
+     - medium
+     - West band about 12 um, middle band about 115 um, engine columns about 38 um starting near 55%.
+     - Placed density per engine column in the first placement record (``runs/``). Floorplan check of the band widths (``scripts/check_floorplan.py``).
+   * - R9
+     - The grid sized for 22 mW of macros, while sign-off adds the stated macro powers to each macro's Liberty power, about 69 mW in all.
+     - medium
+     - Strap pitches derived from the Liberty power plus the stated powers.
+     - Sign-off ``ir`` at the first full pass. Grid derivation in the plan.
+   * - R10
+     - The functional budget on ``scan_in`` and ``scan_out`` makes the first and last flop of every chain a port register. Chains stitched by placement end inside gated engines, outside the skew window.
+     - medium
+     - Chains begin and end on ungated flops near the south pins. ``scan_out`` carries a functional-mode false path with its reason.
+     - Sign-off ``clocks`` check in both modes. Scan shift simulation through every chain (``make scan-shift``).
+   * - R11
+     - The cell ceiling of 94,000 lets a design with far too many engines pass the size check.
+     - not changed
+     - None. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by about half. The engine count is held by the elaboration check (5 to 7) and the sizing record.
+     - Elaboration fails for 4 and 8 engines (``make test-elab``). Cell count per unit in the first synthesis record.
+   * - C1
+     - After a core-only reset, enable crosses in about 3 core cycles while the frame size needs the ring side to see the reset end first, so the first frame runs with the reset size and all later marks and counts shift.
+     - high
+     - Enable and frame size cross together in one transfer, and the core's enable is cleared by a reset of either domain, so no block is accepted until a transfer has arrived after the reset.
+     - Run ``resets``: core reset alone with the blender's ``s_axis_tvalid`` held high, checking that the first frame uses the programmed size.
+   * - C2
+     - After a core reset in mid-tile, the cleared counter takes the tile's 17th pixel as pixel 0, and every later block joins two tiles.
+     - high
+     - After a reset the input discards beats until one with ``s_axis_tuser[0]`` set. After a framing error the block in progress is padded with zero pixels to 32 and closes the frame.
+     - Runs ``resets`` and ``frame``, covering every row of the framing-error table.
+   * - C3
+     - A ring reset discards the packet held in the slice, although the plan said that a slice in reset loses no packet, so a master without a timeout hangs.
+     - medium
+     - The specification states that a ring reset discards packets held in the slice, and that the master must drain the ring first or time out and repeat.
+     - Run ``resets``: a packet held in the slice under ``ring_out_ready`` low when ``ring_rst_n`` falls is not sent after release.

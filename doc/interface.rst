@@ -1,0 +1,415 @@
+=====================================
+Uvarovite-FBC interface specification
+=====================================
+
+Uvarovite-FBC takes XRGB8888 pixels in 8x4 tile order on a 32-bit AXI4-Stream and sends each tile, coded losslessly as raw, DPCM or palette, on a 64-bit AXI4-Stream. A register ring slice holds the enable, the frame size and the per-frame mode counts. This document gives everything that can be seen at the ports and in the registers. The reference model (``model/``) implements it bit for bit and is the tie-breaker where this text is unclear.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 841.7 ps (1.188 GHz)
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 
+     - Ring clock, 5 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low
+   * - ``s_axis_tdata[31:0]``
+     - in
+     - clk
+     - Pixel, X in [31:24], R in [23:16], G in [15:8], B in [7:0]
+   * - ``s_axis_tvalid``
+     - in
+     - clk
+     - Pixel valid
+   * - ``s_axis_tready``
+     - out
+     - clk
+     - Pixel ready
+   * - ``s_axis_tlast``
+     - in
+     - clk
+     - Last pixel of a tile
+   * - ``s_axis_tuser[0]``
+     - in
+     - clk
+     - First pixel of a frame
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - clk
+     - Compressed word
+   * - ``m_axis_tvalid``
+     - out
+     - clk
+     - Word valid
+   * - ``m_axis_tready``
+     - in
+     - clk
+     - Word ready
+   * - ``m_axis_tlast``
+     - out
+     - clk
+     - Last word of a block
+   * - ``m_axis_tuser[7:0]``
+     - out
+     - clk
+     - Start of frame in [7], length in 64-bit words in [6:2], mode in [1:0]
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[43:0]``
+     - in, out, in
+     - ring_clk
+     - Ring packets from the previous node
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data[43:0]``
+     - out, in, out
+     - ring_clk
+     - Ring packets to the next node
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 
+     - Scan test mode, bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 
+     - Scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+
+Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` where valid and ready are both high. Every output is driven by a register. ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is asserted, and ``ring_in_ready`` and ``ring_out_valid`` are low while ``ring_rst_n`` is asserted, so no transfer is accepted or offered while the logic behind the port is in reset.
+
+Pixel input
+===========
+
+Pixels arrive one per beat. A tile (a block) is 32 pixels, 8 across and 4 down, in raster order, so pixel ``p`` of a block sits at column ``p mod 8`` and row ``p div 8``. Tiles of a frame arrive in any order that the sender likes; the block counts them and nothing else. The X byte is ignored everywhere.
+
+The input frames blocks by counting 32 accepted pixels. It also counts tiles against the frame size, ``TILES_ACROSS`` times ``TILES_DOWN``, taken at the frame's first pixel. A frame starts at an accepted beat with ``s_axis_tuser[0]`` set, while the input is waiting for a frame start. ``s_axis_tlast`` must be set on pixel 31 of every tile and only there. ``s_axis_tuser[0]`` must be set on pixel 0 of the first tile of a frame and only there. When the frame's last tile has been taken, the input waits for the next frame start.
+
+``s_axis_tready`` changes only at block boundaries, apart from reset. A new block is taken when the ring has enabled the block, a block slot is free, and the engine that will code the block can take it. Once a block's first pixel is accepted, the block is taken whole, with ``s_axis_tready`` high for every one of its pixels. With ``m_axis_tready`` held high the block sustains one pixel per clock indefinitely. While the input waits for a frame start and the block is enabled, ``s_axis_tready`` is high, and each beat without ``s_axis_tuser[0]`` is accepted and discarded.
+
+Framing errors
+--------------
+
+A beat that breaks the rules above is a framing error. It sets a sticky status bit and ends the frame as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Case
+     - Status bit
+     - Outcome
+   * - ``s_axis_tlast`` set on pixel 0 to 30
+     - ``TLAST_ERROR``
+     - The beat is kept as that pixel. The block is padded with zero pixels to 32, closes the frame, and the input waits for a frame start.
+   * - ``s_axis_tlast`` clear on pixel 31
+     - ``TLAST_ERROR``
+     - The beat is kept as pixel 31. The block closes the frame, and the input waits for a frame start.
+   * - ``s_axis_tuser[0]`` set on pixel 1 to 31 of a block
+     - ``SOF_ERROR``
+     - The pixels received so far are padded with zero pixels to 32, and that block closes the frame. The beat then starts a new frame as its pixel 0.
+   * - ``s_axis_tuser[0]`` set on pixel 0 of a tile other than the frame's first
+     - ``SOF_ERROR``
+     - The beat starts a new frame. The open frame is closed when the new frame's first block leaves.
+   * - ``s_axis_tuser[0]`` clear on the pixel that should start a frame
+     - none
+     - The input is waiting for a frame start, so the beat is discarded.
+
+Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both error bits are checked on the same beat. Where both apply, both bits are set and the ``s_axis_tuser[0]`` rule decides the outcome. A padded block is coded like any other.
+
+Frame size
+----------
+
+The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles, and frames close at least 128 pixel cycles apart.
+
+Coding
+======
+
+Each block is coded three ways, and the mode with the fewest bits is sent. Ties go to raw, then to DPCM. Sizes are in bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 46
+
+   * - Mode
+     - Code
+     - Size
+     - Content
+   * - raw
+     - 0
+     - 768
+     - 32 pixels of 24 bits
+   * - DPCM
+     - 1
+     - 36 + 31 (wY + wCo + wCg)
+     - three widths, the first pixel whole, then 31 residual triples
+   * - palette
+     - 2
+     - 292 + 96 W
+     - residual width, eight centroids, 32 indices, then 32 residual triples
+
+The mode is raw when 768 is not above either of the other sizes. Otherwise it is DPCM when the DPCM size is not above the palette size, and otherwise palette. Mode code 3 is never sent.
+
+Residual widths
+---------------
+
+A width is the smallest two's-complement width that holds every residual of its set, and 0 when every residual of the set is zero. A residual of -1 alone needs width 1, a residual of 1 needs width 2, and the range -256 to 255 needs width 9. DPCM keeps one width for each of its three channels, and palette keeps one width for all residuals of the block.
+
+DPCM
+----
+
+Each pixel is converted to YCoCg-R with integer arithmetic, where ``>>`` is an arithmetic shift (floor):
+
+.. code-block:: text
+
+   Co = R - B
+   t  = B + (Co >> 1)
+   Cg = G - t
+   Y  = t + (Cg >> 1)
+
+Y lies in 0 to 255, Co and Cg in -255 to 255. Pixel 0 is sent whole. Every other pixel is predicted from its left neighbour, and a pixel in column 0 from the pixel above it. A residual is the exact difference between the pixel's component and the prediction's (dY in -255 to 255, dCo and dCg in -510 to 510), so widths run up to 9 for Y and 10 for Co and Cg.
+
+Palette
+-------
+
+Palette coding clusters the 32 pixels into eight entries:
+
+#. Centroid ``j`` starts as pixel ``4j``, for ``j`` from 0 to 7.
+#. Assignment pass: each pixel takes the index of the centroid nearest to it by the L1 distance over R, G and B. A tie goes to the lower index.
+#. Update: for each centroid with ``c`` pixels assigned and channel sum ``s``, the channel becomes ``floor((2s + c) / (2c))``. A centroid with no pixels keeps its value.
+#. A second assignment pass and a second update follow, the same as the first.
+#. Coding pass: each pixel is coded with the index it was given in the second assignment pass, and with the residual of each channel against that centroid after the second update (pixel minus centroid, -255 to 255).
+
+The eight centroids after the second update are the palette, and W is the width over all 96 residuals. An index found in the second pass is used as it is, even where the second update has moved another centroid nearer to the pixel.
+
+Bit order
+---------
+
+A block's payload is a bit stream built by appending fields. A field of ``w`` bits with value ``v`` that is appended at stream position ``n`` puts bit ``i`` of ``v`` at position ``n + i``, and a negative residual is appended as the low ``w`` bits of its two's complement. Word ``k`` of the block carries stream bits ``64k`` to ``64k + 63``, with bit ``64k + i`` on ``m_axis_tdata[i]``. Bits past the end of the payload are zero. Where a field list below shows ``{R, G, B}``, it is the 24-bit value ``R*65536 + G*256 + B``, so B is appended first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Fields, in stream order
+   * - raw
+     - pixel 0 to 31 as ``{R, G, B}``
+   * - DPCM
+     - wY (4), wCo (4), wCg (4); pixel 0 as ``{R, G, B}``; then for pixel 1 to 31: dY (wY), dCo (wCo), dCg (wCg)
+   * - palette
+     - W (4); centroid 0 to 7 as ``{R, G, B}``; index of pixel 0 to 31 (3 each); then for pixel 0 to 31: the B, G and R residuals (W each)
+
+A field of width 0 takes no bits.
+
+Compressed output
+=================
+
+A block leaves as ``ceil(size / 64)`` words, 12 at most, with ``m_axis_tlast`` on the last. ``m_axis_tuser`` carries the same value on every word of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [1:0]
+     - mode
+     - 0 raw, 1 DPCM, 2 palette
+   * - [6:2]
+     - length
+     - words in the block, 1 to 12
+   * - [7]
+     - start of frame
+     - set on every word of a frame's first block
+
+Blocks leave in the order in which they arrived. ``m_axis_tvalid``, once high, stays high with the same data until the word is taken. A stall on ``m_axis_tready`` fills the internal queues, then the 16 block slots, and then holds ``s_axis_tready`` low at the next block boundary; no block is lost.
+
+Register ring
+=============
+
+Packets
+-------
+
+A ring packet is 44 bits, moved by valid and ready on each side of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [43]
+     - response
+     - 0 request, 1 response
+   * - [42]
+     - write
+     - 1 write, 0 read
+   * - [41:38]
+     - hop
+     - nodes still to pass
+   * - [37:32]
+     - address
+     - register address
+   * - [31:0]
+     - data
+     - write data, or read data in a response
+
+The slice takes a packet when ``ring_in_valid`` and ``ring_in_ready`` are high on a rising edge of ``ring_clk``, and forwards every packet that it takes, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Packet taken
+     - Packet sent
+   * - Response
+     - unchanged
+   * - Request, hop not 0
+     - the same request with hop reduced by 1
+   * - Write request, hop 0
+     - the register is written, and the packet leaves with response set
+   * - Read request, hop 0
+     - the packet leaves with response set and data replaced by the register's value
+
+When ``ring_out_ready`` is high, a packet leaves one ``ring_clk`` cycle after it was taken, and the slice takes one packet every cycle. A register write takes effect at the edge where the packet is taken, so a read that follows it on the ring returns the new value.
+
+Registers
+---------
+
+Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes, and their requests still turn into responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - Addr
+     - Name
+     - Access
+     - Bits (all reset to 0)
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - [0] ``ENABLE``
+   * - 0x01
+     - ``FRAME_SIZE``
+     - RW
+     - [11:0] ``TILES_ACROSS``, [27:16] ``TILES_DOWN``
+   * - 0x02
+     - ``STATUS``
+     - RW1C
+     - [0] ``TLAST_ERROR``, [1] ``SOF_ERROR``, [2] ``SIZE_ERROR``, [3] ``COUNT_OVERRUN``
+   * - 0x03
+     - ``FRAMES_CLOSED``
+     - RO
+     - [15:0] frames closed since reset, wrapping
+   * - 0x04
+     - ``COUNT_RAW``
+     - RO
+     - [23:0] raw blocks in the last closed frame
+   * - 0x05
+     - ``COUNT_DPCM``
+     - RO
+     - [23:0] DPCM blocks in the last closed frame
+   * - 0x06
+     - ``COUNT_PALETTE``
+     - RO
+     - [23:0] palette blocks in the last closed frame
+
+Writing 1 to a ``STATUS`` bit clears it. Where a write that clears a bit meets an update that sets it, the bit ends set.
+
+Enable and frame size
+---------------------
+
+``ENABLE`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed pair differs from the pair last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
+
+Clearing ``ENABLE`` in mid-frame leaves the frame open. When ``ENABLE`` is set again, the input waits for a frame start, and the open frame is closed when the new frame's first block leaves.
+
+Frame counts and status
+-----------------------
+
+The core counts the blocks of each mode as they leave ``m_axis``. A frame closes when the last word of its last block leaves, or, for a frame cut short by a ``s_axis_tuser[0]`` on a tile boundary or by ``ENABLE``, when the last word of the next frame's first block leaves, before that block is counted. At a close, the core sends the three counts, the new ``FRAMES_CLOSED`` and its sticky status bits to the ring side as one transfer, which updates the four read-only registers together and ORs the bits into ``STATUS``. The core then clears the bits that it sent. The registers change within 4 ``ring_clk`` plus 4 ``clk`` cycles of the close. A close that finds the previous transfer still pending sets ``COUNT_OVERRUN``, and its counts are lost. With legal frame sizes this never happens.
+
+Status bits
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bit
+     - Set when
+   * - ``TLAST_ERROR``
+     - ``s_axis_tlast`` is on a pixel other than 31, or missing on pixel 31
+   * - ``SOF_ERROR``
+     - ``s_axis_tuser[0]`` is set on a pixel other than a frame's first
+   * - ``SIZE_ERROR``
+     - a frame starts with a dimension of ``FRAME_SIZE`` below 2
+   * - ``COUNT_OVERRUN``
+     - a frame closes while the previous close is still crossing to the ring
+
+Resets
+======
+
+Each domain has its own reset, asserted asynchronously and released in step with its clock inside the block. Each reset is also passed to the other domain, so the crossings between them start again cleanly. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at once, so the input closes at its next block boundary, and blocks already taken are still coded and sent. A count transfer in flight is abandoned. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
+   * - both
+     - both lengths
+     - Everything returns to its reset state.
+
+A ring reset discards any packet that the slice holds, because valid and ready protect only packets that have not yet been taken. A ring master must therefore drain the ring before it resets a slice, or time out and repeat its request.
+
+The first cycle after a reset ends is an ordinary cycle. ``s_axis_tready`` stays low until ``ENABLE`` has crossed, and the ring slice takes a packet in the first ``ring_clk`` cycle after ``ring_rst_n`` is released if ``ring_in_valid`` is high.
+
+Order where requests meet
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A register write and a read of it on the ring
+     - Ring order decides. Each packet sees the registers as left by the packets ahead of it.
+   * - A ``STATUS`` clear and a status update from the core in the same ``ring_clk`` cycle
+     - The bit ends set.
+   * - A frame close and a read of the counts
+     - The read returns either the old or the new set. The four registers change in the same cycle.
+   * - ``ENABLE`` cleared while a block is being taken
+     - The block is taken whole. ``s_axis_tready`` falls at the block boundary.
+   * - A ``FRAME_SIZE`` write in mid-frame
+     - It applies from the next frame start.
+   * - Two writes to one register before a transfer to the core ends
+     - Only the last pair is sure to reach the core. The core never sees a value that was not written.
