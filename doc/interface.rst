@@ -136,7 +136,7 @@ Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both 
 Frame size
 ----------
 
-The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles, and frames close at least 128 pixel cycles apart.
+The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 16 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 64 ``clk`` cycles apart, which is longer than the count transfer to the ring.
 
 Coding
 ======
