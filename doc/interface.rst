@@ -136,7 +136,7 @@ Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both 
 Frame size
 ----------
 
-The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 16 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 64 ``clk`` cycles apart, which is longer than the count transfer to the ring.
+The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 14 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 56 ``clk`` cycles apart, which is longer than the count transfer to the ring.
 
 Coding
 ======
@@ -320,7 +320,7 @@ Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore wri
    * - 0x03
      - ``FRAMES_CLOSED``
      - RO
-     - [15:0] frames closed since reset, wrapping
+     - [15:0] frames closed since the last ring reset, wrapping
    * - 0x04
      - ``COUNT_RAW``
      - RO
@@ -380,10 +380,10 @@ Each domain has its own reset, asserted asynchronously and released in step with
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
+     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, the core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at once, so the input closes at its next block boundary, and blocks already taken are still coded and sent. A count transfer in flight is abandoned. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at once, so the input closes at its next block boundary, and blocks already taken are still coded and sent. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
    * - both
      - both lengths
      - Everything returns to its reset state.
