@@ -30,7 +30,7 @@ class StreamError(Exception):
     pass
 
 
-# PIXEL HELPERS
+# PIXEL FIELDS
 
 def rgb(pixel):
     return (pixel >> 16) & 0xFF, (pixel >> 8) & 0xFF, pixel & 0xFF

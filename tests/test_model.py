@@ -225,7 +225,7 @@ def test_final_pass_keeps_stored_index():
     assert w == 4
 
 
-# STREAM HELPERS
+# STREAM SET-UP
 
 def flat(value):
     return [value] * 32

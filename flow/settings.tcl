@@ -1,0 +1,165 @@
+# PLATFORM
+
+set top_module fbc
+
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {LVT RVT SLVT} {
+  foreach part {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $part $vt]
+  }
+}
+
+set regfile_master fakeregfile_64x64
+set store_master fakeram7_64x256
+set macro_lefs {}
+foreach master [list $regfile_master $store_master] {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+
+set flow(threads) 8
+
+# FLOORPLAN
+
+# Core area = (cell area x (1 + scan) + macro area) / utilization, at width = 1.6 x height.
+# The flops' scan twins are not in the netlist yet, so scan is allowed for here.
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.6
+set floorplan(scan_allowance) 0.10
+
+# Fixed outline {width height} of the core in um; empty derives it from the netlist.
+set floorplan(core) {}
+
+# The core starts on a common step of the 0.27 um rows and the 0.048 um M4 tracks,
+# so macros can sit on both and have their M4 pins on track.
+set floorplan(step) 2.16
+set floorplan(margin) 2.16
+
+# MACROS
+
+# Bands from west to east: input stage and DPCM, engine columns, stores and packer.
+set macros(west_band) 12.0
+set macros(east_band) 55.0
+
+set macros(engine_pattern) {^(.*u_engine[^./]*)[./]}
+set macros(raw_pattern) {*raw*}
+set macros(candidate_pattern) {*cand*}
+
+# Rows stop this far from every macro; the pin edge gets a wider channel on top,
+# kept free of placement for access wires and later hold buffers.
+set macros(halo) 1.08
+set macros(pin_channel) 4.32
+
+# Macros flush with a core edge may leave up to this much to it, to stay on rows and tracks.
+set macros(flush_tolerance) 1.08
+
+# A row piece narrower than this beside a macro gets no tap.
+set macros(min_row_width) 14.0
+set macros(tap_distance) 25
+
+# PINS
+
+set pins(west) {s_axis_*}
+set pins(east) {m_axis_*}
+set pins(north) {ring_*}
+set pins(south) {clk rst_n scan_en scan_mode scan_in* scan_out*}
+set pins(horizontal_layers) {M4 M6}
+set pins(vertical_layers) {M5}
+set pins(west_pitch) 0.96
+set pins(east_pitch) 0.24
+set pins(north_pitch) 0.192
+set pins(south_pitch) 0.48
+
+# GRID
+
+# The drop limit is 3% a rail, 19 mV at the slow corner's 0.63 V. Sign-off loads the grid
+# with about 69 mW of macros (Liberty power at 1.188 GHz plus 2 mW a regfile and 5 mW a
+# store) and about 30 mW of cells, so the macros set the pitches. Per net:
+#   cells: 3 uA/um2 on rails every 0.54 um, fed by M5 every 5.4 um: 0.2 mV along the rail
+#   and 0.4 mV in the M2-M5 stack.
+#   M6 every 5.4 um, fed through M6-M9 stacks by the M9 pins every 21.6 um. M8 runs
+#   between the M6 straps, clear of the stacks, and under 1 um wide, since wider M8
+#   needs 1 um of space that does not fit there.
+#   regfile: 13 mA from 8.4 x 28 um. Over the one or two core M5 straps that cross it the
+#   placed design dropped 38 mV, so each regfile gets M5 straps of its own every 1.08 um.
+#   store: 13 mA over 33 x 47 um, crossed by six core M5 straps.
+# After placement this gives 15 mV at a regfile, 6 mV at a store and 8 mV at a cell.
+set grid(rails) {M1 M2}
+set grid(rail_width) 0.018
+set grid(M5) {width 0.12 pitch 5.4 offset 0.3 spacing 0.072}
+set grid(M6) {width 0.288 pitch 5.4 offset 0.513 spacing 0.096}
+set grid(M8) {width 0.96 pitch 21.6 offset 2.7 spacing 0.5}
+set grid(M9) {width 1.6 pitch 21.6 offset 5.4 spacing 1.0}
+set grid(pin_layer) M9
+set grid(regfile_M5) {width 0.12 pitch 1.08 offset 0.3 spacing 0.42}
+set grid(regfile_halo) 0.5
+
+# Via arrays between M6 and M7 and between M8 and M9 need wider cut pitches than
+# the generator picks, or they break V6 spacing and the GDS wire check.
+set grid(connects) {
+  {M1 M2 {}}
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M9 {0.34 0.114}}
+  {M8 M9 0.114}
+}
+set grid(macro_connect) {M4 M5}
+
+# M8 and M9 have no resistance in the platform; these are the extraction rules' values.
+set grid(layer_rc) {M8 8.4e-3 M9 8.9e-3}
+
+# Macro power as sign-off counts it, for the drop estimated after placement at the
+# slow corner's supply.
+set grid(macro_power_mw) [dict create $regfile_master 8.4 $store_master 8.2]
+set grid(slow_volts) 0.63
+set grid(ir_limit_pct) 3.0
+
+# SCAN
+
+# Reset and crossing synchronizers stay out of the chains; their flops keep plain masters.
+set scan(exclude) {*_reset.* *_reset_in_* *_sync.*}
+set scan(clocks) {clk ring_clk}
+set scan(chains) {clk 16 ring_clk 1}
+set scan(enable) scan_en
+set scan(in) scan_in
+set scan(out) scan_out
+set scan(leaf_loads) 40
+set scan(leaf_buffer) BUFx4f_ASAP7_75t_L
+set scan(trunk_buffer) BUFx12f_ASAP7_75t_L
+set scan(port_buffer) BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+
+set place(signal_layers) M2-M7
+set place(clock_layers) M4-M7
+set place(density) 0.60
+
+# TIMING
+
+set timing(paths) 20
+
+# CHECK
+
+# Read by the floorplan check alone. The engines are not fenced, since synthesis names
+# only their registers, so the share of each engine's registers in its own half column
+# is held instead.
+set check(utilization_tolerance) 0.05
+set check(engine_share_min) 0.70
+set check(column_density_max) 0.70
