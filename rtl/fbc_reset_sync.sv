@@ -19,7 +19,15 @@ module fbc_reset_sync (
     end
   end
 
-  // Scan capture drives the reset straight from the pin.
-  assign reset = scan_mode ? !rst_n : !held_n;
+  // Scan capture drives the reset straight from the pin. The select is one
+  // kit cell, because synthesis otherwise adds a consensus term that lets the
+  // raw reset reach the flops with scan_mode at 0.
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (!rst_n),
+    .B1 (!scan_mode),
+    .B2 (!held_n),
+    .Y  (reset)
+  );
 
 endmodule
