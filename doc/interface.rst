@@ -390,7 +390,7 @@ Each domain has its own reset, asserted asynchronously and released in step with
 
 A ring reset discards any packet that the slice holds, because valid and ready protect only packets that have not yet been taken. A ring master must therefore drain the ring before it resets a slice, or time out and repeat its request.
 
-The first cycle after a reset ends is an ordinary cycle. ``s_axis_tready`` stays low until ``ENABLE`` has crossed, and the ring slice takes a packet in the first ``ring_clk`` cycle after ``ring_rst_n`` is released if ``ring_in_valid`` is high.
+A reset ends inside the block two edges of its clock after the pin is released, because of the synchronizer. ``ring_in_ready`` therefore rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, and a packet offered from the first cycle after the release is taken at the third edge. ``s_axis_tready`` stays low after ``rst_n`` until ``ENABLE`` and ``FRAME_SIZE`` have crossed again.
 
 Order where requests meet
 =========================
