@@ -1,0 +1,2 @@
+tb/fbc_tb_body.sv
+tb/fbc_tb.sv

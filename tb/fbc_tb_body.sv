@@ -1,0 +1,1644 @@
+module fbc_tb_body (
+  output logic        clk,
+  output logic        rst_n,
+  output logic        ring_clk,
+  output logic        ring_rst_n,
+  output logic        scan_en,
+  output logic        scan_mode,
+  output logic [16:0] scan_in,
+  input  logic [16:0] scan_out,
+  output logic [31:0] s_axis_tdata,
+  output logic        s_axis_tvalid,
+  input  logic        s_axis_tready,
+  output logic        s_axis_tlast,
+  output logic [0:0]  s_axis_tuser,
+  input  logic [63:0] m_axis_tdata,
+  input  logic        m_axis_tvalid,
+  output logic        m_axis_tready,
+  input  logic        m_axis_tlast,
+  input  logic [7:0]  m_axis_tuser,
+  output logic        ring_in_valid,
+  input  logic        ring_in_ready,
+  output logic [43:0] ring_in_data,
+  input  logic        ring_out_valid,
+  output logic        ring_out_ready,
+  input  logic [43:0] ring_out_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SIZES
+
+  localparam int TABLE_HEADER = 2;
+  localparam int ENTRY_LINES = 48;
+  localparam int MAX_ENTRIES = 1024;
+  localparam int TABLE_LINES = TABLE_HEADER + ENTRY_LINES * MAX_ENTRIES;
+  localparam int MAX_SCRIPT = 32768;
+  localparam int MAX_BLOCKS = 2048;
+  localparam int MAX_CLOSES = 512;
+  localparam int BEAT_SLOTS = 32768;
+  localparam int EXPECT_SLOTS = 512;
+  localparam int HISTORY = 1024;
+  localparam int RING_SLOTS = 1024;
+  localparam int SEQ_SLOTS = 4096;
+  localparam int MAX_ERRORS = 10;
+
+  localparam real RING_PERIOD = 5.0;
+  localparam real SETTLE_NS = 50.0;        // two back-to-back transfers to the core
+  localparam real LAND_NS = 40.0;          // close to ring registers, 4 ring_clk plus 4 clk with margin
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // register addresses
+  localparam int CONTROL = 0;
+  localparam int FRAME_SIZE = 1;
+  localparam int STATUS = 2;
+  localparam int FRAMES_CLOSED = 3;
+  localparam int COUNT_RAW = 4;
+  localparam int COUNT_DPCM = 5;
+  localparam int COUNT_PALETTE = 6;
+
+  // status bits
+  localparam logic [3:0] TLAST_ERROR = 4'b0001;
+  localparam logic [3:0] SOF_ERROR = 4'b0010;
+  localparam logic [3:0] SIZE_ERROR = 4'b0100;
+  localparam logic [3:0] COUNT_OVERRUN = 4'b1000;
+
+  // script op codes, as written by the generator
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_SIZE = 8'h10;
+  localparam logic [7:0] OP_ENABLE = 8'h11;
+  localparam logic [7:0] OP_SETTLE = 8'h12;
+  localparam logic [7:0] OP_WAIT_PENDING = 8'h13;
+  localparam logic [7:0] OP_DRAIN = 8'h14;
+  localparam logic [7:0] OP_CHECK = 8'h20;
+  localparam logic [7:0] OP_CLEAR = 8'h21;
+  localparam logic [7:0] OP_GAPS = 8'h30;
+  localparam logic [7:0] OP_DMA = 8'h31;
+  localparam logic [7:0] OP_STOPPED = 8'h32;
+  localparam logic [7:0] OP_MODEL_END = 8'h3F;
+  localparam logic [7:0] OP_IDLE = 8'h40;
+  localparam logic [7:0] OP_READER = 8'h41;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  localparam int DMA_READY = 0;
+  localparam int DMA_RANDOM = 1;
+  localparam int DMA_HELD = 2;
+
+  // RUN STATE
+
+  string test_name = "";
+  int unsigned seed = 0;
+  real clk_period = 0.8417;
+  real watchdog_ns = 0.0;
+  int errors = 0;
+  bit checking = 1'b0;                     // set once the first reset has acted
+  longint unsigned cycle = 0;
+  longint unsigned ring_cycle = 0;
+  int unsigned prng_state [4];
+
+  int checked_blocks = 0;
+  int checked_words = 0;
+  int checked_closes = 0;
+  int checked_packets = 0;
+  int count_reads = 0;
+
+  // VECTORS
+
+  logic [63:0] table_mem [TABLE_LINES];
+  logic [63:0] script_mem [MAX_SCRIPT];
+  logic [63:0] model_blocks [MAX_BLOCKS];
+  logic [63:0] model_closes [2 * MAX_CLOSES];
+  int table_entries = 0;
+  int pool_entries = 0;
+  int model_block_count = 0;
+  int model_close_count = 0;
+  bit modelling = 1'b0;
+  int lookup_hint = 0;
+
+  // PIXEL DRIVER
+
+  logic [33:0] beat_queue [BEAT_SLOTS];    // {tuser, tlast, tdata}
+  int beat_head = 0;
+  int beat_tail = 0;
+  int gap_chance = 0;                      // out of 256
+  int gap_longest = 1;
+  int gap_left = 0;
+  bit drive_on = 1'b1;
+  longint unsigned accepted_beats = 0;
+  longint unsigned first_accept_cycle = 0;
+  longint unsigned last_accept_cycle = 0;
+  real first_accept_ns = 0.0;
+  real last_accept_ns = 0.0;
+  longint unsigned last_accept_any = 0;
+
+  // DMA SIDE
+
+  int dma_mode = DMA_READY;
+  int dma_chance = 0;                      // stall chance out of 256
+
+  // INPUT TRACKER
+
+  bit in_waiting = 1'b1;
+  int in_pixel = 0;
+  logic [23:0] in_pixels [32];
+  bit in_first_block = 1'b0;
+  bit frame_open = 1'b0;
+  bit cut_pending = 1'b0;
+  bit close_at_next_block = 1'b0;
+  int frame_tiles = 0;
+  int frame_taken = 0;
+  int pad_left = 0;
+  int pad_length = 0;
+  longint unsigned pad_end_cycle = 0;
+  logic [3:0] core_pending = 4'b0;         // sticky bits that the core has not sent yet
+  logic [3:0] ring_status = 4'b0;          // STATUS as the ring should hold it
+  int tracker_pushed = 0;
+
+  // expected output blocks
+  int expect_entry [EXPECT_SLOTS];
+  logic [2:0] expect_flags [EXPECT_SLOTS]; // {closes previous, eof, sof}
+  int expect_head = 0;
+  int expect_tail = 0;
+  int out_word = 0;
+  int out_counts [3];
+
+  // frame closes seen at the output
+  int closes_total = 0;                    // since the start of the run
+  int tracker_closed = 0;                  // since the last core reset
+  logic [71:0] history [HISTORY];          // {palette, dpcm, raw}
+  bit history_lost [HISTORY];
+  real history_time [HISTORY];
+  event close_event;
+  bit offset_known = 1'b1;
+  int offset_notes = 0;
+  int closed_offset = 0;
+
+  // REGISTER SHADOWS
+
+  logic control_shadow = 1'b0;
+  logic [31:0] size_shadow = 32'h0;
+  real size_change_ns = -1000.0;
+  bit size_safe = 1'b1;
+
+  // RING MASTER
+
+  logic [43:0] request_packet [RING_SLOTS];
+  int request_seq [RING_SLOTS];
+  int request_head = 0;
+  int request_tail = 0;
+  logic [43:0] flight_expect [RING_SLOTS];
+  bit flight_dynamic [RING_SLOTS];
+  int flight_seq [RING_SLOTS];
+  longint unsigned flight_edge [RING_SLOTS];
+  int flight_head = 0;
+  int flight_tail = 0;
+  logic [31:0] result_data [SEQ_SLOTS];
+  int result_state [SEQ_SLOTS];            // 0 pending, 1 done, 2 lost in a ring reset
+  int next_seq = 0;
+  int ring_ready_chance = 256;
+  bit ring_drive_on = 1'b1;
+  longint unsigned ring_taken = 0;
+  longint unsigned ring_release_cycle = 0;
+  longint unsigned first_take_after_release = 0;
+  int requests_at_release = 0;
+
+  bit reader_on = 1'b0;
+  int reader_checked = 0;
+  bit first_take_reported = 1'b0;
+
+  // previous edge, for the stability rules
+  bit m_hold = 1'b0;
+  logic [63:0] m_held_data;
+  logic m_held_last;
+  logic [7:0] m_held_user;
+  bit ring_hold = 1'b0;
+  logic [43:0] ring_held_data;
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  int core_release_edges = 0;
+
+  // REPORTING
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %s: %s", test_name, now_text(), message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, errors);
+      $finish;
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("note %s at %s: %s", test_name, now_text(), message);
+  endtask
+
+  function automatic int unsigned random_next(input int stream);
+    int unsigned value;
+    value = prng_state[stream];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    prng_state[stream] = value;
+    return value;
+  endfunction
+
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(random_next(stream) % unsigned'(high - low + 1));
+  endfunction
+
+  // TABLE ACCESS
+
+  function automatic int entry_base(input int entry);
+    return TABLE_HEADER + entry * ENTRY_LINES;
+  endfunction
+
+  function automatic logic [63:0] entry_info(input int entry);
+    return table_mem[entry_base(entry) + 32];
+  endfunction
+
+  function automatic int entry_mode(input int entry);
+    logic [63:0] info;
+    info = entry_info(entry);
+    return int'(info[1:0]);
+  endfunction
+
+  function automatic int entry_length(input int entry);
+    logic [63:0] info;
+    info = entry_info(entry);
+    return int'(info[6:2]);
+  endfunction
+
+  function automatic logic [23:0] entry_pixel(input int entry, input int pixel);
+    logic [63:0] line;
+    line = table_mem[entry_base(entry) + pixel];
+    return line[23:0];
+  endfunction
+
+  function automatic logic [63:0] entry_word(input int entry, input int word);
+    return table_mem[entry_base(entry) + 33 + word];
+  endfunction
+
+  function automatic int lookup_block();
+    int entry;
+    int pixel;
+    for (int step = 0; step < table_entries; step++) begin
+      entry = (lookup_hint + step) % table_entries;
+      for (pixel = 0; pixel < 32; pixel++) begin
+        if (entry_pixel(entry, pixel) != in_pixels[pixel]) break;
+      end
+      if (pixel == 32) begin
+        lookup_hint = (entry + 1) % table_entries;
+        return entry;
+      end
+    end
+    return -1;
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    real period;
+    clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.7;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // INPUT TRACKER
+
+  function automatic logic [2:0] user_flags(input bit sof, input bit eof, input bit closes_previous);
+    return {closes_previous, eof, sof};
+  endfunction
+
+  task automatic push_expected(input bit eof);
+    int entry;
+    logic [2:0] flags;
+    logic [63:0] model_entry;
+    logic [7:0] user;
+    entry = lookup_block();
+    if (entry < 0) begin
+      fail($sformatf("bench has no coding for the block formed from accepted beats (pixel 0 %06h, pixel 31 %06h)",
+                     in_pixels[0], in_pixels[31]));
+      return;
+    end
+    flags = user_flags(in_first_block, eof, close_at_next_block);
+    in_first_block = 1'b0;
+    close_at_next_block = 1'b0;
+
+    // the bench's framing against the model's where the run is modelled
+    if (modelling) begin
+      if (tracker_pushed >= model_block_count) begin
+        fail($sformatf("bench framing formed block %0d, past the model's %0d blocks", tracker_pushed, model_block_count));
+      end else begin
+        model_entry = model_blocks[tracker_pushed];
+        user = {flags[0], 5'(entry_length(entry)), 2'(entry_mode(entry))};
+        if (model_entry[15:0] != 16'(entry) || model_entry[23:16] != user || model_entry[25:24] != flags[2:1]) begin
+          fail($sformatf("bench framing differs from the model at block %0d: entry %0d user %02h eof/close %b, model entry %0d user %02h eof/close %b",
+                         tracker_pushed, entry, user, flags[2:1], model_entry[15:0], model_entry[23:16], model_entry[25:24]));
+        end
+      end
+    end
+    tracker_pushed++;
+
+    if (expect_tail - expect_head >= EXPECT_SLOTS) begin
+      fail("expected-block queue overflow");
+      return;
+    end
+    expect_entry[expect_tail % EXPECT_SLOTS] = entry;
+    expect_flags[expect_tail % EXPECT_SLOTS] = flags;
+    expect_tail++;
+  endtask
+
+  task automatic finish_block(input int taken, input bit eof);
+    for (int pixel = taken; pixel < 32; pixel++) in_pixels[pixel] = 24'h0;
+    push_expected(eof);
+    in_pixel = 0;
+    if (eof) begin
+      frame_open = 1'b0;
+      in_waiting = 1'b1;
+    end
+  endtask
+
+  task automatic start_frame();
+    int across;
+    int down;
+    across = int'(size_shadow[11:0]);
+    down = int'(size_shadow[27:16]);
+    if (!size_safe && $realtime - size_change_ns < SETTLE_NS) begin
+      fail($sformatf("bench timing: a frame starts %0.1f ns after a FRAME_SIZE change", $realtime - size_change_ns));
+    end
+    if (across < 2 || down < 2) core_pending |= SIZE_ERROR;
+    frame_tiles = (across < 2 ? 2 : across) * (down < 2 ? 2 : down);
+    frame_taken = 0;
+    in_waiting = 1'b0;
+    in_first_block = 1'b1;
+    close_at_next_block = frame_open;
+    frame_open = 1'b1;
+  endtask
+
+  task automatic take_pixel(input logic [31:0] tdata, input bit tlast);
+    int position;
+    position = in_pixel;
+    in_pixels[position] = tdata[23:0];
+    in_pixel = position + 1;
+
+    if (tlast != (position == 31)) begin
+      core_pending |= TLAST_ERROR;
+      pad_left = 31 - position;
+      pad_length = pad_left;
+      finish_block(position + 1, 1'b1);
+      return;
+    end
+
+    if (position == 31) begin
+      frame_taken++;
+      finish_block(32, frame_taken == frame_tiles);
+    end
+  endtask
+
+  task automatic accept_beat(input logic [33:0] beat);
+    logic [31:0] tdata;
+    bit tlast;
+    bit tuser;
+    bit tlast_wrong;
+    tdata = beat[31:0];
+    tlast = beat[32];
+    tuser = beat[33];
+
+    if (in_waiting) begin
+      if (!tuser) return;
+      start_frame();
+      take_pixel(tdata, tlast);
+      return;
+    end
+
+    if (tuser) begin
+      tlast_wrong = tlast != (in_pixel == 31);
+      core_pending |= SOF_ERROR;
+      if (tlast_wrong) core_pending |= TLAST_ERROR;
+      if (in_pixel != 0) begin
+        pad_left = 32 - in_pixel;
+        pad_length = pad_left;
+        finish_block(in_pixel, 1'b1);
+      end
+      start_frame();
+      in_pixels[0] = tdata[23:0];
+      in_pixel = 1;
+      return;
+    end
+
+    take_pixel(tdata, tlast);
+  endtask
+
+  // The core's copy of ENABLE went low at a block boundary and comes back now.
+  task automatic enable_returns();
+    if (in_pixel != 0) begin
+      fail($sformatf("input accepted beats while disabled: block stopped at pixel %0d", in_pixel));
+    end
+    in_waiting = 1'b1;
+  endtask
+
+  task automatic tracker_core_reset();
+    in_waiting = 1'b1;
+    in_pixel = 0;
+    in_first_block = 1'b0;
+    frame_open = 1'b0;
+    close_at_next_block = 1'b0;
+    pad_left = 0;
+    core_pending = 4'b0;
+    expect_head = expect_tail;
+    out_word = 0;
+    for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
+    tracker_closed = 0;
+    offset_known = 1'b0;
+    size_safe = 1'b1;
+  endtask
+
+  // OUTPUT SIDE
+
+  task automatic record_close(input bit lost);
+    int slot;
+    logic [63:0] first;
+    logic [63:0] second;
+    tracker_closed++;
+    slot = tracker_closed % HISTORY;
+    history[slot] = {24'(out_counts[2]), 24'(out_counts[1]), 24'(out_counts[0])};
+    history_lost[slot] = lost;
+    history_time[slot] = $realtime;
+    if (lost) begin
+      core_pending |= COUNT_OVERRUN;
+    end else begin
+      ring_status |= core_pending;
+      core_pending = 4'b0;
+    end
+
+    if (closes_total < model_close_count) begin
+      first = model_closes[2 * closes_total];
+      second = model_closes[2 * closes_total + 1];
+      if (first[15:0] != 16'(tracker_closed) || first[39:16] != 24'(out_counts[0])
+          || first[63:40] != 24'(out_counts[1]) || second[23:0] != 24'(out_counts[2]) || second[28] == lost) begin
+        fail($sformatf("bench close %0d (raw %0d, DPCM %0d, palette %0d) differs from the model's (%0d: raw %0d, DPCM %0d, palette %0d)",
+                       tracker_closed, out_counts[0], out_counts[1], out_counts[2],
+                       first[15:0], first[39:16], first[63:40], second[23:0]));
+      end
+    end
+    closes_total++;
+    checked_closes++;
+    for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
+    -> close_event;
+  endtask
+
+  task automatic block_left(input int entry, input logic [2:0] flags);
+    bit closed_here;
+    closed_here = 1'b0;
+    if (flags[2]) begin
+      record_close(1'b0);
+      closed_here = 1'b1;
+    end
+    if (flags[0] && !flags[2]) begin
+      for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
+    end
+    out_counts[entry_mode(entry)]++;
+    if (flags[1]) record_close(closed_here);
+  endtask
+
+  task automatic check_word();
+    int entry;
+    logic [2:0] flags;
+    int length;
+    logic [7:0] user;
+    logic [63:0] word;
+    bit last;
+    if (expect_head == expect_tail) begin
+      fail($sformatf("m_axis word %016h (tlast %0b, tuser %02h) with no block expected", m_axis_tdata, m_axis_tlast, m_axis_tuser));
+      return;
+    end
+    entry = expect_entry[expect_head % EXPECT_SLOTS];
+    flags = expect_flags[expect_head % EXPECT_SLOTS];
+    length = entry_length(entry);
+    user = {flags[0], 5'(length), 2'(entry_mode(entry))};
+    word = entry_word(entry, out_word);
+    last = out_word == length - 1;
+    if (m_axis_tdata != word || m_axis_tlast != last || m_axis_tuser != user) begin
+      fail($sformatf("output block %0d (table entry %0d) word %0d of %0d: expected data %016h tlast %0b tuser %02h, seen data %016h tlast %0b tuser %02h",
+                     checked_blocks, entry, out_word, length, word, last, user, m_axis_tdata, m_axis_tlast, m_axis_tuser));
+    end
+    checked_words++;
+    out_word++;
+    if (last || m_axis_tlast) begin
+      out_word = 0;
+      expect_head++;
+      checked_blocks++;
+      block_left(entry, flags);
+    end
+  endtask
+
+  // CORE CLOCK EDGE
+
+  always @(posedge clk) begin
+    // reset rules
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (checking && core_reset_edges >= 1 && (s_axis_tready || m_axis_tvalid)) begin
+        fail($sformatf("in core reset: s_axis_tready %0b, m_axis_tvalid %0b", s_axis_tready, m_axis_tvalid));
+      end
+      m_hold = 1'b0;
+    end else begin
+      core_reset_edges = 0;
+      core_release_edges++;
+      if (checking && core_release_edges <= 2 && s_axis_tready) begin
+        fail($sformatf("s_axis_tready high %0d cycles after the core reset, before ENABLE can have crossed", core_release_edges));
+      end
+    end
+
+    if (rst_n && checking) begin
+      // output stability and check
+      if (m_hold && (!m_axis_tvalid || m_axis_tdata != m_held_data || m_axis_tlast != m_held_last || m_axis_tuser != m_held_user)) begin
+        fail($sformatf("m_axis changed while stalled: was %016h/%0b/%02h, now valid %0b %016h/%0b/%02h",
+                       m_held_data, m_held_last, m_held_user, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tuser));
+      end
+      if (m_axis_tvalid && m_axis_tready) check_word();
+      m_hold = m_axis_tvalid && !m_axis_tready;
+      m_held_data = m_axis_tdata;
+      m_held_last = m_axis_tlast;
+      m_held_user = m_axis_tuser;
+
+      // input rules
+      if (pad_left > 0) begin
+        if (s_axis_tready) fail($sformatf("s_axis_tready high during padding, %0d padded pixels still to go", pad_left));
+        pad_left--;
+        if (pad_left == 0) pad_end_cycle = cycle;
+      end else if (!in_waiting && in_pixel != 0 && !s_axis_tready) begin
+        fail($sformatf("s_axis_tready low in mid-block at pixel %0d%s", in_pixel,
+                       cycle - pad_end_cycle < 64 ? $sformatf(", %0d cycles after %0d cycles of padding", cycle - pad_end_cycle, pad_length) : ""));
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (accepted_beats == 0) begin
+          first_accept_cycle = cycle;
+          first_accept_ns = $realtime;
+        end
+        accepted_beats++;
+        last_accept_cycle = cycle;
+        last_accept_ns = $realtime;
+        accept_beat(beat_queue[beat_head % BEAT_SLOTS]);
+        beat_head++;
+        if (gap_chance > 0 && random_range(0, 0, 255) < gap_chance) gap_left = random_range(0, 1, gap_longest);
+      end
+    end
+  end
+
+  // PIXEL AND DMA DRIVERS
+
+  always @(negedge clk) begin
+    if (drive_on && beat_head != beat_tail && gap_left == 0) begin
+      s_axis_tvalid <= 1'b1;
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beat_queue[beat_head % BEAT_SLOTS];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      if (gap_left > 0) gap_left--;
+    end
+
+    case (dma_mode)
+      DMA_READY: m_axis_tready <= 1'b1;
+      DMA_HELD: m_axis_tready <= 1'b0;
+      default: m_axis_tready <= random_range(1, 0, 255) >= dma_chance;
+    endcase
+  end
+
+  task automatic push_beat(input logic [33:0] beat);
+    if (beat_tail - beat_head >= BEAT_SLOTS) begin
+      fail("beat queue overflow");
+      return;
+    end
+    beat_queue[beat_tail % BEAT_SLOTS] = beat;
+    beat_tail++;
+  endtask
+
+  task automatic push_block(input int entry, input bit sof);
+    logic [31:0] tdata;
+    for (int pixel = 0; pixel < 32; pixel++) begin
+      tdata = {8'(random_next(3)), entry_pixel(entry, pixel)};
+      push_beat({sof && pixel == 0, pixel == 31, tdata});
+    end
+  endtask
+
+  task automatic push_frame(input int tiles);
+    for (int tile = 0; tile < tiles; tile++) push_block(random_range(3, 0, pool_entries - 1), tile == 0);
+  endtask
+
+  function automatic int pending_beats();
+    return beat_tail - beat_head;
+  endfunction
+
+  // Drop queued beats up to the next frame start, so a frame start is offered at once.
+  task automatic skip_to_frame_start();
+    while (beat_head != beat_tail && !beat_queue[beat_head % BEAT_SLOTS][33]) beat_head++;
+  endtask
+
+  // RING MASTER
+
+  function automatic logic [43:0] ring_packet(input bit response, input bit write, input int hop, input int address,
+                                              input logic [31:0] data);
+    return {response, write, 4'(hop), 6'(address), data};
+  endfunction
+
+  function automatic logic [31:0] register_value(input int address);
+    case (address)
+      CONTROL: return {31'b0, control_shadow};
+      FRAME_SIZE: return size_shadow;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit register_dynamic(input int address);
+    return address >= STATUS && address <= COUNT_PALETTE;
+  endfunction
+
+  task automatic register_written(input int address, input logic [31:0] data);
+    logic [31:0] size;
+    case (address)
+      CONTROL: begin
+        if (data[0] && !control_shadow) enable_returns();
+        control_shadow = data[0];
+      end
+      FRAME_SIZE: begin
+        size = data & 32'h0FFF_0FFF;
+        if (size != size_shadow) begin
+          size_change_ns = $realtime;
+          size_safe = !control_shadow || !rst_n;
+        end
+        size_shadow = size;
+      end
+      STATUS: ring_status &= ~data[3:0];
+      default: ;
+    endcase
+  endtask
+
+  function automatic int ring_issue(input logic [43:0] packet);
+    int seq;
+    seq = next_seq;
+    next_seq = (next_seq + 1) % SEQ_SLOTS;
+    result_state[seq] = 0;
+    request_packet[request_tail % RING_SLOTS] = packet;
+    request_seq[request_tail % RING_SLOTS] = seq;
+    request_tail++;
+    return seq;
+  endfunction
+
+  task automatic ring_wait(input int seq, output logic [31:0] data, output bit lost);
+    real limit;
+    limit = $realtime + 20000.0;
+    while (result_state[seq] == 0) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("ring request %0d got no response in 20 us", seq));
+        data = 32'h0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    data = result_data[seq];
+    lost = result_state[seq] == 2;
+  endtask
+
+  task automatic ring_read(input int address, output logic [31:0] data);
+    int seq;
+    bit lost;
+    seq = ring_issue(ring_packet(1'b0, 1'b0, 0, address, 32'h0));
+    ring_wait(seq, data, lost);
+    if (lost) fail($sformatf("read of register %0d lost", address));
+  endtask
+
+  task automatic ring_write(input int address, input logic [31:0] data);
+    int seq;
+    bit lost;
+    logic [31:0] echo;
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, address, data));
+    ring_wait(seq, echo, lost);
+    if (lost) fail($sformatf("write of register %0d lost", address));
+  endtask
+
+  task automatic expect_register(input int address, input logic [31:0] expected, input string where);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (data != expected) fail($sformatf("%s: register %0d read %08h, expected %08h", where, address, data, expected));
+  endtask
+
+  function automatic logic [43:0] transform(input logic [43:0] packet, output bit dynamic);
+    dynamic = 1'b0;
+    if (packet[43]) return packet;
+    if (packet[41:38] != 4'd0) return {packet[43:42], packet[41:38] - 4'd1, packet[37:0]};
+    if (packet[42]) return {2'b11, packet[41:0]};
+    dynamic = register_dynamic(int'(packet[37:32]));
+    return {2'b10, packet[41:32], register_value(int'(packet[37:32]))};
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic [43:0] packet;
+    logic [43:0] expected;
+    bit dynamic;
+    int slot;
+    ring_cycle <= ring_cycle + 1;
+
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (checking && (ring_in_ready || ring_out_valid)) begin
+        fail($sformatf("in ring reset: ring_in_ready %0b, ring_out_valid %0b", ring_in_ready, ring_out_valid));
+      end
+      ring_hold = 1'b0;
+    end else if (checking) begin
+      ring_reset_edges = 0;
+
+      // packets leaving
+      if (ring_hold && (!ring_out_valid || ring_out_data != ring_held_data)) begin
+        fail($sformatf("ring_out changed while stalled: was %011h, now valid %0b %011h", ring_held_data, ring_out_valid, ring_out_data));
+      end
+      if (ring_out_valid && ring_out_ready) begin
+        if (flight_head == flight_tail) begin
+          fail($sformatf("ring packet %011h out with none in flight", ring_out_data));
+        end else begin
+          slot = flight_head % RING_SLOTS;
+          expected = flight_expect[slot];
+          if (flight_dynamic[slot] ? ring_out_data[43:32] != expected[43:32] : ring_out_data != expected) begin
+            fail($sformatf("ring packet out %011h, expected %011h%s", ring_out_data, expected, flight_dynamic[slot] ? " (data not compared)" : ""));
+          end
+          result_data[flight_seq[slot]] = ring_out_data[31:0];
+          result_state[flight_seq[slot]] = 1;
+          flight_head++;
+          checked_packets++;
+        end
+      end else if (ring_out_ready && flight_head != flight_tail && flight_edge[flight_head % RING_SLOTS] < ring_cycle) begin
+        fail($sformatf("ring packet taken at ring cycle %0d not sent at ring cycle %0d with ring_out_ready high",
+                       flight_edge[flight_head % RING_SLOTS], ring_cycle));
+      end
+      ring_hold = ring_out_valid && !ring_out_ready;
+      ring_held_data = ring_out_data;
+
+      // packets taken
+      if (ring_in_valid && ring_in_ready) begin
+        packet = request_packet[request_head % RING_SLOTS];
+        expected = transform(packet, dynamic);
+        if (!packet[43] && packet[41:38] == 4'd0 && packet[42]) register_written(int'(packet[37:32]), packet[31:0]);
+        slot = flight_tail % RING_SLOTS;
+        flight_expect[slot] = expected;
+        flight_dynamic[slot] = dynamic;
+        flight_seq[slot] = request_seq[request_head % RING_SLOTS];
+        flight_edge[slot] = ring_cycle;
+        flight_tail++;
+        request_head++;
+        ring_taken++;
+        if (first_take_after_release == 0) first_take_after_release = ring_cycle + 1;
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_drive_on && request_head != request_tail) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= request_packet[request_head % RING_SLOTS];
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+    ring_out_ready <= ring_ready_chance >= 256 || random_range(2, 0, 255) < ring_ready_chance;
+  end
+
+  // RESETS
+
+  // The slice drops what it holds, so every packet in flight is lost and its requester told.
+  task automatic ring_reset_acts();
+    while (flight_head != flight_tail) begin
+      result_state[flight_seq[flight_head % RING_SLOTS]] = 2;
+      flight_head++;
+    end
+    ring_hold = 1'b0;
+    control_shadow = 1'b0;
+    if (size_shadow != 32'h0) begin
+      size_change_ns = $realtime;
+      size_safe = 1'b1;
+    end
+    size_shadow = 32'h0;
+    ring_status = 4'b0;
+    offset_known = 1'b0;
+  endtask
+
+  // Assert between edges and release a quarter period after an edge.
+  task automatic core_reset(input int cycles);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    tracker_core_reset();
+    skip_to_frame_start();
+    repeat (cycles) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    #(RING_PERIOD / 4.0);
+    ring_rst_n = 1'b0;
+    ring_reset_acts();
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+    first_take_after_release = 0;
+    requests_at_release = request_tail - request_head;
+  endtask
+
+  // A packet offered across the release must be taken within the reset synchronizer's delay.
+  task automatic check_first_take(input string where);
+    longint unsigned edges;
+    if (requests_at_release == 0) return;
+    if (first_take_after_release == 0) begin
+      fail($sformatf("%s: packet offered at the ring reset release not taken", where));
+      return;
+    end
+    edges = first_take_after_release - ring_release_cycle;
+    if (edges > 3) fail($sformatf("%s: packet offered at the release taken at ring_clk edge %0d after it", where, edges));
+    if (!first_take_reported) note($sformatf("%s: packet offered at the release taken at ring_clk edge %0d after it", where, edges));
+    first_take_reported = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    real core_end;
+    real ring_end;
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tracker_core_reset();
+    ring_reset_acts();
+    skip_to_frame_start();
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(clk_period / 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        ring_rst_n = 1'b1;
+        ring_release_cycle = ring_cycle;
+        first_take_after_release = 0;
+        requests_at_release = request_tail - request_head;
+      end
+    join
+    offset_known = 1'b1;
+    closed_offset = 0;
+  endtask
+
+  // WAITS
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_input_drained(input string where);
+    longint unsigned limit;
+    limit = cycle + 200000;
+    while (beat_head != beat_tail) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: input did not take its %0d queued beats", where, pending_beats()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_output_drained(input string where);
+    longint unsigned limit;
+    limit = cycle + 20000;
+    while (expect_head != expect_tail) begin
+      @(posedge clk);
+      if (cycle > limit && m_axis_tready) begin
+        fail($sformatf("%s: %0d expected blocks never left m_axis (next is table entry %0d)",
+                       where, expect_tail - expect_head, expect_entry[expect_head % EXPECT_SLOTS]));
+        expect_head = expect_tail;
+        return;
+      end
+      if (dma_mode == DMA_HELD) limit = cycle + 20000;
+    end
+  endtask
+
+  task automatic wait_quiet(input string where);
+    wait_input_drained(where);
+    wait_output_drained(where);
+    #(LAND_NS + 2.0 * RING_PERIOD);
+  endtask
+
+  // Wait until the input has taken no beat for a whole window while beats are pending.
+  task automatic expect_stopped(input int window, input int limit, input string where);
+    longint unsigned quiet_from;
+    longint unsigned give_up;
+    longint unsigned seen;
+    give_up = cycle + longint'(limit);
+    quiet_from = cycle;
+    seen = accepted_beats;
+    while (cycle < quiet_from + longint'(window)) begin
+      @(posedge clk);
+      if (accepted_beats != seen || beat_head == beat_tail) begin
+        seen = accepted_beats;
+        quiet_from = cycle;
+      end
+      if (cycle > give_up) begin
+        fail($sformatf("%s: input never stopped for %0d cycles (%0d beats pending)", where, window, pending_beats()));
+        return;
+      end
+    end
+  endtask
+
+  // COUNTS ON THE RING
+
+  task automatic read_counts(output logic [31:0] closed_first, output logic [31:0] raw, output logic [31:0] dpcm,
+                             output logic [31:0] palette, output logic [31:0] closed_last);
+    int seqs [5];
+    bit lost;
+    seqs[0] = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAMES_CLOSED, 32'h0));
+    seqs[1] = ring_issue(ring_packet(1'b0, 1'b0, 0, COUNT_RAW, 32'h0));
+    seqs[2] = ring_issue(ring_packet(1'b0, 1'b0, 0, COUNT_DPCM, 32'h0));
+    seqs[3] = ring_issue(ring_packet(1'b0, 1'b0, 0, COUNT_PALETTE, 32'h0));
+    seqs[4] = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAMES_CLOSED, 32'h0));
+    ring_wait(seqs[0], closed_first, lost);
+    ring_wait(seqs[1], raw, lost);
+    ring_wait(seqs[2], dpcm, lost);
+    ring_wait(seqs[3], palette, lost);
+    ring_wait(seqs[4], closed_last, lost);
+  endtask
+
+  task automatic check_count_set(input logic [31:0] closed, input logic [31:0] raw, input logic [31:0] dpcm,
+                                 input logic [31:0] palette, input string where);
+    int number;
+    int slot;
+    logic [71:0] counts;
+    if (closed[31:16] != 0 || raw[31:24] != 0 || dpcm[31:24] != 0 || palette[31:24] != 0) begin
+      fail($sformatf("%s: unused count bits set (%08h %08h %08h %08h)", where, closed, raw, dpcm, palette));
+    end
+    if (!offset_known && closed == 0 && raw == 0 && dpcm == 0 && palette == 0) begin
+      note($sformatf("%s: no close has reached the ring since its reset", where));
+      return;
+    end
+    if (!offset_known) begin
+      closed_offset = int'(closed[15:0]) - tracker_closed;
+      offset_known = 1'b1;
+      if (closed_offset != 0 || offset_notes < 2) begin
+        note($sformatf("%s: FRAMES_CLOSED reads %0d after a reset, with %0d closes seen since the last core reset",
+                       where, closed[15:0], tracker_closed));
+        offset_notes++;
+      end
+    end
+    number = int'(16'(int'(closed[15:0]) - closed_offset));
+    if (number == 0) begin
+      if (raw != 0 || dpcm != 0 || palette != 0) fail($sformatf("%s: counts %0d/%0d/%0d before any close", where, raw, dpcm, palette));
+      return;
+    end
+    if (number > tracker_closed || number <= tracker_closed - HISTORY) begin
+      fail($sformatf("%s: FRAMES_CLOSED %0d, but %0d frames have closed", where, closed[15:0], tracker_closed + closed_offset));
+      return;
+    end
+    slot = number % HISTORY;
+    counts = history[slot];
+    if (history_lost[slot]) begin
+      fail($sformatf("%s: counts of frame %0d reached the ring, though its close was an overrun", where, number));
+    end else if (raw != 32'(counts[23:0]) || dpcm != 32'(counts[47:24]) || palette != 32'(counts[71:48])) begin
+      fail($sformatf("%s: frame %0d counts raw %0d DPCM %0d palette %0d, expected %0d %0d %0d",
+                     where, number, raw, dpcm, palette, counts[23:0], counts[47:24], counts[71:48]));
+    end
+    count_reads++;
+  endtask
+
+  // Count registers after every close, while frames keep flowing.
+  initial begin
+    logic [31:0] closed_first;
+    logic [31:0] raw;
+    logic [31:0] dpcm;
+    logic [31:0] palette;
+    logic [31:0] closed_last;
+    int landed;
+    real issued;
+    forever begin
+      @(close_event);
+      if (!reader_on) continue;
+      #(LAND_NS);
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        issued = $realtime;
+        landed = tracker_closed;
+        while (landed > 0 && history_time[landed % HISTORY] > issued - LAND_NS) landed--;
+        read_counts(closed_first, raw, dpcm, palette, closed_last);
+        if (!reader_on) break;
+        if (closed_first != closed_last) continue;
+        if (offset_known && int'(16'(int'(closed_first[15:0]) - closed_offset)) < landed
+            && !history_lost[landed % HISTORY]) begin
+          fail($sformatf("FRAMES_CLOSED reads %0d, but frame %0d closed at %0.1f ns and should have reached the ring",
+                         closed_first[15:0], landed + closed_offset, history_time[landed % HISTORY]));
+        end
+        check_count_set(closed_first, raw, dpcm, palette, "count read after a close");
+        reader_checked++;
+        break;
+      end
+    end
+  end
+
+  task automatic check_status(input logic [3:0] seen, input logic [3:0] sure, input logic [3:0] maybe, input string where);
+    if ((seen & sure) != sure || (seen & ~(sure | maybe)) != 4'b0) begin
+      fail($sformatf("%s: STATUS %04b, expected %04b%s", where, seen, sure,
+                     maybe != 0 ? $sformatf(" with %04b allowed", maybe) : ""));
+    end
+  endtask
+
+  // Counts, FRAMES_CLOSED and STATUS once everything has drained.
+  task automatic check_quiet(input string where, input logic [63:0] model_words [3], input bit use_model);
+    logic [31:0] closed_first;
+    logic [31:0] raw;
+    logic [31:0] dpcm;
+    logic [31:0] palette;
+    logic [31:0] closed_last;
+    logic [31:0] status;
+    wait_quiet(where);
+    read_counts(closed_first, raw, dpcm, palette, closed_last);
+    ring_read(STATUS, status);
+    if (closed_first != closed_last) fail($sformatf("%s: FRAMES_CLOSED moved from %0d to %0d with nothing flowing", where, closed_first, closed_last));
+    check_count_set(closed_last, raw, dpcm, palette, where);
+    if (offset_known && closed_last[15:0] != 16'(tracker_closed + closed_offset)) begin
+      fail($sformatf("%s: FRAMES_CLOSED %0d, expected %0d", where, closed_last[15:0], 16'(tracker_closed + closed_offset)));
+    end
+    if (status[31:4] != 0) fail($sformatf("%s: unused STATUS bits set (%08h)", where, status));
+    check_status(status[3:0], ring_status, core_pending, where);
+
+    if (use_model) begin
+      if (closed_last[15:0] != model_words[0][15:0]) fail($sformatf("%s: FRAMES_CLOSED %0d, model %0d", where, closed_last[15:0], model_words[0][15:0]));
+      if (raw != 32'(model_words[1][23:0]) || dpcm != 32'(model_words[1][47:24]) || palette != 32'(model_words[2][23:0])) begin
+        fail($sformatf("%s: counts raw %0d DPCM %0d palette %0d, model %0d %0d %0d", where, raw, dpcm, palette,
+                       model_words[1][23:0], model_words[1][47:24], model_words[2][23:0]));
+      end
+      check_status(status[3:0], model_words[0][19:16], model_words[0][23:20], {where, " (model)"});
+    end
+  endtask
+
+  task automatic check_now(input string where);
+    logic [63:0] none [3];
+    none[0] = 64'h0;
+    none[1] = 64'h0;
+    none[2] = 64'h0;
+    check_quiet(where, none, 1'b0);
+  endtask
+
+  // SCRIPTED RUNS
+
+  task automatic load_script(input string name);
+    string path;
+    for (int line = 0; line < MAX_BLOCKS; line++) model_blocks[line] = '1;
+    for (int line = 0; line < 2 * MAX_CLOSES; line++) model_closes[line] = '1;
+    path = {"tests/cases/bench/", name};
+    $readmemh({path, ".hex"}, script_mem);
+    $readmemh({path, "_blocks.hex"}, model_blocks);
+    $readmemh({path, "_closes.hex"}, model_closes);
+    model_block_count = 0;
+    while (model_block_count < MAX_BLOCKS && model_blocks[model_block_count] != '1) model_block_count++;
+    model_close_count = 0;
+    while (model_close_count < MAX_CLOSES && model_closes[2 * model_close_count] != '1) model_close_count++;
+    modelling = 1'b1;
+  endtask
+
+  task automatic register_op(input int address, input logic [63:0] op, input string where);
+    int seq;
+    if (op[40]) begin
+      seq = ring_issue(ring_packet(1'b0, 1'b1, 0, address, op[31:0]));
+      return;
+    end
+    wait_input_drained(where);
+    ring_write(address, op[31:0]);
+    expect_register(address, register_value(address), {where, " read-back"});
+  endtask
+
+  task automatic run_script(input string name);
+    int pc;
+    logic [63:0] op;
+    logic [63:0] check_words [3];
+    string where;
+    load_script(name);
+    pc = 0;
+    forever begin
+      op = script_mem[pc];
+      where = $sformatf("script %s op %0d", name, pc);
+      case (op[63:56])
+        OP_BEAT: push_beat(op[33:0]);
+        OP_SIZE: register_op(FRAME_SIZE, op, where);
+        OP_ENABLE: register_op(CONTROL, op, where);
+        OP_SETTLE: wait_ring_cycles(int'(op[31:0]));
+        OP_WAIT_PENDING: begin
+          while (pending_beats() > int'(op[31:0])) @(posedge clk);
+        end
+        OP_DRAIN: begin
+          wait_input_drained(where);
+          wait_cycles(4);
+        end
+        OP_CHECK: begin
+          check_words[0] = op;
+          check_words[1] = script_mem[pc + 1];
+          check_words[2] = script_mem[pc + 2];
+          pc += 2;
+          check_quiet(where, check_words, op[24]);
+        end
+        OP_CLEAR: begin
+          wait_quiet(where);
+          ring_write(STATUS, op[31:0]);
+          expect_register(STATUS, {28'h0, ring_status}, {where, " STATUS after the clear"});
+        end
+        OP_GAPS: begin
+          gap_chance = int'(op[7:0]);
+          gap_longest = op[15:8] == 0 ? 1 : int'(op[15:8]);
+        end
+        OP_DMA: begin
+          dma_mode = int'(op[1:0]);
+          dma_chance = int'(op[15:8]);
+        end
+        OP_STOPPED: stalled_input(int'(op[31:0]), where);
+        OP_MODEL_END: begin
+          wait_input_drained(where);
+          wait_cycles(4);
+          if (tracker_pushed != model_block_count) begin
+            fail($sformatf("%s: bench framing formed %0d blocks, the model %0d", where, tracker_pushed, model_block_count));
+          end
+          modelling = 1'b0;
+        end
+        OP_IDLE: idle_window(int'(op[31:0]), where);
+        OP_READER: reader_on = op[0];
+        OP_END: break;
+        default: begin
+          fail($sformatf("%s: unknown op %016h", where, op));
+          break;
+        end
+      endcase
+      pc++;
+    end
+
+    check_now({name, " end"});
+    if (modelling && tracker_pushed != model_block_count) begin
+      fail($sformatf("bench framing formed %0d blocks, the model %0d", tracker_pushed, model_block_count));
+    end
+    if (closes_total < model_close_count) begin
+      fail($sformatf("%0d frames closed at the output, the model closes %0d", closes_total, model_close_count));
+    end
+  endtask
+
+  task automatic stalled_input(input int window, input string where);
+    longint unsigned taken;
+    taken = accepted_beats;
+    expect_stopped(window, window + 8000, where);
+    if (dma_mode == DMA_HELD) begin
+      note($sformatf("%s: %0d blocks taken while m_axis_tready was held low", where, (accepted_beats - taken) / 32));
+    end
+  endtask
+
+  // Sustained-rate and idle figures for the workload.
+  task automatic idle_window(input int cycles, input string where);
+    longint unsigned span;
+    longint unsigned pixels;
+    real start_ns;
+    wait_input_drained(where);
+    span = last_accept_cycle - first_accept_cycle + 1;
+    pixels = accepted_beats;
+    if (pixels == span) begin
+      $display("FIGURE pixels_per_cycle 1.0");
+    end else begin
+      $display("FIGURE pixels_per_cycle %0.6f", real'(pixels) / real'(span));
+      fail($sformatf("%0d pixels in %0d cycles with m_axis_tready high, below one a cycle", pixels, span));
+    end
+    $display("FIGURE busy_start_ns %0.3f", first_accept_ns);
+    $display("FIGURE busy_end_ns %0.3f", last_accept_ns);
+
+    wait_quiet(where);
+    reader_on = 1'b0;
+    wait_cycles(50);
+    start_ns = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    for (int count = 0; count < cycles; count++) begin
+      @(posedge clk);
+      if (m_axis_tvalid || s_axis_tvalid) fail("traffic during the idle window");
+    end
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // PROCEDURAL HELPERS
+
+  task automatic configure(input int across, input int down);
+    ring_write(FRAME_SIZE, 32'((down << 16) | across));
+    ring_write(CONTROL, 32'h1);
+  endtask
+
+  function automatic int tiles_of(input logic [31:0] size);
+    int across;
+    int down;
+    across = int'(size[11:0]);
+    down = int'(size[27:16]);
+    return (across < 2 ? 2 : across) * (down < 2 ? 2 : down);
+  endfunction
+
+  // Hold the last write's take time, so a reset can be placed against it.
+  task automatic write_and_time(input int address, input logic [31:0] data, output real taken_ns);
+    int seq;
+    longint unsigned count;
+    count = ring_taken;
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, address, data));
+    while (ring_taken == count) @(posedge ring_clk);
+    taken_ns = $realtime;
+  endtask
+
+  // RESET RUN
+
+  task automatic test_resets();
+    real taken_ns;
+    real close_ns;
+    int closes_before;
+    logic [31:0] sizes [3];
+    logic [31:0] data;
+    int seq;
+    bit lost;
+
+    sizes[0] = 32'h0002_0003;
+    sizes[1] = 32'h0003_0002;
+    sizes[2] = 32'h0002_0002;
+
+    // core reset alone in mid-traffic, a frame start offered at release
+    configure(3, 2);
+    wait_ring_cycles(12);
+    for (int round = 0; round < 3; round++) begin
+      for (int frame = 0; frame < 4; frame++) push_frame(6);
+      wait_cycles(random_range(3, 100, 700));
+      core_reset(CORE_RESET_CYCLES);
+      seq = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAME_SIZE, 32'h0));
+      ring_wait(seq, data, lost);
+      if (data != size_shadow) fail($sformatf("FRAME_SIZE read %08h after a core reset, expected %08h", data, size_shadow));
+      check_now($sformatf("core reset %0d", round));
+      push_frame(6);
+      check_now($sformatf("core reset %0d, next frame", round));
+    end
+
+    // core reset at each cycle of a FRAME_SIZE transfer, with writes before, during and after it
+    for (int step = 0; step < 32; step++) begin
+      write_and_time(FRAME_SIZE, sizes[step % 3], taken_ns);
+      while ($realtime < taken_ns + step * clk_period) @(posedge clk);
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        begin
+          if (step % 4 == 1) begin
+            wait_cycles(4);
+            ring_write(FRAME_SIZE, sizes[(step + 1) % 3]);
+          end
+        end
+      join
+      if (step % 4 == 2) begin
+        ring_write(FRAME_SIZE, sizes[(step + 2) % 3]);
+        wait_ring_cycles(12);
+      end
+      push_frame(tiles_of(size_shadow));
+      check_now($sformatf("core reset %0d cycles into a FRAME_SIZE transfer", step));
+      if (step % 8 == 7) begin
+        push_frame(tiles_of(size_shadow));
+        check_now($sformatf("core reset %0d cycles into a FRAME_SIZE transfer, second frame", step));
+      end
+    end
+
+    // core reset at each cycle of a count transfer
+    ring_write(FRAME_SIZE, sizes[2]);
+    wait_ring_cycles(12);
+    for (int step = 0; step < 24; step++) begin
+      closes_before = closes_total;
+      push_frame(4);
+      while (closes_total == closes_before) @(posedge clk);
+      close_ns = $realtime;
+      while ($realtime < close_ns + step * clk_period) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES);
+      push_frame(4);
+      check_now($sformatf("core reset %0d cycles after a close", step));
+    end
+
+    // ring reset alone in mid-traffic, with requests for this slice and for later ones
+    for (int round = 0; round < 3; round++) begin
+      configure(3, 2);
+      wait_ring_cycles(12);
+      for (int frame = 0; frame < 3; frame++) push_frame(6);
+      fork
+        begin
+          for (int packet = 0; packet < 40 + round * 7; packet++) begin
+            seq = ring_issue(ring_packet(1'b0, random_range(3, 0, 1) == 1, random_range(3, 0, 15),
+                                         random_range(3, 7, 63), random_next(3)));
+            if (random_range(3, 0, 3) == 0) wait_ring_cycles(1);
+          end
+        end
+        begin
+          wait_ring_cycles(random_range(3, 8, 30));
+          ring_reset(RING_RESET_CYCLES);
+        end
+      join
+      wait_ring_cycles(4);
+      check_first_take($sformatf("ring reset %0d", round));
+      expect_stopped(40, 200, "input after a ring reset");
+      expect_register(CONTROL, 32'h0, "CONTROL after a ring reset");
+      expect_register(FRAME_SIZE, 32'h0, "FRAME_SIZE after a ring reset");
+      configure(3, 2);
+      wait_ring_cycles(12);
+      check_now($sformatf("ring reset %0d", round));
+      push_frame(6);
+      check_now($sformatf("ring reset %0d, next frame", round));
+    end
+
+    // ring reset at each cycle of a transfer to the core
+    for (int step = 0; step < 30; step++) begin
+      write_and_time(FRAME_SIZE, sizes[step % 3], taken_ns);
+      while ($realtime < taken_ns + step * clk_period) @(posedge clk);
+      ring_reset(RING_RESET_CYCLES);
+      configure(int'(sizes[(step + 1) % 3][11:0]), int'(sizes[(step + 1) % 3][27:16]));
+      wait_ring_cycles(12);
+      push_frame(tiles_of(size_shadow));
+      check_now($sformatf("ring reset %0d cycles into a FRAME_SIZE transfer", step));
+    end
+
+    // ring reset at each cycle of a count transfer
+    for (int step = 0; step < 30; step++) begin
+      closes_before = closes_total;
+      push_frame(tiles_of(size_shadow));
+      while (closes_total == closes_before) @(posedge clk);
+      close_ns = $realtime;
+      while ($realtime < close_ns + step * clk_period) @(posedge clk);
+      ring_reset(RING_RESET_CYCLES);
+      wait_ring_cycles(4);
+      configure(2, 2);
+      wait_ring_cycles(12);
+      push_frame(4);
+      check_now($sformatf("ring reset %0d cycles after a close", step));
+    end
+
+    // both resets in mid-traffic, then everything from its reset state
+    for (int round = 0; round < 2; round++) begin
+      for (int frame = 0; frame < 3; frame++) push_frame(4);
+      wait_cycles(random_range(3, 150, 500));
+      seq = ring_issue(ring_packet(1'b0, 1'b0, 2, FRAME_SIZE, 32'h1234));
+      both_resets();
+      beat_head = beat_tail;
+      push_frame(4);
+      seq = ring_issue(ring_packet(1'b0, 1'b0, 0, CONTROL, 32'h0));
+      ring_wait(seq, data, lost);
+      wait_ring_cycles(2);
+      check_first_take($sformatf("both resets %0d", round));
+      for (int address = 0; address < 8; address++) expect_register(address, 32'h0, "register after both resets");
+      configure(2, 2);
+      check_now($sformatf("both resets %0d", round));
+      expect_register(FRAMES_CLOSED, 32'h1, "FRAMES_CLOSED after both resets and one frame");
+    end
+  endtask
+
+  // RING RUN
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int seq;
+    int seqs [64];
+    bit lost;
+    logic [43:0] packet;
+    longint unsigned start;
+    longint unsigned taken;
+
+    // every address reads 0 after reset
+    for (int address = 0; address < 64; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b0, 0, address, 32'hDEAD_BEEF));
+    for (int address = 0; address < 64; address++) begin
+      ring_wait(seqs[address], data, lost);
+      if (data != 0) fail($sformatf("register %0d reads %08h after reset", address, data));
+    end
+
+    // all ones everywhere, then the masks read back; read-only and unused addresses ignore writes
+    for (int address = 0; address < 64; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b1, 0, address, 32'hFFFF_FFFF));
+    for (int address = 0; address < 64; address++) ring_wait(seqs[address], data, lost);
+    for (int address = 0; address < 64; address++) begin
+      case (address)
+        CONTROL: expected = 32'h1;
+        FRAME_SIZE: expected = 32'h0FFF_0FFF;
+        default: expected = 32'h0;
+      endcase
+      expect_register(address, expected, "after writing all ones");
+    end
+    configure(0, 0);
+    ring_write(CONTROL, 32'h0);
+
+    // a write followed at once by a read of the same register
+    for (int round = 0; round < 8; round++) begin
+      expected = random_next(3);
+      seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, expected));
+      seqs[0] = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAME_SIZE, 32'h0));
+      ring_wait(seqs[0], data, lost);
+      if (data != (expected & 32'h0FFF_0FFF)) fail($sformatf("read right behind a write returned %08h, expected %08h", data, expected & 32'h0FFF_0FFF));
+    end
+
+    // requests for later slices and responses pass, and touch no register
+    ring_write(FRAME_SIZE, 32'h0005_0007);
+    for (int hop = 1; hop < 16; hop++) begin
+      seq = ring_issue(ring_packet(1'b0, 1'b1, hop, CONTROL, 32'h1));
+      seq = ring_issue(ring_packet(1'b0, 1'b1, hop, FRAME_SIZE, random_next(3)));
+      seq = ring_issue(ring_packet(1'b0, 1'b0, hop, random_range(3, 0, 63), random_next(3)));
+      seq = ring_issue(ring_packet(1'b1, 1'b1, hop, FRAME_SIZE, random_next(3)));
+    end
+    seq = ring_issue(ring_packet(1'b1, 1'b1, 0, CONTROL, 32'h1));
+    seq = ring_issue(ring_packet(1'b1, 1'b1, 0, FRAME_SIZE, 32'h0009_0009));
+    seq = ring_issue(ring_packet(1'b1, 1'b0, 0, STATUS, 32'hFFFF_FFFF));
+    wait_ring_cycles(80);
+    expect_register(CONTROL, 32'h0, "CONTROL after passing packets");
+    expect_register(FRAME_SIZE, 32'h0005_0007, "FRAME_SIZE after passing packets");
+
+    // one packet a cycle with ring_out_ready held high
+    ring_write(FRAME_SIZE, 32'h0);
+    @(negedge ring_clk);
+    start = ring_taken;
+    for (int packet_number = 0; packet_number < 48; packet_number++) begin
+      seq = ring_issue(ring_packet(1'b0, 1'b0, packet_number % 16, packet_number % 8, 32'(packet_number)));
+    end
+    wait_ring_cycles(49);
+    taken = ring_taken - start;
+    if (taken < 48) fail($sformatf("%0d of 48 back-to-back packets taken in 49 ring cycles", taken));
+    wait_ring_cycles(8);
+
+    // back-to-back FRAME_SIZE writes: only the last reaches the core
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, 32'h0002_0004));
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, 32'h0003_0002));
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, CONTROL, 32'h1));
+    ring_wait(seq, data, lost);
+    expect_register(FRAME_SIZE, 32'h0003_0002, "FRAME_SIZE after back-to-back writes");
+    wait_ring_cycles(12);
+    push_frame(6);
+    check_now("frame after back-to-back writes");
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, 32'h0002_0003));
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, 32'h0002_0002));
+    ring_wait(seq, data, lost);
+    wait_ring_cycles(12);
+    push_frame(4);
+    check_now("frame after a second pair of writes");
+
+    // stalls on ring_out_ready with random traffic
+    ring_ready_chance = 96;
+    for (int packet_number = 0; packet_number < 400; packet_number++) begin
+      packet = ring_packet(random_range(3, 0, 7) == 0, random_range(3, 0, 1) == 1, random_range(3, 0, 3) == 0 ? 0 : random_range(3, 1, 15),
+                           random_range(3, 0, 1) == 0 ? random_range(3, 7, 63) : random_range(3, 0, 63), random_next(3));
+      // keep this slice's registers as they are
+      if (!packet[43] && packet[41:38] == 0 && packet[42] && packet[37:32] < 7) packet[42] = 1'b0;
+      seq = ring_issue(packet);
+      if (random_range(3, 0, 2) == 0) wait_ring_cycles(random_range(3, 1, 3));
+    end
+    ring_wait(seq, data, lost);
+    ring_ready_chance = 256;
+    expect_register(FRAME_SIZE, 32'h0002_0002, "FRAME_SIZE after random traffic");
+
+    // STATUS bits are set by the core and cleared by writing ones
+    push_block(random_range(3, 0, pool_entries - 1), 1'b1);
+    push_block(random_range(3, 0, pool_entries - 1), 1'b0);
+    push_block(random_range(3, 0, pool_entries - 1), 1'b1);
+    for (int tile = 1; tile < 4; tile++) push_block(random_range(3, 0, pool_entries - 1), 1'b0);
+    check_now("SOF_ERROR frame");
+    expect_register(STATUS, 32'h2, "STATUS after a frame cut by a frame start");
+
+    push_block(random_range(3, 0, pool_entries - 1), 1'b1);
+    for (int pixel = 0; pixel < 32; pixel++) push_beat({1'b0, 1'b0, 8'h55, entry_pixel(3, pixel)});
+    push_frame(4);
+    check_now("TLAST_ERROR frame");
+    expect_register(STATUS, 32'h3, "STATUS after a missing TLAST");
+
+    ring_write(FRAME_SIZE, 32'h0000_0001);
+    wait_ring_cycles(12);
+    push_frame(4);
+    check_now("SIZE_ERROR frame");
+    expect_register(STATUS, 32'h7, "STATUS after a frame size below two");
+
+    ring_write(STATUS, 32'h0000_0008);
+    expect_register(STATUS, 32'h7, "STATUS after clearing a clear bit");
+    ring_write(STATUS, 32'h0000_0000);
+    expect_register(STATUS, 32'h7, "STATUS after writing zeros");
+    ring_write(STATUS, 32'h0000_0002);
+    expect_register(STATUS, 32'h5, "STATUS after clearing SOF_ERROR");
+    ring_write(STATUS, 32'hFFFF_FFF0);
+    expect_register(STATUS, 32'h5, "STATUS after writing upper bits");
+    ring_write(STATUS, 32'h0000_0005);
+    expect_register(STATUS, 32'h0, "STATUS after clearing the rest");
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  // MAIN
+
+  initial begin
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 17'h0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 32'h0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
+    m_axis_tready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 44'h0;
+    ring_out_ready = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      history[slot] = 72'h0;
+      history_lost[slot] = 1'b0;
+      history_time[slot] = 0.0;
+    end
+    for (int slot = 0; slot < SEQ_SLOTS; slot++) begin
+      result_state[slot] = 0;
+      result_data[slot] = 32'h0;
+    end
+    for (int pixel = 0; pixel < 32; pixel++) in_pixels[pixel] = 24'h0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    for (int stream = 0; stream < 4; stream++) prng_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
+    for (int stream = 0; stream < 4; stream++) void'(random_next(stream));
+
+    for (int line = 0; line < TABLE_LINES; line++) table_mem[line] = 64'h0;
+    $readmemh("tests/cases/bench/encodings.hex", table_mem);
+    table_entries = int'(table_mem[0]);
+    pool_entries = int'(table_mem[1]);
+    if (table_entries == 0 || pool_entries == 0) begin
+      $display("BENCH FAIL %s: no vectors in tests/cases/bench", test_name);
+      $finish;
+    end
+
+    case (test_name)
+      "workload": watchdog_ns = 200000.0;
+      "stalls": watchdog_ns = 400000.0;
+      "frame": watchdog_ns = 400000.0;
+      "corner": watchdog_ns = 200000.0;
+      "resets": watchdog_ns = 1000000.0;
+      "ring": watchdog_ns = 300000.0;
+      default: begin
+        $display("BENCH FAIL %s: unknown test", test_name);
+        $finish;
+      end
+    endcase
+    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
+
+    // both resets at their minimum length from whatever state the design starts in
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(clk_period / 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    @(posedge clk);
+    checking = 1'b1;
+
+    case (test_name)
+      "workload", "stalls", "frame", "corner": run_script(test_name);
+      "resets": test_resets();
+      "ring": test_ring();
+      default: ;
+    endcase
+
+    // nothing more may come out
+    wait_quiet("end of run");
+    wait_cycles(300);
+    if (request_head != request_tail || flight_head != flight_tail) fail("ring packets still outstanding at the end");
+
+    $display("checked %0d blocks (%0d words), %0d frame closes, %0d ring packets, %0d count reads (%0d after closes)",
+             checked_blocks, checked_words, checked_closes, checked_packets, count_reads, reader_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failures", test_name, errors);
+    $finish;
+  end
+
+endmodule
