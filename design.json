@@ -64,7 +64,9 @@
       "+test=frame",
       "+test=corner",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=stalls +seed=2",
+      "+test=ring +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

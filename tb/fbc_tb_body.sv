@@ -88,6 +88,19 @@ module fbc_tb_body (
 
   // RUN STATE
 
+  // Loop bounds are variables so that the simulator keeps these loops rolled.
+  int block_pixels = 32;
+  int address_count = 64;
+  int hop_count = 16;
+  int mid_traffic_rounds = 3;
+  int size_sweep_steps = 32;
+  int close_sweep_steps = 24;
+  int ring_sweep_steps = 30;
+  int both_rounds = 2;
+  int read_attempts = 4;
+  int boundary_leads = 4;
+  real boundary_lead [4] = '{0.5, 1.25, 2.0, 3.0};
+
   string test_name = "";
   int unsigned seed = 0;
   real clk_period = 0.8417;
@@ -125,13 +138,11 @@ module fbc_tb_body (
   int gap_chance = 0;                      // out of 256
   int gap_longest = 1;
   int gap_left = 0;
-  bit drive_on = 1'b1;
   longint unsigned accepted_beats = 0;
   longint unsigned first_accept_cycle = 0;
   longint unsigned last_accept_cycle = 0;
   real first_accept_ns = 0.0;
   real last_accept_ns = 0.0;
-  longint unsigned last_accept_any = 0;
 
   // DMA SIDE
 
@@ -145,7 +156,6 @@ module fbc_tb_body (
   logic [23:0] in_pixels [32];
   bit in_first_block = 1'b0;
   bit frame_open = 1'b0;
-  bit cut_pending = 1'b0;
   bit close_at_next_block = 1'b0;
   int frame_tiles = 0;
   int frame_taken = 0;
@@ -198,7 +208,6 @@ module fbc_tb_body (
   int result_state [SEQ_SLOTS];            // 0 pending, 1 done, 2 lost in a ring reset
   int next_seq = 0;
   int ring_ready_chance = 256;
-  bit ring_drive_on = 1'b1;
   longint unsigned ring_taken = 0;
   longint unsigned ring_release_cycle = 0;
   longint unsigned first_take_after_release = 0;
@@ -215,8 +224,6 @@ module fbc_tb_body (
   logic [7:0] m_held_user;
   bit ring_hold = 1'b0;
   logic [43:0] ring_held_data;
-  int core_reset_edges = 0;
-  int ring_reset_edges = 0;
   int core_release_edges = 0;
 
   // REPORTING
@@ -289,10 +296,10 @@ module fbc_tb_body (
     int pixel;
     for (int step = 0; step < table_entries; step++) begin
       entry = (lookup_hint + step) % table_entries;
-      for (pixel = 0; pixel < 32; pixel++) begin
+      for (pixel = 0; pixel < block_pixels; pixel++) begin
         if (entry_pixel(entry, pixel) != in_pixels[pixel]) break;
       end
-      if (pixel == 32) begin
+      if (pixel == block_pixels) begin
         lookup_hint = (entry + 1) % table_entries;
         return entry;
       end
@@ -319,10 +326,6 @@ module fbc_tb_body (
 
   // INPUT TRACKER
 
-  function automatic logic [2:0] user_flags(input bit sof, input bit eof, input bit closes_previous);
-    return {closes_previous, eof, sof};
-  endfunction
-
   task automatic push_expected(input bit eof);
     int entry;
     logic [2:0] flags;
@@ -334,7 +337,7 @@ module fbc_tb_body (
                      in_pixels[0], in_pixels[31]));
       return;
     end
-    flags = user_flags(in_first_block, eof, close_at_next_block);
+    flags = {close_at_next_block, eof, in_first_block};
     in_first_block = 1'b0;
     close_at_next_block = 1'b0;
 
@@ -363,7 +366,7 @@ module fbc_tb_body (
   endtask
 
   task automatic finish_block(input int taken, input bit eof);
-    for (int pixel = taken; pixel < 32; pixel++) in_pixels[pixel] = 24'h0;
+    for (int pixel = taken; pixel < block_pixels; pixel++) in_pixels[pixel] = 24'h0;
     push_expected(eof);
     in_pixel = 0;
     if (eof) begin
@@ -551,14 +554,12 @@ module fbc_tb_body (
   always @(posedge clk) begin
     // reset rules
     if (!rst_n) begin
-      core_reset_edges++;
       core_release_edges = 0;
-      if (checking && core_reset_edges >= 1 && (s_axis_tready || m_axis_tvalid)) begin
+      if (checking && (s_axis_tready || m_axis_tvalid)) begin
         fail($sformatf("in core reset: s_axis_tready %0b, m_axis_tvalid %0b", s_axis_tready, m_axis_tvalid));
       end
       m_hold = 1'b0;
     end else begin
-      core_reset_edges = 0;
       core_release_edges++;
       if (checking && core_release_edges <= 2 && s_axis_tready) begin
         fail($sformatf("s_axis_tready high %0d cycles after the core reset, before ENABLE can have crossed", core_release_edges));
@@ -604,7 +605,7 @@ module fbc_tb_body (
   // PIXEL AND DMA DRIVERS
 
   always @(negedge clk) begin
-    if (drive_on && beat_head != beat_tail && gap_left == 0) begin
+    if (beat_head != beat_tail && gap_left == 0) begin
       s_axis_tvalid <= 1'b1;
       {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beat_queue[beat_head % BEAT_SLOTS];
     end else begin
@@ -630,7 +631,7 @@ module fbc_tb_body (
 
   task automatic push_block(input int entry, input bit sof);
     logic [31:0] tdata;
-    for (int pixel = 0; pixel < 32; pixel++) begin
+    for (int pixel = 0; pixel < block_pixels; pixel++) begin
       tdata = {8'(random_next(3)), entry_pixel(entry, pixel)};
       push_beat({sof && pixel == 0, pixel == 31, tdata});
     end
@@ -755,14 +756,11 @@ module fbc_tb_body (
     ring_cycle <= ring_cycle + 1;
 
     if (!ring_rst_n) begin
-      ring_reset_edges++;
       if (checking && (ring_in_ready || ring_out_valid)) begin
         fail($sformatf("in ring reset: ring_in_ready %0b, ring_out_valid %0b", ring_in_ready, ring_out_valid));
       end
       ring_hold = 1'b0;
     end else if (checking) begin
-      ring_reset_edges = 0;
-
       // packets leaving
       if (ring_hold && (!ring_out_valid || ring_out_data != ring_held_data)) begin
         fail($sformatf("ring_out changed while stalled: was %011h, now valid %0b %011h", ring_held_data, ring_out_valid, ring_out_data));
@@ -807,7 +805,7 @@ module fbc_tb_body (
   end
 
   always @(negedge ring_clk) begin
-    if (ring_drive_on && request_head != request_tail) begin
+    if (request_head != request_tail) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= request_packet[request_head % RING_SLOTS];
     end else begin
@@ -848,6 +846,10 @@ module fbc_tb_body (
 
   task automatic ring_reset(input int cycles);
     #(RING_PERIOD / 4.0);
+    ring_reset_now(cycles);
+  endtask
+
+  task automatic ring_reset_now(input int cycles);
     ring_rst_n = 1'b0;
     ring_reset_acts();
     repeat (cycles) @(posedge ring_clk);
@@ -912,7 +914,7 @@ module fbc_tb_body (
 
   task automatic wait_input_drained(input string where);
     longint unsigned limit;
-    limit = cycle + 200000;
+    limit = cycle + 50000;
     while (beat_head != beat_tail) begin
       @(posedge clk);
       if (cycle > limit) begin
@@ -1036,7 +1038,7 @@ module fbc_tb_body (
       @(close_event);
       if (!reader_on) continue;
       #(LAND_NS);
-      for (int attempt = 0; attempt < 4; attempt++) begin
+      for (int attempt = 0; attempt < read_attempts; attempt++) begin
         issued = $realtime;
         landed = tracker_closed;
         while (landed > 0 && history_time[landed % HISTORY] > issued - LAND_NS) landed--;
@@ -1279,7 +1281,7 @@ module fbc_tb_body (
     // core reset alone in mid-traffic, a frame start offered at release
     configure(3, 2);
     wait_ring_cycles(12);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < mid_traffic_rounds; round++) begin
       for (int frame = 0; frame < 4; frame++) push_frame(6);
       wait_cycles(random_range(3, 100, 700));
       core_reset(CORE_RESET_CYCLES);
@@ -1292,7 +1294,7 @@ module fbc_tb_body (
     end
 
     // core reset at each cycle of a FRAME_SIZE transfer, with writes before, during and after it
-    for (int step = 0; step < 32; step++) begin
+    for (int step = 0; step < size_sweep_steps; step++) begin
       write_and_time(FRAME_SIZE, sizes[step % 3], taken_ns);
       while ($realtime < taken_ns + step * clk_period) @(posedge clk);
       fork
@@ -1319,7 +1321,7 @@ module fbc_tb_body (
     // core reset at each cycle of a count transfer
     ring_write(FRAME_SIZE, sizes[2]);
     wait_ring_cycles(12);
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < close_sweep_steps; step++) begin
       closes_before = closes_total;
       push_frame(4);
       while (closes_total == closes_before) @(posedge clk);
@@ -1331,7 +1333,7 @@ module fbc_tb_body (
     end
 
     // ring reset alone in mid-traffic, with requests for this slice and for later ones
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < mid_traffic_rounds; round++) begin
       configure(3, 2);
       wait_ring_cycles(12);
       for (int frame = 0; frame < 3; frame++) push_frame(6);
@@ -1361,7 +1363,7 @@ module fbc_tb_body (
     end
 
     // ring reset at each cycle of a transfer to the core
-    for (int step = 0; step < 30; step++) begin
+    for (int step = 0; step < ring_sweep_steps; step++) begin
       write_and_time(FRAME_SIZE, sizes[step % 3], taken_ns);
       while ($realtime < taken_ns + step * clk_period) @(posedge clk);
       ring_reset(RING_RESET_CYCLES);
@@ -1372,7 +1374,7 @@ module fbc_tb_body (
     end
 
     // ring reset at each cycle of a count transfer
-    for (int step = 0; step < 30; step++) begin
+    for (int step = 0; step < ring_sweep_steps; step++) begin
       closes_before = closes_total;
       push_frame(tiles_of(size_shadow));
       while (closes_total == closes_before) @(posedge clk);
@@ -1386,8 +1388,13 @@ module fbc_tb_body (
       check_now($sformatf("ring reset %0d cycles after a close", step));
     end
 
+    // ring reset a fraction of a cycle up to three cycles before the last pixel of a block
+    for (int step = 0; step < boundary_leads; step++) begin
+      ring_reset_before_boundary(boundary_lead[step]);
+    end
+
     // both resets in mid-traffic, then everything from its reset state
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < both_rounds; round++) begin
       for (int frame = 0; frame < 3; frame++) push_frame(4);
       wait_cycles(random_range(3, 150, 500));
       seq = ring_issue(ring_packet(1'b0, 1'b0, 2, FRAME_SIZE, 32'h1234));
@@ -1398,11 +1405,44 @@ module fbc_tb_body (
       ring_wait(seq, data, lost);
       wait_ring_cycles(2);
       check_first_take($sformatf("both resets %0d", round));
-      for (int address = 0; address < 8; address++) expect_register(address, 32'h0, "register after both resets");
+      for (int address = 0; address < address_count / 8; address++) expect_register(address, 32'h0, "register after both resets");
       configure(2, 2);
       check_now($sformatf("both resets %0d", round));
       expect_register(FRAMES_CLOSED, 32'h1, "FRAMES_CLOSED after both resets and one frame");
     end
+  endtask
+
+  // The core's copy of ENABLE is a register, so the ring reset reaches the input decision at the next clk edge.
+  // Asserted more than a cycle before the last pixel of a block, it must stop the input at that boundary.
+  task automatic ring_reset_before_boundary(input real lead);
+    longint unsigned start;
+    longint unsigned taken;
+    string where;
+    where = $sformatf("ring reset %0.2f cycles before a block boundary", lead);
+    configure(2, 2);
+    wait_ring_cycles(12);
+    start = accepted_beats;
+    push_frame(4);
+    push_frame(4);
+    do @(negedge clk); while (!(accepted_beats >= start + 40 && in_pixel == 28));
+    #((3.5 - lead) * clk_period);
+    fork
+      ring_reset_now(RING_RESET_CYCLES);
+      begin
+        while (in_pixel != 0) @(negedge clk);
+        taken = accepted_beats;
+        wait_cycles(60);
+        if (accepted_beats != taken && lead > 1.0) begin
+          fail($sformatf("%s: input took %0d more pixels after the boundary", where, accepted_beats - taken));
+        end
+        if (accepted_beats != taken && lead <= 1.0) begin
+          note($sformatf("%s: one more block taken, the reset being in the boundary's own cycle", where));
+        end
+      end
+    join
+    expect_register(CONTROL, 32'h0, {where, ", CONTROL"});
+    configure(2, 2);
+    check_now(where);
   endtask
 
   // RING RUN
@@ -1418,16 +1458,16 @@ module fbc_tb_body (
     longint unsigned taken;
 
     // every address reads 0 after reset
-    for (int address = 0; address < 64; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b0, 0, address, 32'hDEAD_BEEF));
-    for (int address = 0; address < 64; address++) begin
+    for (int address = 0; address < address_count; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b0, 0, address, 32'hDEAD_BEEF));
+    for (int address = 0; address < address_count; address++) begin
       ring_wait(seqs[address], data, lost);
       if (data != 0) fail($sformatf("register %0d reads %08h after reset", address, data));
     end
 
     // all ones everywhere, then the masks read back; read-only and unused addresses ignore writes
-    for (int address = 0; address < 64; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b1, 0, address, 32'hFFFF_FFFF));
-    for (int address = 0; address < 64; address++) ring_wait(seqs[address], data, lost);
-    for (int address = 0; address < 64; address++) begin
+    for (int address = 0; address < address_count; address++) seqs[address] = ring_issue(ring_packet(1'b0, 1'b1, 0, address, 32'hFFFF_FFFF));
+    for (int address = 0; address < address_count; address++) ring_wait(seqs[address], data, lost);
+    for (int address = 0; address < address_count; address++) begin
       case (address)
         CONTROL: expected = 32'h1;
         FRAME_SIZE: expected = 32'h0FFF_0FFF;
@@ -1439,7 +1479,7 @@ module fbc_tb_body (
     ring_write(CONTROL, 32'h0);
 
     // a write followed at once by a read of the same register
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < hop_count / 2; round++) begin
       expected = random_next(3);
       seq = ring_issue(ring_packet(1'b0, 1'b1, 0, FRAME_SIZE, expected));
       seqs[0] = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAME_SIZE, 32'h0));
@@ -1449,7 +1489,7 @@ module fbc_tb_body (
 
     // requests for later slices and responses pass, and touch no register
     ring_write(FRAME_SIZE, 32'h0005_0007);
-    for (int hop = 1; hop < 16; hop++) begin
+    for (int hop = 1; hop < hop_count; hop++) begin
       seq = ring_issue(ring_packet(1'b0, 1'b1, hop, CONTROL, 32'h1));
       seq = ring_issue(ring_packet(1'b0, 1'b1, hop, FRAME_SIZE, random_next(3)));
       seq = ring_issue(ring_packet(1'b0, 1'b0, hop, random_range(3, 0, 63), random_next(3)));
@@ -1466,7 +1506,7 @@ module fbc_tb_body (
     ring_write(FRAME_SIZE, 32'h0);
     @(negedge ring_clk);
     start = ring_taken;
-    for (int packet_number = 0; packet_number < 48; packet_number++) begin
+    for (int packet_number = 0; packet_number < 3 * hop_count; packet_number++) begin
       seq = ring_issue(ring_packet(1'b0, 1'b0, packet_number % 16, packet_number % 8, 32'(packet_number)));
     end
     wait_ring_cycles(49);
@@ -1513,7 +1553,7 @@ module fbc_tb_body (
     expect_register(STATUS, 32'h2, "STATUS after a frame cut by a frame start");
 
     push_block(random_range(3, 0, pool_entries - 1), 1'b1);
-    for (int pixel = 0; pixel < 32; pixel++) push_beat({1'b0, 1'b0, 8'h55, entry_pixel(3, pixel)});
+    for (int pixel = 0; pixel < block_pixels; pixel++) push_beat({1'b0, 1'b0, 8'h55, entry_pixel(3, pixel)});
     push_frame(4);
     check_now("TLAST_ERROR frame");
     expect_register(STATUS, 32'h3, "STATUS after a missing TLAST");

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write the top-level testbench vectors in tests/cases/bench/ from the reference model.
-
-Run from anywhere: python3 tests/gen_cases.py. The output is deterministic and
-committed, so a change here or in the model shows up as a diff of the vectors.
-"""
 
 import pathlib
 import random
@@ -111,12 +106,11 @@ class Script:
             self.events.append(("beat", (tdata, tlast, tuser)))
         self.beats += 1
 
-    def block(self, pixels, sof=False, cut=32, tlast_at=31, tuser_at=None):
+    def block(self, pixels, sof=False, cut=32, tlast_at=31):
         """Send pixels[0:cut], with TLAST on pixel tlast_at (None for none)."""
         self.table.add(pixels)
         for position in range(cut):
-            tuser = (position == 0 and sof) or position == tuser_at
-            self.beat(pixels[position], position == tlast_at, tuser)
+            self.beat(pixels[position], position == tlast_at, position == 0 and sof)
 
     def frame(self, blocks):
         for position, pixels in enumerate(blocks):
@@ -512,7 +506,7 @@ def corner_blocks(rng):
             rng, lambda r: few_colour_block(r, r.choice((4, 6, 8)), 6),
             lambda p, b: b.mode == model.PALETTE and differs(p, final="argmin")))
 
-    # raw extremes
+    # extremes
     named("checkerboard", [0xFFFFFF if (p + p // 8) % 2 else 0x000000 for p in range(32)])
     named("noise", noise_block(rng))
     return corners
@@ -668,6 +662,15 @@ def frame(table, rng, pool):
     script.check()
     script.clear()
 
+    # a cut frame whose successor closes at its first block: the second close finds the first one crossing
+    body = blocks(2)
+    script.block(body[0], sof=True)
+    script.block(body[1])
+    script.block(blocks(1)[0], sof=True, cut=6, tlast_at=5)
+    script.frame(blocks(4))
+    script.check()
+    script.clear()
+
     # beats without TUSER while waiting for a frame start are dropped
     for pixel in blocks(1)[0][:7]:
         script.beat(pixel)
@@ -733,7 +736,8 @@ def corner(table, rng, pool, corners, neighbours):
 
 
 def main():
-    rng = random.Random(20261)
+    # each part draws from its own generator, so editing one run leaves the others as they are
+    rng = random.Random("pool")
     table = Table()
 
     # pool for the procedural runs: a mix of every mode
@@ -754,13 +758,13 @@ def main():
     print(f"pool: {table.pool} blocks (raw {modes[0]}, DPCM {modes[1]}, palette {modes[2]})")
 
     print("corner blocks:")
-    corners = corner_blocks(rng)
-    neighbours = strong_neighbours(rng, 48)
+    corners = corner_blocks(random.Random("corner blocks"))
+    neighbours = strong_neighbours(random.Random("neighbours"), 48)
 
-    workload(table, rng, pool)
-    stalls(table, rng, pool)
-    frame(table, rng, pool)
-    corner(table, rng, pool, corners, neighbours)
+    workload(table, random.Random("workload"), pool)
+    stalls(table, random.Random("stalls"), pool)
+    frame(table, random.Random("frame"), pool)
+    corner(table, random.Random("corner"), pool, corners, neighbours)
 
     write_hex("encodings.hex", table.lines())
     print(f"encodings: {len(table.keys)} blocks")

@@ -1,4 +1,4 @@
-module fbc_tb_engines5;
+module fbc_tb_engines7;
 
   logic        clk;
   logic        rst_n;
@@ -25,7 +25,7 @@ module fbc_tb_engines5;
   logic        ring_out_ready;
   logic [43:0] ring_out_data;
 
-  fbc #(.NUM_ENGINES(5)) dut (.*);
+  fbc #(.NUM_ENGINES(7)) dut (.*);
 
   fbc_tb_body body (.*);
 
