@@ -135,3 +135,24 @@ idle-power: $(CELL_MODELS)
 	  --window "$(POWER_RUN) --activity {activity} --activity-scope $(BENCH_TOP).dut --activity-from {start} -timeout {end}" \
 	  --power "env POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY={activity} \
 	    POWER_SCOPE=$(BENCH_TOP)/dut $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/idle_power.tcl"
+
+# SEVEN-ENGINE BENCH
+# The design's own count is five, which the sign-off bench runs. The same
+# bench body runs here against the largest accepted count, since a sign-off
+# bench may not override a parameter.
+VARIANT_DIR = $(CHECKS_DIR)/engines7
+VARIANT_TESTS ?= workload stalls frame corner resets ring
+VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_engines7.sv \
+  --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: test-engines7
+test-engines7: $(CELL_MODELS)
+	mkdir -p $(VARIANT_DIR)
+	@for test in $(VARIANT_TESTS); do \
+	  log=$(VARIANT_DIR)/$$test.log; \
+	  timeout $(CHECK_TIMEOUT) $(VARIANT_RUN) +test=$$test > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^ *Time:' $$log | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	    tail -n 5 $$log; echo "test-engines7: run $$test failed (exit $$status), see $$log"; exit 1; \
+	  fi; \
+	  echo "test-engines7: run $$test passed"; \
+	done
