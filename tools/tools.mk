@@ -13,7 +13,18 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/fbc.v
 SYNTH_LOG = $(SYNTH_DIR)/synth.log
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILES) $(RTL_FILES) design.json
+# Synthesis runs again only when the content of its inputs changes: the key
+# hashes the tool's version, the script, the constraints, the RTL and the
+# engine count, and its file is rewritten only when the hash differs.
+SYNTH_KEY = $(SYNTH_DIR)/synth.key
+
+$(SYNTH_KEY): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@set -o pipefail; { $(SYNTH) --version 2>&1 | head -n 1; echo "engines $(or $(NUM_ENGINES),default)"; \
+	   sha256sum tools/synth.tcl $(SDC_FILES) $(RTL_FILES) | cut -c1-64; } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	@echo "synthesis: $(SYNTH_NETLIST)"
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
