@@ -33,7 +33,7 @@ $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: bench place equiv early floorplan-check slvt-check
+test: model-test bench place equiv early floorplan-check slvt-check
 
 .PHONY: bench
 bench:
@@ -81,8 +81,48 @@ FINAL_GDS ?= build/pnr/final.gds
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/fbc
+	$(MAKE) own-checks
+
+# What the sign-off command does not measure: floorplan rules, SLVT share,
+# clock skew and insertion delay, scan shift through every chain on the final
+# netlist, the four-state reset check, the engine-count range, the
+# seven-engine bench and the idle power ratio.
+.PHONY: own-checks
+own-checks: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
+	$(MAKE) layout
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck test-elab test-engines7
+	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef
+
+# MODEL
+
+.PHONY: model-test
+model-test:
+	python3 -B -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models at SS and FF, netlist, parasitics and the
+# functional constraints, from the final database, one corner a session.
+VIEW_DIR = build/views
+VIEW_RUN = FLOW_IN=$(PNR_DIR)/final.odb VIEW_SPEF=$(PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
+  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_DIR) $(PNR) -no_init -exit -threads 4 flow/views.tcl
+
+.PHONY: views
+views: $(FINAL_GDS) $(PNR_DIR)/final.odb
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow $(VIEW_RUN) > $(VIEW_DIR)/slow.log 2>&1 || { tail $(VIEW_DIR)/slow.log; exit 1; }
+	VIEW_CORNER=fast $(VIEW_RUN) > $(VIEW_DIR)/fast.log 2>&1 || { tail $(VIEW_DIR)/fast.log; exit 1; }
+	cp $(FINAL_GDS) $(VIEW_DIR)/fbc.gds
+	cp $(PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef
+	ls -l $(VIEW_DIR)
+
+# README PICTURE
+# The routed layout drawn by the flow, reduced for the README.
+.PHONY: readme-picture
+readme-picture: $(FINAL_PICTURE)
+	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
 
 .PHONY: clean
 clean:

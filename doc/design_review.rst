@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan later added cases C1 to C3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan later added cases C1 to C3. Every case held for the plan and was fixed there before the RTL was written; the tests named below pass on the current design. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The plan was reviewed before design work by reviewers who had only the statement
      - With five engines, block k+5 arrives while block k is in its final pass. Seeds written straight into the centroids would code block k against block k+5's pixels.
      - high
      - A separate seed bank, copied into the centroids when the first pass starts.
-     - The five-engine elaboration of the bench (``make test-engines5``) with neighbouring blocks that differ strongly. Engine occupancy assertion of 160 cycles.
+     - The design has five engines, so every bench run covers this case; run ``corner`` has neighbouring blocks that differ strongly. ``make test-engines7`` runs the same tests at seven engines. The engine's occupancy assertion (160 cycles) holds in every run.
    * - R3
      - Closing the per-frame counts when the input's tile count reaches the frame size misses the last blocks, whose modes are known about 190 cycles later. A 2 x 2 frame closes with zero counts.
      - high
@@ -82,4 +82,4 @@ The plan was reviewed before design work by reviewers who had only the statement
      - A ring reset discards the packet held in the slice, although the plan said that a slice in reset loses no packet, so a master without a timeout hangs.
      - medium
      - The specification states that a ring reset discards packets held in the slice, and that the master must drain the ring first or time out and repeat.
-     - Run ``resets``: a packet held in the slice under ``ring_out_ready`` low when ``ring_rst_n`` falls is not sent after release.
+     - Run ``resets``: ring resets in mid-traffic with ``ring_out_ready`` stalls, in which every packet that the slice holds when ``ring_rst_n`` falls is counted as lost, and any packet that leaves after the release must match a request still in flight.

@@ -1,0 +1,229 @@
+==================
+Uvarovite-FBC plan
+==================
+
+Uvarovite-FBC is the lossless frame-buffer block compressor of a TV and monitor scaler. It takes XRGB8888 pixels in 8x4 tile order, one per clock, codes each 32-pixel tile (a block) as raw, YCoCg-R DPCM and 8-entry palette, and sends the smallest on a 64-bit AXI4-Stream to the write DMA. The SoC carries two identical instances, one per graphics plane. We harden it as one flat macro on ASAP7 at 1.188 GHz, the 4K120 pixel clock, signed off at SS (0.63 V, 100 C) with 5% OCV and with hold also checked at FF.
+
+What is seen at the ports and in the registers is specified in the interface specification. This document gives the structure behind it, the clocking, the floorplan and the derivation of the main sizes.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 841.7 ps (1.188 GHz), setup uncertainty 25 ps, hold 8 ps
+   * - Ring clock ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - Throughput
+     - one pixel per clock sustained
+   * - Pixel input delay
+     - 320 ps (the blender abuts)
+   * - Compressed output delay
+     - 420 ps (the DMA sits across a channel)
+   * - Ring input and output delay
+     - 2.25 ns
+   * - Vt mix
+     - LVT unrestricted, SLVT at most 25% of cells
+   * - Idle power
+     - standard-cell power with the clock running and no input for 2,000 cycles at most 15% of the sustained figure
+   * - Outline
+     - rectangle, 1.6:1, wide east-west, 54% starting utilization
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - at most 3% per rail
+   * - Size
+     - about 47,000 cells and eight SRAM macros
+
+Units
+=====
+
+Data flows from the pixel input on the west edge to the compressed output on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Module
+     - Clock
+     - Function
+   * - ``fbc_input``
+     - free
+     - Skid buffer, pixel and tile counters, framing checks and zero padding, block slot allocation, dispatch of block k to engine k mod N, engine wake-up
+   * - ``fbc_dpcm``
+     - gated
+     - YCoCg-R on the fly, left and above prediction, three residual widths per block
+   * - ``fbc_raw_store``
+     - free control, gated data
+     - Packs 8 pixels into one 256-bit row, 4 rows a block, 16 block slots, read port for the packer
+   * - ``fbc_engine`` (x N)
+     - gated
+     - Seed bank, clustering, final coding pass, residual width, candidate record
+   * - ``fbc_candidates``
+     - free control, gated data
+     - Assembles each engine's record into 2 rows a block (palette and width, index map)
+   * - ``fbc_decide``
+     - free
+     - Takes blocks in order, compares the three sizes, queues a packer job
+   * - ``fbc_packer``
+     - gated
+     - Rebuilds the winner's payload from the raw block, two pixels a cycle
+   * - ``fbc_output``
+     - free
+     - Skid buffer, TUSER and TLAST, per-mode counts, frame close
+   * - ``fbc_ring``
+     - ``ring_clk`` and free
+     - Ring node, registers, both crossings to the core
+   * - wrappers
+     - 
+     - ``fbc_sram_2p64x64``, ``fbc_sram_1p64x256``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``, the only modules that name kit cells or macros
+
+``NUM_ENGINES`` sets the engine count. Five engines are the fewest that sustain one pixel per clock, because an engine takes up to 160 cycles a block and receives one block in N, every 32N cycles. The RTL refuses to elaborate outside 5 to 7.
+
+Block slots
+-----------
+
+A block slot (0 to 15) is allocated at a block's first pixel and names the block's raw rows, candidate rows and DPCM result. It is freed when the packer has read the block's last row, so at most 16 blocks are in flight. The slot also carries the block's start-of-frame and end-of-frame marks from the input to the output stage, because a block's mode is known only about 190 cycles after its last pixel.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - one in each engine
+     - ``fakeregfile_64x64``, 1R1W
+     - 8.36 x 28.0
+     - two blocks of 32 pixels, word = {index[2:0], R, G, B}
+   * - raw store
+     - ``fakeram7_64x256``, 1RW
+     - 33.25 x 46.8
+     - 16 raw blocks of 4 rows of 8 pixels
+   * - candidate store
+     - ``fakeram7_64x256``, 1RW
+     - 33.25 x 46.8
+     - 16 candidate records of 2 rows
+
+The kit ships no usable simulation model for either macro, so ``sim/`` holds our own behavioural models with the pins of the abstracts. The macros' Liberty has a typical view only, so timing through them carries a 10% derate, and every figure that rests on them is an estimate.
+
+Palette engine
+==============
+
+Block k goes to engine k mod N and is written into regfile half (k div N) mod 2 as it arrives. The seeds (pixels 0, 4, ..., 28) are captured into a seed bank on the way in, and copied into the centroids when the first pass starts, because with five engines the next block's seeds arrive during the final pass of the current one.
+
+Each pass reads one pixel a cycle. An assignment pass runs the regfile read, eight L1 distance units, an argmin tree with ties to the lower index, and the registered cluster index. The registered index selects one of eight running sums per channel (13 bits) and a count (6 bits), which are read, added and written back in one cycle, and the pixel's word is written back with its new index. After each of the two assignment passes the centroids are updated to floor((2s + c) / (2c)). The final pass reads each pixel with its stored index and codes it against that cluster's updated centroid, with no distance or argmin, tracking the block's residual width and collecting the index map.
+
+The budget from the start of the first pass to the record handed on is 160 cycles, and the turnaround between passes, from the last accumulate to the first of the next pass, is at most 26 cycles including the 24 divisions. The engine's latency is fixed, so records leave in block order and the decision needs no reorder buffer.
+
+The cluster-sum loop (index register, 8:1 select, 13-bit add, write enable) is the tightest path of the design. If placed timing at SS misses it, the fallback is a carry-save running sum resolved during turnaround, which keeps the function and the cycle count.
+
+Clocks and resets
+=================
+
+``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. An engine's gate opens at least two cycles before its block's first pixel and stays open until its record is handed on. Every root gate enable is ORed with the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores.
+
+Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
+
+Crossings
+=========
+
+All crossings use two-flop synchronizers behind ``fbc_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``ENABLE`` with ``FRAME_SIZE``
+     - ring to core
+     - Holding register loaded with the programmed pair whenever no transfer is pending and the two differ, toggle request synchronized, pair taken as qualified data. Restarts after a reset of either domain.
+   * - Counts, ``FRAMES_CLOSED`` and status
+     - core to ring
+     - Snapshot register loaded at a frame close, toggle request and acknowledge, snapshot taken as qualified data.
+   * - Resets
+     - both ways
+     - ``fbc_reset_sync`` in the receiving domain.
+
+Scan
+====
+
+The flow swaps every flop for its scan twin after the floorplan and stitches chains by placement after the first global placement. Chains are kept per clock domain, so no lockup latches are needed: 16 chains in ``clk`` and one in ``ring_clk``, balanced to about 500 flops. Reset and crossing synchronizers stay out of the chains. Each chain begins and ends on free-running flops near the south scan pins. ``scan_en`` gets its own buffer tree. In ``func`` the constraints hold ``scan_en`` and ``scan_mode`` at 0, and in ``shift`` at 1. ``scan_out`` is observed only in ``shift``, so in ``func`` it carries a false path.
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze from the synthesized area of the five-engine design. The core area is the cell area with 10% added for scan, plus the macros, over the 54% starting utilization, at 1.6:1. The core starts and ends on a common step of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both, which brings the aspect to 1.58.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cell area after synthesis
+     - 6,273.6 um2
+   * - With 10% for scan
+     - 6,901.0 um2
+   * - Macros (5 regfiles, 2 stores)
+     - 4,282.6 um2
+   * - Core at 54%
+     - 20,710 um2
+   * - Core
+     - 180.90 x 114.48 um
+   * - Die, with a 2.16 um margin
+     - 185.22 x 118.80 um (22,004 um2)
+
+Data flows from west to east:
+
+- West band (12 um): input stage and DPCM coder, beside the pixel pins.
+- Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine.
+- East band (55 um): the raw store flush with the south edge and the candidate store at the north edge, both at the east edge with their pin edges facing west, so the packer sits between the engines and their pins. The output stage and the compressed-stream pins use the channel between the two stores.
+
+Every macro has a 1.08 um halo, and a 4.32 um channel on its pin edge that placement keeps free for access wires and hold buffers. The pixel pins are on the west edge and the compressed stream on the east edge, both on M4 and M6. The ring pins are on the north edge on M5, near the ring slice, and ``clk`` enters at the centre of the south edge, beside the reset and scan pins. Signals use M2 to M7.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 straps every 21.6 um and M9 straps every 10.8 um, which are the block's supply pins. The drop limit is 3% a rail. Sign-off loads the grid with each macro's Liberty power at 1.188 GHz (1.345 pJ per clock edge, about 3.2 mW a clock pin) plus the stated 2 mW a regfile and 5 mW a store, which is 8.4 mW a regfile and 8.2 mW a store, and about 25 mW of cells.
+
+- A regfile draws about 13 mA from 8.4 x 28 um. Fed only by the one or two core M5 straps that cross it, the placed design dropped 38 mV there, so each regfile gets M5 straps of its own every 1.08 um.
+- A store draws about 13 mA over 33 x 47 um and is crossed by six core M5 straps.
+- Cells draw about 3 uA/um2 on rails every 0.54 um, fed by M5 every 5.4 um, which costs 0.2 mV along a rail and 0.4 mV in the M2 to M5 stack.
+
+The via arrays between M6 and M9 use wider cut pitches than the generator picks, since its defaults break the V6 spacing rule and the GDS wire check.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at 841.7 ps
+   * - Pixel input
+     - 320 ps outside, 497 ps inside after 25 ps of uncertainty
+   * - Compressed output
+     - 420 ps outside, 397 ps inside
+   * - Ring ports (5 ns)
+     - 2.25 ns outside, 2.73 ns inside
+   * - Cluster-sum loop
+     - one cycle: index register, 8:1 select, 13-bit add, write enable
+   * - Crossings
+     - a maximum delay of one core period (841.7 ps) in each direction, with no hold check
+
+The 5% OCV derates apply early and late to cells and wires, and 10% to the macros, whose Liberty has a typical view only.
