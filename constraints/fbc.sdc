@@ -42,9 +42,11 @@ if {$mode eq "func"} {
   # Shift mode: the resets come straight from the pins.
   set_case_analysis 1 [get_ports scan_mode]
 } else {
-  # scan_mode is static and changes only between test sessions, so the
-  # layout flow gives its paths no timing. Sign-off holds it in each mode.
-  set_false_path -from [get_ports scan_mode]
+  # Layout flow: scan_mode is static and changes only between test sessions,
+  # so it is held at 0 here. Otherwise the reset bypass, a path of shift mode
+  # at 10 ns, is timed from rst_n at the functional period. scan_en stays free
+  # so that shift paths get hold repair. Sign-off holds both in each mode.
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # ON-CHIP VARIATION

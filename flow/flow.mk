@@ -97,3 +97,48 @@ layout-placed: $(PNR_DIR)/8_placed.odb
 place-timing: $(PLACED_TIMING)
 place: $(PNR_DIR)/8_placed.odb $(PLACED_TIMING)
 layout-picture: $(LAYOUT_PICTURE)
+
+# CLOCK TREE TO GDS
+
+include tools/pnr.mk
+
+$(eval $(call layout_stage,9_cts,8_placed,cts,CORNERS PLACEMENT CTS,$(PNR_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,10_repair,9_cts,repair,CORNERS PLACEMENT CTS REPAIR SCAN,$(PNR_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,11_route,10_repair,route,CORNERS CTS REPAIR ROUTING,$(PNR_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,12_eco,11_route,eco,CORNERS CTS ROUTING ECO,$(PNR_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,final,12_eco,finish,CORNERS ECO FINISH,$(PNR_SDC) $(PNR_HOOKS) flow/gds.py))
+
+FINAL_NETLIST = $(PNR_DIR)/final.v
+FINAL_GDS = $(PNR_DIR)/final.gds
+FINAL_PICTURE ?= $(PNR_DIR)/final.png
+
+$(FINAL_NETLIST) $(FINAL_GDS): $(PNR_DIR)/final.odb
+	@test -f $@ || { echo "$@ is missing: remove $< and run the final stage again"; exit 1; }
+
+$(FINAL_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PNR_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# CLOCK REPORT
+
+# Insertion delay and skew of the tree, from the tree stage or the final database.
+CLOCK_STAGE ?= final
+
+$(PNR_REPORTS)/clock_report_%.txt: $(PNR_DIR)/%.odb scripts/clock_report.tcl
+	@echo "layout: clock report of $*"
+	@FLOW_IN=$< FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_REPORTS) CLOCK_REPORT=clock_report_$*.txt \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(PNR_DIR)/clock_report_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PNR_DIR)/clock_report_$*.log; exit 1; }
+	@sed -n '1,/^$$/d; /^Latency/q; p' $@
+
+# TARGETS
+
+.PHONY: cts repair route eco final layout clock-report
+cts: $(PNR_DIR)/9_cts.odb
+repair: $(PNR_DIR)/10_repair.odb
+route: $(PNR_DIR)/11_route.odb
+eco: $(PNR_DIR)/12_eco.odb
+final: $(PNR_DIR)/final.odb $(FINAL_NETLIST) $(FINAL_GDS)
+clock-report: $(PNR_REPORTS)/clock_report_$(CLOCK_STAGE).txt
+layout: final $(FINAL_PICTURE) $(PNR_REPORTS)/clock_report_9_cts.txt $(PNR_REPORTS)/clock_report_final.txt

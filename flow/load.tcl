@@ -73,3 +73,93 @@ proc um {value} {
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# CORNERS
+
+# From the clock tree on, setup is timed at the slow corner and hold at the fast one
+# as well. The SRAMs' single typical view is read into both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_corner_stage {} {
+  read_corner_libraries
+  read_db $::env(FLOW_IN)
+}
+
+# Behind the tree the clocks are propagated, and the port budgets count from the
+# registers' mean clock arrival, as at sign-off.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Cells without taps and fill, and utilization as cells, taps and macros over the core.
+proc design_area {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used_area [expr {$used_area + $area}]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  return [format "%d cells, %.1f um2 of cells, utilization %.1f%%" $cells $cell_area [expr {100 * $used_area / $core_area}]]
+}
+
+proc report_stage_timing {stage} {
+  set lines [list \
+    [format "setup WNS %7.1f ps  TNS %9.1f ps  (slow)" \
+       [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]] \
+    [format "hold  WNS %7.1f ps  TNS %9.1f ps  (fast)" \
+       [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]] \
+    [format "hold  WNS %7.1f ps  TNS %9.1f ps  (slow)" \
+       [sta::worst_slack -min -corner slow] [sta::total_negative_slack -min -corner slow]] \
+    [format "slew %d, capacitance %d, fanout %d violations" [sta::max_slew_violation_count] \
+       [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]] \
+    [design_area]]
+  puts [join $lines \n]
+  set report [open [report_file ${stage}_timing.txt] w]
+  puts $report [join $lines \n]
+  close $report
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > [report_file ${stage}_setup.rpt]
+  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > [report_file ${stage}_hold.rpt]
+}
+
+# TOOL HOOKS
+
+# A tool may add steps or options of its own from the file named in FLOW_HOOKS. A hook
+# that is not defined there does nothing and adds no options.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc hook {name args} {
+  if {[info commands ::hook_$name] eq ""} {
+    return {}
+  }
+  return [::hook_$name {*}$args]
+}

@@ -96,18 +96,19 @@ place_aligned $store(candidate) $store_x [expr {$core_y1 - $store_height}] -1
 
 # ENGINE COLUMNS
 
-# The k-th engine takes column k / 2, on the south edge when k is even and the north edge
-# when odd. Its regfile sits at the east side of the column with its pins facing the
-# column's logic.
+# The k-th engine takes column k / n, for n engines a column, on the south edge when k is
+# even and the north edge when odd. Its regfile sits at the east side of the column with
+# its pins facing the column's logic.
 set engine_count [llength $regfiles]
-set columns [expr {($engine_count + 1) / 2}]
+set per_column $macros(engines_per_column)
+set columns [expr {($engine_count + $per_column - 1) / $per_column}]
 set column_x0 [expr {$core_x0 + $macros(west_band)}]
 set column_width [expr {($core_x1 - $macros(east_band) - $column_x0) / $columns}]
 
 set order 0
 foreach entry $regfiles {
   lassign $entry index prefix inst
-  set column [expr {$order / 2}]
+  set column [expr {$order / $per_column}]
   set north [expr {$order % 2}]
   incr order
   set width [um [[$inst getMaster] getWidth]]
@@ -158,6 +159,23 @@ foreach inst $macro_insts {
   set y1 [expr {min($core_y1, [um [$box yMax]] + $halo)}]
   set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft
+}
+
+# EMPTY ENGINE SLOTS
+
+# With an odd engine count the last column has no north engine. The placer would spread
+# the neighbouring engine into that free half, so global placement keeps out of it; the
+# taps there stay, and repair buffers may still be legalized into it.
+set slots [expr {$columns * $per_column}]
+if {$per_column == 2 && $engine_count < $slots} {
+  # It starts one halo east of the column edge, clear of the end cells beside the
+  # neighbouring regfile.
+  set left [expr {$column_x0 + ($columns - 1) * $column_width + $macros(halo)}]
+  set right [expr {$column_x0 + $columns * $column_width}]
+  set middle [expr {($core_y0 + $core_y1) / 2}]
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $middle] [dbu $right] [dbu $core_y1]]
+  $blockage setSoft
+  puts [format "empty engine slot %.2f %.2f %.2f %.2f kept free in global placement" $left $middle $right $core_y1]
 }
 
 # ROWS AND TAPS

@@ -59,6 +59,13 @@ set macros(west_band) 12.0
 set macros(east_band) 55.0
 
 set macros(engine_pattern) {^(.*u_engine[^./]*)[./]}
+
+# Engines in each column, north and south of the pixel bus. With five engines the third
+# column's north half has no engine; the engine beside it spread its logic there (47% of
+# its registers stayed in its own half column), so global placement keeps out of that
+# half, which left 84% of that engine's registers in its own column. One engine a column was tried as well: the 23 um columns let every engine
+# spread into its neighbours (35 to 55% of registers in their own column).
+set macros(engines_per_column) 2
 set macros(raw_pattern) {*raw*}
 set macros(candidate_pattern) {*cand*}
 
@@ -83,7 +90,9 @@ set pins(south) {clk rst_n scan_en scan_mode scan_in* scan_out*}
 set pins(horizontal_layers) {M4 M6}
 set pins(vertical_layers) {M5}
 set pins(west_pitch) 0.96
-set pins(east_pitch) 0.24
+# Pins that would meet a strap move on by tracks, so the east pitch leaves room in the
+# channel between the stores for those moves.
+set pins(east_pitch) 0.192
 set pins(north_pitch) 0.192
 set pins(south_pitch) 0.48
 
@@ -94,30 +103,32 @@ set pins(south_pitch) 0.48
 # store) and about 30 mW of cells, so the macros set the pitches. Per net:
 #   cells: 3 uA/um2 on rails every 0.54 um, fed by M5 every 5.4 um: 0.2 mV along the rail
 #   and 0.4 mV in the M2-M5 stack.
-#   M6 every 5.4 um, fed through M6-M9 stacks by the M9 pins every 21.6 um. M8 runs
+#   M6 every 5.4 um, fed through M6-M9 stacks by the M9 pins every 10.8 um. M8 runs
 #   between the M6 straps, clear of the stacks, and under 1 um wide, since wider M8
 #   needs 1 um of space that does not fit there.
 #   regfile: 13 mA from 8.4 x 28 um. Over the one or two core M5 straps that cross it the
 #   placed design dropped 38 mV, so each regfile gets M5 straps of its own every 1.08 um.
 #   store: 13 mA over 33 x 47 um, crossed by six core M5 straps.
-# After placement this gives 15 mV at a regfile, 6 mV at a store and 8 mV at a cell.
+# After placement the worst drop is 10 mV, where M9 every 21.6 um gave 19 mV at a regfile.
 set grid(rails) {M1 M2}
 set grid(rail_width) 0.018
 set grid(M5) {width 0.12 pitch 5.4 offset 0.3 spacing 0.072}
 set grid(M6) {width 0.288 pitch 5.4 offset 0.513 spacing 0.096}
 set grid(M8) {width 0.96 pitch 21.6 offset 2.7 spacing 0.5}
-set grid(M9) {width 1.6 pitch 21.6 offset 5.4 spacing 1.0}
+set grid(M9) {width 1.6 pitch 10.8 offset 5.4 spacing 1.0}
 set grid(pin_layer) M9
 set grid(regfile_M5) {width 0.12 pitch 1.08 offset 0.3 spacing 0.42}
 set grid(regfile_halo) 0.5
 
 # Via arrays between M6 and M7 and between M8 and M9 need wider cut pitches than
-# the generator picks, or they break V6 spacing and the GDS wire check.
+# the generator picks, or they break V6 spacing and the GDS wire check. The M6-M9
+# stacks take a single column of cuts under the 1.6 um M9 straps, because four columns
+# made M7 pads 1.3 um wide, over the deck's 0.64 um limit for M7 (M7.W.2).
 set grid(connects) {
   {M1 M2 {}}
   {M2 M5 {}}
   {M5 M6 {}}
-  {M6 M9 {0.34 0.114}}
+  {M6 M9 {1.6 0.114}}
   {M8 M9 0.114}
 }
 set grid(macro_connect) {M4 M5}
@@ -149,7 +160,9 @@ set scan(port_buffer) BUFx2_ASAP7_75t_L
 
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
-set place(density) 0.60
+# A target of 0.65 keeps each engine's logic closer to its regfile than 0.60 did: the
+# worst engine kept 71% of its registers in its own column, against 69%.
+set place(density) 0.65
 
 # TIMING
 
@@ -163,3 +176,70 @@ set timing(paths) 20
 set check(utilization_tolerance) 0.05
 set check(engine_share_min) 0.70
 set check(column_density_max) 0.70
+
+# CORNERS
+
+set fast_libs [lmap lib $slow_libs {string map {_SS_nldm_ _FF_nldm_} $lib}]
+
+# CTS
+
+set cts(port_buffer) BUFx2_ASAP7_75t_L
+
+# Clock wires are estimated as M5, where the trunks run (19 ohm/um), and not at the
+# platform's mean of 51 ohm/um.
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(buffers) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(max_skew) 30.0 ;# ps
+
+# Each SRAM clock pin loads 25 fF, and a regfile has two.
+set cts(sram_buffer) BUFx12f_ASAP7_75t_L
+
+# A clock net that reaches this many registers or fewer straight from its port or gate
+# gets a buffer of its own, since the tree builder may leave it bare.
+set cts(small_clock) 10
+
+# REPAIR
+
+# Hold is repaired at both corners with a margin, since flat timing across a hierarchy
+# read hold inside a block some 5 ps worse than the block alone.
+set repair(setup_margin) 5.0
+set repair(hold_margin) 10.0
+
+# ROUTING
+
+# With no adjustment the global routes fill M2 to 10%, M3 to 17% and M4 to 20% of their
+# tracks, but the gcells just west of the two stores, where their 256-bit buses meet the
+# packer at the mouth of the output channel, ask for 103% of what detailed routing fills
+# with ease. Detailed routing needs M2 for the cells' pin access, so half of it is held
+# back and less above. That converges with no overflow and 96% at the tightest gcell.
+# Flat adjustments of 0.25 and 0.5 left one and 115 gcell edges over.
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
+
+# Detailed routing starts only from global routes with timing nearly met.
+set route(setup_limit) -20.0
+set route(hold_limit) -5.0
+
+# ECO
+
+# The routed design is timed on extracted wires at both corners, and what still misses
+# is repaired in place and routed again.
+set eco(rules) $platform_dir/rcx_patterns.rules
+set eco(setup_margin) 2.0
+set eco(hold_margin) 5.0
+
+# FINISH
+
+# A gap takes fillers of its neighbours' threshold voltage.
+set finish(fillers) {}
+set finish(cell_gds) {}
+foreach vt {L R SL} {
+  lappend finish(fillers) FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+  lappend finish(cell_gds) $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set finish(layer_tech) $platform_dir/KLayout/asap7.lyt
+
+# Neither SRAM has a layout in the kit, so both stay empty cells in the GDS.
+set finish(allow_empty) {^fake(ram|regfile).*}

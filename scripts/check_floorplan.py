@@ -206,6 +206,8 @@ def check_outline(design, masters, settings, results):
         if master is None:
             raise Unreadable(f"no LEF for {component['master']}")
         area = master["width"] * master["height"]
+        if master["class"] == "CORE SPACER":
+            continue
         if master["class"].startswith("BLOCK"):
             macros += area
         else:
@@ -214,7 +216,7 @@ def check_outline(design, masters, settings, results):
     goal = float(floorplan["utilization"])
     tolerance = float(settings["check"]["utilization_tolerance"])
     results.check("outline", abs(utilization - goal) <= tolerance,
-                  f"utilization {100 * utilization:.1f}% (cells {cells:.0f} um2 with taps, macros {macros:.0f} um2) "
+                  f"utilization {100 * utilization:.1f}% (cells {cells:.0f} um2 with taps and without fill, macros {macros:.0f} um2) "
                   f"against {100 * goal:.0f}% +- {100 * tolerance:.0f}")
 
 
@@ -318,7 +320,8 @@ def check_macros(design, masters, settings, results):
     # the engine's own cells.
     west = float(macro_settings["west_band"])
     east_band = float(macro_settings["east_band"])
-    columns = (len(regfiles) + 1) // 2
+    per_column = int(macro_settings.get("engines_per_column", 2))
+    columns = (len(regfiles) + per_column - 1) // per_column
     column_x0 = core[0] + west
     column_width = (core[2] - east_band - column_x0) / max(columns, 1)
     middle = (core[1] + core[3]) / 2
@@ -334,7 +337,7 @@ def check_macros(design, masters, settings, results):
         name, prefix = regfiles[index]
         box = boxes[name]
         component = placed[name]
-        column, north = order // 2, order % 2
+        column, north = order // per_column, order % 2
         left = column_x0 + column * column_width
         right = left + column_width
         gap = core[3] - box[3] if north else box[1] - core[1]
@@ -343,8 +346,14 @@ def check_macros(design, masters, settings, results):
                       f"engine {index} regfile: column {column}, {gap:.3f} um from the {'north' if north else 'south'} edge")
         edge = pin_edge(masters[component["master"]], component["orient"])
         cells = cells_of.get(prefix, [])
-        region = (left, middle if north else core[1], right, core[3] if north else middle)
-        share = sum(1 for x, y, _ in cells if region[0] <= x < region[2] and region[1] <= y < region[3]) \
+        # The plan keeps an engine's logic within its column; density is held per engine slot.
+        column_region = (left, core[1], right, core[3])
+        if per_column == 1:
+            region = column_region
+        else:
+            region = (left, middle if north else core[1], right, core[3] if north else middle)
+        share = sum(1 for x, y, _ in cells
+                    if column_region[0] <= x < column_region[2] and column_region[1] <= y < column_region[3]) \
             / max(len(cells), 1)
         shares.append((index, share))
         if cells:
@@ -358,7 +367,7 @@ def check_macros(design, masters, settings, results):
         area = 0.0
         for other in components.values():
             master = masters[other["master"]]
-            if other["x"] is None or master["class"].startswith("BLOCK"):
+            if other["x"] is None or master["class"].startswith("BLOCK") or master["class"] == "CORE SPACER":
                 continue
             x = other["x"] + master["width"] / 2
             y = other["y"] + master["height"] / 2
@@ -375,13 +384,13 @@ def check_macros(design, masters, settings, results):
         densities.append((index, area / free))
     least = float(settings["check"]["engine_share_min"])
     results.check("columns", bool(shares) and min(share for _, share in shares) >= least,
-                  "share of each engine's registers in its own half column: "
+                  "share of each engine's registers in its own column: "
                   + ", ".join(f"{index}: {100 * value:.0f}%" for index, value in shares)
                   + f" (at least {100 * least:.0f}%)")
     limit = float(settings["check"]["column_density_max"])
     worst = max(densities, key=lambda entry: entry[1])
     results.check("columns", worst[1] <= limit,
-                  "placed density of each engine's half column: "
+                  "placed density of each engine's slot in its column: "
                   + ", ".join(f"{index}: {100 * value:.0f}%" for index, value in densities)
                   + f" (at most {100 * limit:.0f}%)")
 
@@ -491,21 +500,24 @@ def check_scan(design, masters, settings, results):
         return None
 
     def passes(inst):
-        return re.match(r"(BUF|HB|INV)", components[inst]["master"]) is not None
+        return re.match(r"(BUF|HB|INV|CKINV)", components[inst]["master"]) is not None
 
     # Clock source and gating of a register.
     cache = {}
 
+    # A net is gated when a clock gate lies between it and the clock's source, so a
+    # trunk net above the gates stays free-running for the registers that it feeds.
     def clock_of(inst):
         net = net_of.get((inst, "CLK"))
-        gated = False
+        upstream_gated = False
         seen = []
+        gates_above = []
         while net is not None:
             if net in cache:
-                source, was_gated = cache[net]
-                gated = gated or was_gated
+                source, upstream_gated = cache[net]
                 break
             seen.append(net)
+            gates_above.append(False)
             port = [pin for kind, pin in nets.get(net, []) if kind == "PIN"]
             if port:
                 source = port[0]
@@ -516,7 +528,7 @@ def check_scan(design, masters, settings, results):
                 break
             cell = components[found[0]]["master"]
             if cell.startswith("ICG"):
-                gated = True
+                gates_above[-1] = True
                 net = net_of.get((found[0], "CLK"))
             elif passes(found[0]):
                 net = net_of.get((found[0], "A"))
@@ -525,9 +537,11 @@ def check_scan(design, masters, settings, results):
                 break
         else:
             source = None
-        for net_name in seen:
-            cache[net_name] = (source, gated)
-        return source, gated
+        gated = upstream_gated
+        for index in range(len(seen) - 1, -1, -1):
+            gated = gated or gates_above[index]
+            cache[seen[index]] = (source, gated)
+        return cache[seen[0]] if seen else (source, upstream_gated)
 
     # Each chain from its scan input through buffers, SI and QN to its scan output.
     chains = []
