@@ -37,7 +37,7 @@ test: model-test bench place equiv early floorplan-check slvt-check
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 # The last netlist of the flow has stitched chains, so its scan outputs are
 # left out of the comparison.
