@@ -61,10 +61,12 @@ xcheck: xcheck-rtl
 	  echo "xcheck: no netlist at $(XCHECK_NETLIST), so only the RTL was checked"; \
 	fi
 
-xcheck-rtl:
+# Kit cells that the RTL names, such as the reset bypass, come from the cell
+# library, which yields to the testbench's own clock gate model.
+xcheck-rtl: $(CELL_MODELS)
 	mkdir -p $(XCHECK_DIR)
 	$(call checked_run,$(XCHECK_DIR)/rtl.log,XCHECK PASS, \
-	  $(SIM) sim $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv -DXCHECK_RTL \
+	  $(SIM) sim $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv -f $(CELL_LIBRARY) -DXCHECK_RTL \
 	  $(if $(NUM_ENGINES),-DXCHECK_ENGINES=$(NUM_ENGINES)) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_OPTIONS))
 
 xcheck-netlist: $(CELL_MODELS)
