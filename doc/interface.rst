@@ -383,7 +383,7 @@ Each domain has its own reset, asserted asynchronously and released in step with
      - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, the core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at once, so the input closes at its next block boundary, and blocks already taken are still coded and sent. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
    * - both
      - both lengths
      - Everything returns to its reset state.

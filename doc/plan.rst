@@ -166,7 +166,7 @@ The flow swaps every flop for its scan twin after the floorplan and stitches cha
 Floorplan
 =========
 
-The outline is fixed at RTL freeze from the synthesized area of the five-engine design. The core area is the cell area with 10% added for scan, plus the macros, over the 54% starting utilization, at 1.6:1. The core starts and ends on a common step of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both, which brings the aspect to 1.58.
+The outline was fixed at RTL freeze from the synthesized area of the five-engine design, and the flow now takes it as given. The core area is the cell area with 10% added for scan, plus the macros, over the 54% starting utilization, at 1.6:1. The core starts and ends on a common step of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both, which brings the aspect to 1.58.
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +175,22 @@ The outline is fixed at RTL freeze from the synthesized area of the five-engine 
    * - Item
      - Value
    * - Cell area after synthesis
-     - 6,273.6 um2
+     - 6,251.5 um2
    * - With 10% for scan
-     - 6,901.0 um2
+     - 6,876.7 um2
    * - Macros (5 regfiles, 2 stores)
      - 4,282.6 um2
    * - Core at 54%
-     - 20,710 um2
+     - 20,665 um2
    * - Core
-     - 180.90 x 114.48 um
+     - 180.52 x 114.48 um
    * - Die, with a 2.16 um margin
-     - 185.22 x 118.80 um (22,004 um2)
+     - 184.84 x 118.80 um (21,959 um2)
 
 Data flows from west to east:
 
 - West band (12 um): input stage and DPCM coder, beside the pixel pins.
-- Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine.
+- Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine. With five engines the third column's north half has no engine, and global placement keeps out of it, because the neighbouring engine otherwise spread its logic there. Repair buffers may still be placed in it.
 - East band (55 um): the raw store flush with the south edge and the candidate store at the north edge, both at the east edge with their pin edges facing west, so the packer sits between the engines and their pins. The output stage and the compressed-stream pins use the channel between the two stores.
 
 Every macro has a 1.08 um halo, and a 4.32 um channel on its pin edge that placement keeps free for access wires and hold buffers. The pixel pins are on the west edge and the compressed stream on the east edge, both on M4 and M6. The ring pins are on the north edge on M5, near the ring slice, and ``clk`` enters at the centre of the south edge, beside the reset and scan pins. Signals use M2 to M7.

@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Setup is at SS and hold at FF, in the flow's own timing unless the row says sign-off. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 10 8 10 8 10 14
+
+   * - Run
+     - Design
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - 5, 6 and 7 engines
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cells 6,305 (5 engines)
+   * - 02
+     - 6 engines
+     - global placement
+     - -25.4
+     - -25.4
+     - +14.4
+     - 
+     - 
+     - 24,307
+   * - 03
+     - 6 engines
+     - GDS
+     - +12.5
+     - 0
+     - +9.7
+     - 0
+     - 0 router
+     - about 24,300
+   * - 04
+     - 5 engines
+     - sign-off
+     - +30.2 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 172 (M7.W.2)
+     - 22,004
+   * - 05
+     - 5 engines, empty slot kept free
+     - GDS
+     - +19.4
+     - 0
+     - +9.3
+     - 0
+     - 0 router
+     - 21,959
+   * - 06
+     - 5 engines, RTL freeze
+     - sign-off
+     - FINAL_SETUP (sign-off)
+     - 0
+     - FINAL_HOLD (sign-off)
+     - 0
+     - FINAL_DRC
+     - 21,959
+
+The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
