@@ -17,7 +17,7 @@ The plan was reviewed before design work by reviewers who had only the statement
      - The root gate enables come from flops that are random or 0 at power-up, so an engine or the packer behind a closed gate sees no edge during reset, resumes mid-block after release, and ``m_axis_tvalid`` can be unknown.
      - high
      - Every root gate enable is ORed with the synchronized reset. Register-level gate enables include the reset term. The minimum reset length covers the synchronizer, the gate latency and the longest pipeline.
-     - Gate-level runs from random starts and all ones (sign-off gatesim). Four-state reset check (``make xcheck``). Run ``resets``.
+     - Gate-level runs from random starts and all ones (sign-off gatesim, passed in run 06). Four-state reset check (``make xcheck``, passes on the RTL and the synthesized netlist). Run ``resets``.
    * - R2
      - With five engines, block k+5 arrives while block k is in its final pass. Seeds written straight into the centroids would code block k against block k+5's pixels.
      - high
@@ -52,22 +52,22 @@ The plan was reviewed before design work by reviewers who had only the statement
      - With a wide west band the engine columns start near 66% density and reach 71 to 82% after scan and repair, where legalization costs about 130 ps.
      - medium
      - West band about 12 um, middle band about 115 um, engine columns about 38 um starting near 55%.
-     - Placed density per engine column in the first placement record (``runs/``). Floorplan check of the band widths (``scripts/check_floorplan.py``).
+     - Floorplan check (``scripts/check_floorplan.py``): bands, each engine's registers in its own column (71 to 91%) and each engine slot's placed density (52 to 55%, limit 70%), in run 05.
    * - R9
      - The grid sized for 22 mW of macros, while sign-off adds the stated macro powers to each macro's Liberty power, about 69 mW in all.
      - medium
      - Strap pitches derived from the Liberty power plus the stated powers.
-     - Sign-off ``ir`` at the first full pass. Grid derivation in the plan.
+     - Sign-off ``ir``: 1.71% in run 06. Grid derivation in the plan.
    * - R10
      - The functional budget on ``scan_in`` and ``scan_out`` makes the first and last flop of every chain a port register. Chains stitched by placement end inside gated engines, outside the skew window.
      - medium
      - Chains begin and end on ungated flops near the south pins. ``scan_out`` carries a functional-mode false path with its reason.
-     - Sign-off ``clocks`` check in both modes. Scan shift simulation through every chain (``make scan-shift``).
+     - Sign-off ``clocks`` in both modes (passed in run 06, port registers within 5.0 ps). Scan shift through all 17 chains of the final netlist (``make scan-shift``).
    * - R11
      - The cell ceiling of 94,000 lets a design with far too many engines pass the size check.
      - not changed
      - None. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by about half. The engine count is held by the elaboration check (5 to 7) and the sizing record.
-     - Elaboration fails for 4 and 8 engines (``make test-elab``). Cell count per unit in the first synthesis record.
+     - Elaboration fails for 4 and 8 engines and passes for 5 to 7 (``make test-elab``). Cell count per unit in run 01.
    * - C1
      - After a core-only reset, enable crosses in about 3 core cycles while the frame size needs the ring side to see the reset end first, so the first frame runs with the reset size and all later marks and counts shift.
      - high
