@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan later added cases C1 to C3. Every case held for the plan and was fixed there before the RTL was written; the tests named below pass on the current design. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+The plan was reviewed before design work, from the statement of work and the plan alone, for three kinds of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan later added cases C1 to C3. Every case held for the plan and was fixed there before the RTL was written; the tests named below pass on the current design. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
