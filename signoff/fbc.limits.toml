@@ -77,3 +77,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_cycle"  # FIGURE pixels_per_cycle of the sustained workload run
 min = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze from the frozen synthesized area at 54% starting
+# utilization and 1.6:1: die 184.842 x 118.800 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 21960
