@@ -22,6 +22,8 @@ The five-engine layout of run 05 went through every check of the sign-off comman
 
 The record check failed only because the pending row that waited for the first record had nothing left under it, so the row was removed. That leaves the mutant score as the one open item, whose six survivors are explained in run 04 and in the pending list.
 
-Sign-off reads setup about 5 ps tighter than the flow's extracted timing (+19.4 ps), and hold within 1 ps. The gate-level runs on the synthesized and final netlists passed from three random starts and from all ones.
+Sign-off reads setup 5.3 ps looser than the flow's extracted timing of run 05 (+24.7 ps against +19.4 ps), and hold within 1 ps. The flow times the routed design with its own extraction and a 2 ps setup margin in the ECO stage, so it is the more pessimistic of the two here. The gate-level runs on the synthesized and final netlists passed from three random starts and from all ones.
+
+Antenna reads N/A here because the kit has no antenna rules. Run 04 listed it among the passes, which judged no rule either.
 
 Not run by the command and covered by the project's own checks: scan shift, the four-state reset check, the idle power ratio, the SLVT share and the floorplan rules, in ``07-own-checks.rst``.

@@ -65,11 +65,11 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
    * - 06
      - 5 engines, RTL freeze
      - sign-off
-     - FINAL_SETUP (sign-off)
+     - +24.7 (sign-off)
      - 0
-     - FINAL_HOLD (sign-off)
+     - +8.6 (sign-off)
      - 0
-     - FINAL_DRC
+     - 0 judged
      - 21,959
 
 The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
