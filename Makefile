@@ -102,6 +102,12 @@ own-checks: $(FINAL_DEF)
 model-test:
 	python3 -B -m pytest -q -p no:cacheprovider tests/test_model.py
 
+# PIN TABLE
+# The integration notes include the pin table of the final layout.
+.PHONY: pin-table
+pin-table: $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF) > doc/pins.rst.new && mv doc/pins.rst.new doc/pins.rst
+
 # HAND-OFF VIEWS
 # GDS, abstract, timing models at SS and FF, netlist, parasitics and the
 # functional constraints, from the final database, one corner a session.
