@@ -426,8 +426,11 @@ def check_pins(design, masters, settings, results, limits):
         edge = min(distances, key=distances.get)
         wanted = [side for side, patterns in sides.items() if any(fnmatchcase(name, p) for p in patterns)]
         layers = horizontal if edge in ("west", "east") else vertical
+        reach = max((abs(value) for shape in pin["shapes"] for value in shape[1:]), default=0.0)
         if wanted != [edge]:
             wrong.append(f"{name} on the {edge} edge, planned {' or '.join(wanted) or 'nowhere'}")
+        elif distances[edge] > reach + 1e-3:
+            wrong.append(f"{name} {distances[edge]:.2f} um inside the {edge} edge")
         elif not set(pin["layers"]) <= layers:
             wrong.append(f"{name} on {', '.join(pin['layers'])}, not {' or '.join(sorted(layers))}")
         counted[edge] += 1
