@@ -132,7 +132,7 @@ The cluster-sum loop (index register, 8:1 select, 13-bit add, write enable) is t
 Clocks and resets
 =================
 
-``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. An engine's gate opens at least two cycles before its block's first pixel and stays open until its record is handed on. Every root gate enable is ORed with the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores.
+``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. An engine's gate opens at least two cycles before its block's first pixel and stays open until its record is handed on. Every root gate enable is ORed with the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores. In each corner the clock arrivals at the registers of one clock lie within 30 ps of each other. The SRAM clock pins hang on the register leaves, one buffer further down, and are not held to that spread.
 
 Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
 

@@ -59,6 +59,11 @@ foreach port $stream_ports {
 
 # LATENCY AND SKEW
 
+# The spread between the register clock pins of one clock is held to the bound that the
+# tree builder is given. SRAM clock pins hang below the register leaves and are only listed.
+set failures {}
+set worst_spread 0.0
+
 set lines [list "Clock tree of $::env(FLOW_IN), $wires wires" ""]
 lappend lines [format "%-9s %-5s %6s %9s %9s %9s %9s %11s %9s" clock corner sinks min mean max spread \
   "port spread" "max slew"]
@@ -75,6 +80,7 @@ foreach clock [all_clocks] {
     }
   }
   if {[llength $registers] == 0} {
+    lappend failures "$name reaches no register clock pin"
     continue
   }
   foreach corner {slow fast} {
@@ -92,13 +98,25 @@ foreach clock [all_clocks] {
       }
       set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     }
+    set missing [expr {[llength $registers] - [llength $values]}]
+    if {$missing > 0} {
+      lappend failures "$name at $corner: $missing of [llength $registers] register clock pins have no arrival"
+    }
+    if {[llength $values] == 0} {
+      continue
+    }
     lassign [summary $values] low mean high
+    set spread [expr {$high - $low}]
+    set worst_spread [expr {max($worst_spread, $spread)}]
+    if {$spread > $cts(max_skew)} {
+      lappend failures [format "%s at %s spreads %.1f ps, over the %.1f ps limit" $name $corner $spread $cts(max_skew)]
+    }
     set port_spread 0.0
     foreach value $port_values {
       set port_spread [expr {max($port_spread, abs($value - $mean))}]
     }
     lappend lines [format "%-9s %-5s %6d %9.1f %9.1f %9.1f %9.1f %11.1f %9.1f" $name $corner [llength $values] \
-      $low $mean $high [expr {$high - $low}] $port_spread $slew]
+      $low $mean $high $spread $port_spread $slew]
     foreach pin $sram_pins {
       set value [latency $pin $name $corner]
       if {$value ne {}} {
@@ -107,6 +125,24 @@ foreach clock [all_clocks] {
       }
     }
   }
+}
+
+# Registers whose clock pin carries no clock at all are missed by the loop above.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    incr unclocked
+  }
+}
+if {$unclocked > 0} {
+  lappend failures "register clock pins without a clock: $unclocked"
+}
+
+if {[llength $failures] == 0} {
+  lappend lines [format "CLOCK TREE PASS: spread at most %.1f ps, the limit is %.1f ps" $worst_spread $cts(max_skew)]
+}
+foreach failure $failures {
+  lappend lines "CLOCK TREE FAIL: $failure"
 }
 lappend lines "" "Latency and spread in ps at register clock pins, each the mean of early and late."
 lappend lines "Port spread is the largest distance of a port register from the mean; max slew is the worst over corners."
@@ -148,3 +184,7 @@ set report [open [report_file $::env(CLOCK_REPORT)] w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {[llength $failures] > 0} {
+  puts [join [lmap failure $failures {string cat "CLOCK TREE FAIL: " $failure}] \n]
+  exit 1
+}
