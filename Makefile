@@ -17,6 +17,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeram7_64x256.lef
 SLVT_LIMIT = 25
+BROKEN_DIR = build/checks/broken
 
 # Tool commands, synthesis and equivalence
 include tools/tools.mk
@@ -24,7 +25,8 @@ include tools/tools.mk
 # Floorplan, scan, placement and the placed database
 include flow/flow.mk
 
-# Own checks: four-state reset, engine count range, scan shift and idle power
+# Own checks: four-state reset, engine count range, scan shift, idle power and the
+# clock report's cases
 include tools/checks.mk
 
 # The floorplan reads the netlist by content, so make must build it first.
@@ -33,7 +35,7 @@ $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test bench place equiv early floorplan-check slvt-check
+test: model-test bench place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
@@ -56,6 +58,74 @@ floorplan-check: $(PLACED_DEF)
 .PHONY: slvt-check
 slvt-check: $(PLACED_DEF)
 	python3 scripts/slvt_share.py $(PLACED_DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
+
+# OWN CHECKS ON BROKEN INPUTS
+# Each own check runs on a copy of a real input with one fault in it, and must fail
+# with its own message. A check that passes, or that fails without that message, fails
+# its case. The clock cases start from the tree stage, a few seconds after placement.
+EXPECT_FAILURE = tests/expect_failure.sh
+BREAK = python3 tests/break_inputs.py
+SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
+
+# The idle power case joins as IDLE_POWER_CASE = test-check-idle-power once its target exists.
+IDLE_POWER_CASE ?=
+
+CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift xcheck \
+  clock-skew clock-unclocked
+
+.PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
+test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
+
+$(BROKEN_DIR)/pin_edge.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) pin-edge $< $@ --pin 's_axis_tdata[5]'
+
+$(BROKEN_DIR)/pin_inside.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) pin-inside $< $@ --pin 's_axis_tdata[5]' --inset 10
+
+$(BROKEN_DIR)/flipped_macro.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) flip-macro $< $@ --macro 'g_engine\[0\].u_engine.u_regfile.u_macro'
+
+$(BROKEN_DIR)/slvt.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) slvt-cells $< $@ --share 30
+
+$(BROKEN_DIR)/cut_chain.v: $(PLACED_NETLIST) tests/break_inputs.py
+	$(BREAK) cut-chain $< $@ --register '$(SCAN_CASE_REGISTER)'
+
+$(BROKEN_DIR)/scan_enable.v: $(PLACED_NETLIST) tests/break_inputs.py
+	$(BREAK) scan-enable $< $@ --register '$(SCAN_CASE_REGISTER)'
+
+$(BROKEN_DIR)/no_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
+	$(BREAK) drop-reset $< $@ --register '^u_output\.m_axis_tvalid\$$'
+
+test-check-floorplan-pin-edge: $(BROKEN_DIR)/pin_edge.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] on the east edge, planned west' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-pin-inside: $(BROKEN_DIR)/pin_inside.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] 10.00 um inside the west edge' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-macro: $(BROKEN_DIR)/flipped_macro.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  macros     engine 0 regfile pins face east' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-slvt: $(BROKEN_DIR)/slvt.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'SLVT SHARE FAIL' -- \
+	  python3 scripts/slvt_share.py $< --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
+
+# The trace stops a chain cut at a scan input before any simulation. A flop that
+# captures instead of shifting is only seen by the simulation.
+test-check-scan-trace: $(BROKEN_DIR)/cut_chain.v
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'which reaches no scan input and no scan_out' -- \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(BROKEN_DIR)/scan_trace
+
+test-check-scan-shift: $(BROKEN_DIR)/scan_enable.v
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'SCAN SHIFT FAIL' $(BROKEN_DIR)/scan_shift/shift.log -- \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(BROKEN_DIR)/scan_shift
+
+test-check-xcheck: $(BROKEN_DIR)/no_reset.v
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'm_axis_tvalid is unknown' $(BROKEN_DIR)/xcheck/netlist.log -- \
+	  $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$< XCHECK_DIR=$(BROKEN_DIR)/xcheck
 
 # SYNTHESIS
 
