@@ -54,12 +54,7 @@ XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist
-xcheck: xcheck-rtl
-	@if [ -f $(XCHECK_NETLIST) ]; then \
-	  $(MAKE) --no-print-directory xcheck-netlist; \
-	else \
-	  echo "xcheck: no netlist at $(XCHECK_NETLIST), so only the RTL was checked"; \
-	fi
+xcheck: xcheck-rtl xcheck-netlist
 
 # Kit cells that the RTL names, such as the reset bypass, come from the cell
 # library, which yields to the testbench's own clock gate model.
@@ -69,8 +64,7 @@ xcheck-rtl: $(CELL_MODELS)
 	  $(SIM) sim $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv -f $(CELL_LIBRARY) -DXCHECK_RTL \
 	  $(if $(NUM_ENGINES),-DXCHECK_ENGINES=$(NUM_ENGINES)) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_OPTIONS))
 
-xcheck-netlist: $(CELL_MODELS)
-	@test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_DIR)
 	$(call checked_run,$(XCHECK_DIR)/netlist.log,XCHECK PASS, \
 	  $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv \
@@ -158,3 +152,26 @@ test-engines7: $(CELL_MODELS)
 	  fi; \
 	  echo "test-engines7: run $$test passed"; \
 	done
+
+# CLOCK REPORT ON BROKEN TREES
+# One register of the tree stage is moved onto the clock port's own net, or off every
+# net, and the report must refuse the copy.
+CLOCK_CASE_STAGE = $(PNR_DIR)/9_cts.odb
+CLOCK_CASE_RUN = FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(BROKEN_DIR) $(PNR) -no_init -exit -threads $(CHECK_THREADS)
+
+$(BROKEN_DIR)/clock_skew.odb: CLOCK_BREAK = BREAK_REGISTER='u_output.m_axis_tvalid$$*' BREAK_CLOCK=clk
+$(BROKEN_DIR)/clock_unclocked.odb: CLOCK_BREAK = BREAK_REGISTER='u_ring.control_enable$$*' BREAK_CLOCK=
+
+$(BROKEN_DIR)/clock_skew.odb $(BROKEN_DIR)/clock_unclocked.odb: $(CLOCK_CASE_STAGE) tests/break_clock_tree.tcl
+	mkdir -p $(BROKEN_DIR)
+	$(CLOCK_BREAK) FLOW_IN=$< FLOW_OUT=$@ $(CLOCK_CASE_RUN) tests/break_clock_tree.tcl > $(@:.odb=_break.log) 2>&1 \
+	  || { rm -f $@; tail -n 5 $(@:.odb=_break.log); exit 1; }
+
+.PHONY: test-check-clock-skew test-check-clock-unclocked
+test-check-clock-skew: $(BROKEN_DIR)/clock_skew.odb
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'CLOCK TREE FAIL: clk at slow spreads' -- \
+	  env FLOW_IN=$< CLOCK_REPORT=clock_skew.txt $(CLOCK_CASE_RUN) scripts/clock_report.tcl
+
+test-check-clock-unclocked: $(BROKEN_DIR)/clock_unclocked.odb
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'CLOCK TREE FAIL: register clock pins without a clock: 1' -- \
+	  env FLOW_IN=$< CLOCK_REPORT=clock_unclocked.txt $(CLOCK_CASE_RUN) scripts/clock_report.tcl
