@@ -1,5 +1,5 @@
 ==============================================
-Run 08: the project's own checks on bad inputs
+Run 12: the project's own checks on bad inputs
 ==============================================
 
 ``make test-checks`` ran on the placed and tree-stage databases of the frozen design (``build/pnr/8_placed.def``, ``8_placed.v``, ``9_cts.odb``) and on its synthesized netlist. Each case copies one real input with a single fault and requires the check to exit non-zero with the message in the table. The broken copies are written to ``build/checks/broken`` by ``tests/break_inputs.py`` and ``tests/break_clock_tree.tcl``.
