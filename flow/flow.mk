@@ -4,7 +4,7 @@ PNR_DIR ?= build/pnr
 PNR_REPORTS = $(PNR_DIR)/reports
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(firstword $(SDC_FILES))
-PNR_THREADS = 8
+PNR_THREADS = 4
 OPENROAD ?= openroad
 
 PLACED_DEF = $(PNR_DIR)/8_placed.def

@@ -51,5 +51,8 @@ for cell in merged.each_cell():
 if faults:
     sys.exit(f"gds: {faults} faults, {gds_file} not written")
 
-merged.write(gds_file)
+# The stream carries no dates, so an unchanged layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: {gds_file} with {merged.cells()} cells")

@@ -34,7 +34,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 
-set flow(threads) 8
+# Every stage runs on this many threads, whatever the command line asks.
+set flow(threads) 4
 
 # FLOORPLAN
 
