@@ -74,12 +74,13 @@ early-synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
 # Every check of the sign-off command, from the routed layout, then the
-# checks that the command does not make.
+# checks that the command does not make. The views are written first, so that
+# sign-off compares the committed ones with this layout's.
 FINAL_DEF ?= build/pnr/final.def
 FINAL_GDS ?= build/pnr/final.gds
 
 .PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/fbc
 	$(MAKE) own-checks
 
@@ -104,19 +105,34 @@ model-test:
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models at SS and FF, netlist, parasitics and the
-# functional constraints, from the final database, one corner a session.
+# constraints of both modes, from the final database. The abstract, the timing
+# models and the constraints are committed in views/, where sign-off holds them
+# to the build: make views-commit copies them there.
 VIEW_DIR = build/views
-VIEW_RUN = FLOW_IN=$(PNR_DIR)/final.odb VIEW_SPEF=$(PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
-  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_DIR) $(PNR) -no_init -exit -threads 4 flow/views.tcl
+VIEW_SESSIONS = slow fast func shift
+COMMITTED_VIEW_DIR = views
+COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib fbc_func.sdc fbc_shift.sdc
 
 .PHONY: views
 views: $(FINAL_GDS) $(PNR_DIR)/final.odb
+	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow $(VIEW_RUN) > $(VIEW_DIR)/slow.log 2>&1 || { tail $(VIEW_DIR)/slow.log; exit 1; }
-	VIEW_CORNER=fast $(VIEW_RUN) > $(VIEW_DIR)/fast.log 2>&1 || { tail $(VIEW_DIR)/fast.log; exit 1; }
+	@for session in $(VIEW_SESSIONS); do \
+	  echo "views: $$session"; \
+	  VIEW_SESSION=$$session FLOW_IN=$(PNR_DIR)/final.odb VIEW_SPEF=$(PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
+	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_DIR) \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/views.tcl > $(VIEW_DIR)/$$session.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$$session.log; exit 1; }; \
+	done
 	cp $(FINAL_GDS) $(VIEW_DIR)/fbc.gds
 	cp $(PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef
-	ls -l $(VIEW_DIR)
+	cd $(VIEW_DIR) && sha256sum fbc.gds fbc.v fbc.spef $(COMMITTED_VIEWS) > SHA256SUMS
+	cat $(VIEW_DIR)/SHA256SUMS
+
+.PHONY: views-commit
+views-commit: views
+	mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
 
 # README PICTURE
 # The routed layout drawn by the flow, reduced for the README.

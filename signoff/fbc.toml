@@ -83,3 +83,19 @@ reason = "the X byte of each XRGB8888 pixel is ignored"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# HAND-OFF VIEWS
+# make views writes them from the final database, and make views-commit copies
+# them into views/.
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
