@@ -87,7 +87,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
 # netlist, the four-state reset check, the engine-count range, the
-# seven-engine bench and the idle power ratio.
+# seven-engine bench, the idle power ratio and the committed views.
 .PHONY: own-checks
 own-checks: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
@@ -96,6 +96,7 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck test-elab test-engines7
 	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef
+	$(MAKE) views-check
 
 # MODEL
 
@@ -133,6 +134,42 @@ views: $(FINAL_GDS) $(PNR_DIR)/final.odb
 views-commit: views
 	mkdir -p $(COMMITTED_VIEW_DIR)
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
+
+# VIEWS CHECK
+# The committed abstract against the final layout, and the committed timing
+# models in an SoC top with two planes against the block's flat timing on its
+# final parasitics, one corner a session.
+CHECKED_VIEW_DIR ?= $(COMMITTED_VIEW_DIR)
+VIEW_CHECK_DIR = build/views_check
+VIEW_CHECK_TOP = tests/cases/views/soc_top.v
+VIEW_TOLERANCE = 2.0
+
+.PHONY: views-check
+views-check: $(PNR_DIR)/final.odb
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/check_lef.py $(CHECKED_VIEW_DIR)/fbc.lef $(PNR_DIR)/final.def --settings flow/settings.tcl
+	python3 scripts/soc_top.py $(CHECKED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_DIR)/soc_top.v
+	@diff -q $(VIEW_CHECK_TOP) $(VIEW_CHECK_DIR)/soc_top.v \
+	  || { echo "$(VIEW_CHECK_TOP) is stale: make views-soc-top"; exit 1; }
+	@status=0; \
+	for corner in slow fast; do \
+	  PORT_DESIGN=block PORT_CORNER=$$corner FLOW_IN=$(PNR_DIR)/final.odb PORT_SPEF=$(PNR_DIR)/final.spef \
+	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_CHECK_DIR) PORT_OUT=$(VIEW_CHECK_DIR)/block_$$corner.txt \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/block_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_CHECK_DIR)/block_$$corner.log; exit 1; }; \
+	  PORT_DESIGN=soc PORT_CORNER=$$corner PORT_VIEWS=$(CHECKED_VIEW_DIR) PORT_TOP=$(VIEW_CHECK_TOP) \
+	  FLOW_REPORTS=$(VIEW_CHECK_DIR) PORT_OUT=$(VIEW_CHECK_DIR)/soc_$$corner.txt \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/soc_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_CHECK_DIR)/soc_$$corner.log; exit 1; }; \
+	  python3 scripts/compare_port_timing.py $(VIEW_CHECK_DIR)/block_$$corner.txt $(VIEW_CHECK_DIR)/soc_$$corner.txt \
+	    --corner $$corner --tolerance $(VIEW_TOLERANCE) --summary $(VIEW_CHECK_DIR)/summary_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: views-soc-top
+views-soc-top:
+	python3 scripts/soc_top.py $(COMMITTED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_TOP)
 
 # README PICTURE
 # The routed layout drawn by the flow, reduced for the README.
