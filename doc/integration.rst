@@ -7,7 +7,7 @@ The SoC carries two instances of the same macro, one per graphics plane. Nothing
 Views
 =====
 
-``make views`` writes the hand-off views from the final database into ``build/views``.
+``make views`` writes the hand-off views from the final database into ``build/views``, with their SHA-256 sums in ``SHA256SUMS``. The abstract, the timing models and the constraints are committed in ``views/`` as well (``make views-commit``), and sign-off fails when the committed copies differ from the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +18,26 @@ Views
    * - ``fbc.gds``
      - Layout. The two SRAM macros have no layout in the kit and stay empty cells, to be replaced by the SoC's memories.
    * - ``fbc.lef``
-     - Abstract, with the supply pins on M9
+     - Abstract. The signal pins lie on the boundary on M4 to M6, VDD and VSS on the M9 straps. M1 to M8 are blocked over the whole block, and M9 is free between the straps.
    * - ``fbc_slow.lib``, ``fbc_fast.lib``
      - Timing models at SS and FF, each written in a session of its own from the functional constraints without port drivers
    * - ``fbc.v``
      - Final netlist without fill and taps
    * - ``fbc.spef``
      - Extracted parasitics
-   * - ``fbc.sdc``
-     - Functional constraints as the flow read them
+   * - ``fbc_func.sdc``, ``fbc_shift.sdc``
+     - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival
 
 Figures that rest on the SRAM views are estimates, because the kit ships only a typical Liberty view for both macros, which the block times with a 10% derate.
+
+Timing models
+-------------
+
+- The setup and hold arcs carry the block's 5% OCV derate, and the clock-to-output arcs carry none. The SoC must set its own 5% derate, early and late, which then applies to them.
+- Every arc counts from the clock edge at ``clk`` or ``ring_clk``, while the port budgets count from the mean clock arrival at the port registers. The SoC tree must therefore clock the neighbours' registers later than the macro's clock pin, by about the macro's insertion delay, which the models give as their clock tree paths. The window in which every budget holds is given in the record of run 09. At FF the hold of the pixel inputs leaves no margin if a neighbour is clocked as early as the macro's earliest register.
+- The models time ``scan_out`` in functional mode, where the block's constraints make it a false path, so they are tighter than the block there.
+
+``make views-check`` holds the committed abstract to the final layout, and times an SoC top with two instances of the models against the block's flat timing on its final parasitics. It fails on a difference of over 2 ps.
 
 Pins and supplies
 =================

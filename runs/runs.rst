@@ -72,4 +72,4 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - FINAL_DRC
      - 21,959
 
-The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
+The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06. Run 09 (``09-views.rst``) changed no layout: it wrote the hand-off views, showed that two builds repeat them exactly, and compared them with the layout and the block's timing.
