@@ -39,7 +39,7 @@ Faults in the views
 Repeatability
 =============
 
-Two builds of commit 899db8a from empty folders, from synthesis to the views, each as ``make views SYNTH_DIR=build/repeat/X/synth PNR_DIR=build/repeat/X/pnr VIEW_DIR=build/repeat/X/views`` at four threads, gave equal files, and the same as ``build/views``. Each build took about 95 s. ``make views`` writes these sums into ``build/views/SHA256SUMS``.
+Two builds of commit 899db8a from empty folders, from synthesis to the views, each as ``make views SYNTH_DIR=build/repeat/X/synth PNR_DIR=build/repeat/X/pnr VIEW_DIR=build/repeat/X/views`` at four threads, gave equal files, and the same as ``build/views``. Each build took about 95 s. ``make views`` writes these sums into ``build/views/SHA256SUMS``, and gave the same ones again after the stamp change of commit cda1d71.
 
 .. code-block:: text
 
