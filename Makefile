@@ -118,6 +118,14 @@ views: $(FINAL_GDS) $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef
 	ls -l $(VIEW_DIR)
 
+# HAND-OFF POWER FIGURES
+# The idle power check on the final layout and its parasitics, then its
+# tables for the run record. The tables are printed whatever the verdict.
+.PHONY: power-figures
+power-figures:
+	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef CHECK_THREADS=4; status=$$?; \
+	  cat $(POWER_DIR)/figures.rst && exit $$status
+
 # README PICTURE
 # The routed layout drawn by the flow, reduced for the README.
 .PHONY: readme-picture

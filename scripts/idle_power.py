@@ -9,8 +9,12 @@ import sys
 from pathlib import Path
 
 WINDOWS = {'busy': ('busy_start_ns', 'busy_end_ns'), 'idle': ('idle_start_ns', 'idle_end_ns')}
+WINDOW_NAMES = {'busy': 'Sustained', 'idle': 'Idle'}
 CELL_GROUPS = ('Sequential', 'Combinational', 'Clock')
+POWER_COLUMNS = ('internal', 'switching', 'leakage', 'total')
 MIN_ANNOTATED_PCT = 95.0
+SCALE_PS = {'s': 1e12, 'ms': 1e9, 'us': 1e6, 'ns': 1e3, 'ps': 1.0, 'fs': 1e-3}
+NET_STATES = re.compile(r'\((T0|T1|TX|TZ|TC|IG)\s+(\d+)\)')
 
 
 def fail(message):
@@ -29,80 +33,104 @@ def run(template, log, timeout, **fields):
     return result.returncode, result.stdout
 
 
-def read_figures(text):
+def read_windows(text, log):
+    """Busy and idle windows in ns from the FIGURE lines of a passing workload run."""
     figures = {}
     for match in re.finditer(r'^FIGURE\s+(\w+)\s+(\S+)\s*$', text, re.M):
         try:
             figures[match.group(1)] = float(match.group(2))
         except ValueError:
-            fail(f'FIGURE {match.group(1)} is not a number: {match.group(2)}')
-    return figures
+            fail(f'FIGURE {match.group(1)} is not a number: {match.group(2)}, see {log}')
+    windows = {}
+    for window, names in WINDOWS.items():
+        missing = [name for name in names if name not in figures]
+        if missing:
+            fail(f'the workload prints no FIGURE {", ".join(missing)}, see {log}')
+        start, end = (figures[name] for name in names)
+        if not 0 <= start < end:
+            fail(f'the {window} window runs from {start} to {end} ns, see {log}')
+        windows[window] = (start, end)
+    return windows
 
 
-def saif_duration_ns(path):
-    """Length of the window that a SAIF file covers."""
+def read_activity(path, scope):
+    """Time in each state and toggle count of every net directly in the scope, and the record's length in ps."""
     if not path.is_file():
         return None
-    head = path.read_text(errors='replace')[:2000]
-    scale = re.search(r'\(TIMESCALE\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)', head)
-    duration = re.search(r'\(DURATION\s+([\d.eE+]+)\s*\)', head)
-    if not scale or not duration:
-        fail(f'cannot read TIMESCALE and DURATION in {path}')
-    unit_ns = {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0, 'ps': 1e-3, 'fs': 1e-6}[scale.group(2)]
-    return float(duration.group(1)) * int(scale.group(1)) * unit_ns
-
-
-def write_net_activity(saif, scope, target):
-    """Annotation script with the toggle density (per ps) and duty of each net in the scope."""
     scale = None
     duration = None
-    path = []
-    rows = []
     wanted = scope.split('/')
-    entry = re.compile(r'^\((\S+)\s+\(T0 (\d+)\)\s*\(T1 (\d+)\)\s*\(TX (\d+)\)\s*\(TC (\d+)\)')
-    with open(saif) as handle:
+    instances = []
+    nets = {}
+    with open(path) as handle:
         for line in handle:
             line = line.strip()
             if line.startswith('(TIMESCALE'):
-                number, unit = re.match(r'\(TIMESCALE\s+(\d+)\s*(\w+)', line).groups()
-                scale = int(number) * {'s': 1e12, 'ms': 1e9, 'us': 1e6, 'ns': 1e3, 'ps': 1.0, 'fs': 1e-3}[unit]
+                match = re.match(r'\(TIMESCALE\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)', line)
+                if not match:
+                    fail(f'cannot read the line "{line}" in {path}')
+                scale = int(match.group(1)) * SCALE_PS[match.group(2)]
             elif line.startswith('(DURATION'):
                 duration = float(line.split()[1].rstrip(')'))
             elif line.startswith('(INSTANCE'):
-                path.append(line.split(None, 1)[1].replace('\\', ''))
+                instances.append(line.split(None, 1)[1].replace('\\', ''))
             elif line.startswith('(NET'):
-                path.append(None)
+                instances.append(None)
             elif line == ')':
-                if path:
-                    path.pop()
-            elif path and path[-1] is None and path[:-1] == wanted:
-                match = entry.match(line)
-                if not match:
-                    fail(f'cannot read the line "{line}" in {saif}')
-                name = match.group(1).replace('\\', '')
-                high, unknown, toggles = (int(match.group(index)) for index in (3, 4, 5))
-                rows.append((name, high, unknown, toggles))
+                if instances:
+                    instances.pop()
+            elif instances and instances[-1] is None and instances[:-1] == wanted:
+                name = line[1:].split(None, 1)[0].replace('\\', '') if line.startswith('(') else ''
+                states = dict((key, int(value)) for key, value in NET_STATES.findall(line))
+                if not name or not {'T0', 'T1', 'TC'} <= states.keys():
+                    fail(f'cannot read the line "{line}" in {path}')
+                nets[name] = states
     if scale is None or not duration:
-        fail(f'no TIMESCALE or DURATION in {saif}')
-    if not rows:
-        fail(f'no nets under {scope} in {saif}')
-    span_ps = duration * scale
-    unknown = sum(1 for _, _, time, _ in rows if time > 0.5 * duration)
+        fail(f'no TIMESCALE or DURATION in {path}')
+    if not nets:
+        fail(f'no nets under {scope} in {path}')
+    return nets, duration, duration * scale
+
+
+def unknown_nets(nets, duration):
+    """Nets that are X or Z, or in no known state, for any part of the record."""
+    return sorted(name for name, states in nets.items()
+                  if states.get('TX', 0) or states.get('TZ', 0) or states['T0'] + states['T1'] != duration)
+
+
+def record_window(template, folder, name, span, timeout, tick_ps, **fields):
+    start, end = span
+    activity = folder / f'{name}.saif'
+    activity.unlink(missing_ok=True)
+    ticks = 1000.0 / tick_ps
+    log = folder / f'{name}_run.log'
+    run(template, log, timeout, activity=activity, start=round(start * ticks), end=round(end * ticks), **fields)
+    # The run is cut at the window's end, so only the length of its record counts.
+    record = read_activity(activity, fields['scope'])
+    if record is None:
+        fail(f'the {name} run wrote no activity, see {log}')
+    covered_ns = record[2] / 1000.0
+    if abs(covered_ns - (end - start)) > 0.01 * (end - start):
+        fail(f'the {name} activity covers {covered_ns:.1f} ns of a {end - start:.1f} ns window, see {log}')
+    return record
+
+
+def write_annotation(nets, duration, span_ps, target):
+    """Annotation script with the toggle density (per ps) and duty of each net."""
     with open(target, 'w') as handle:
-        for name, high, _, toggles in rows:
-            handle.write(f'set {{net_activity({name})}} {{{toggles / span_ps:.6g} {high / duration:.6g}}}\n')
-    return len(rows), unknown
+        for name, states in nets.items():
+            handle.write(f'set {{net_activity({name})}} {{{states["TC"] / span_ps:.6g} {states["T1"] / duration:.6g}}}\n')
 
 
 def read_power(text, log):
-    """Total power by group, in watts, from a power report."""
+    """Power by group and column, in watts, and the share of pins annotated, from a power report."""
     groups = {}
     for name in CELL_GROUPS + ('Macro', 'Pad', 'Total'):
         match = re.search(rf'^{name}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)', text, re.M)
         if not match:
             fail(f'no {name} row in the power report, see {log}')
         try:
-            groups[name] = float(match.group(4))
+            groups[name] = dict(zip(POWER_COLUMNS, (float(value) for value in match.groups())))
         except ValueError:
             fail(f'cannot read the {name} row of the power report, see {log}')
     # Pin counts by the source of their activity come just ahead of the power table
@@ -114,86 +142,150 @@ def read_power(text, log):
     return groups, 100.0 * (pins - sources['unannotated']) / pins
 
 
+def cell_power(groups, column='total'):
+    return sum(groups[name][column] for name in CELL_GROUPS)
+
+
+def write_figures(target, windows, power, seeds, worst, limit):
+    """Tables of the figures in reStructuredText, for the run record."""
+    def table(header, widths, rows):
+        lines = ['.. list-table::', '   :header-rows: 1', f'   :widths: {" ".join(str(width) for width in widths)}', '']
+        for row in [header] + rows:
+            lines.append(f'   * - {row[0]}')
+            lines.extend(f'     - {cell}' for cell in row[1:])
+        return lines + ['']
+
+    def milliwatts(value):
+        return f'{value * 1e3:.3f}'
+
+    rows = []
+    for seed in seeds:
+        busy, idle = (cell_power(power[seed][window]) for window in WINDOWS)
+        rows.append([str(seed), milliwatts(busy), milliwatts(idle), f'{100.0 * idle / busy:.3f}%'])
+    lines = table(['Seed', 'Sustained (mW)', 'Idle (mW)', 'Idle ratio'], [16, 28, 28, 28], rows)
+
+    groups = power[worst]
+    figures = [
+        ('Window (ns)', lambda window: f'{windows[window][0]:.1f} to {windows[window][1]:.1f}'),
+        ('Standard cells (mW)', lambda window: milliwatts(cell_power(groups[window]))),
+        ('Clock tree (mW)', lambda window: milliwatts(groups[window]['Clock']['total'])),
+        ('Clock tree share', lambda window: f'{100.0 * groups[window]["Clock"]["total"] / cell_power(groups[window]):.1f}%'),
+        ('Registers (mW)', lambda window: milliwatts(groups[window]['Sequential']['total'])),
+        ('Combinational (mW)', lambda window: milliwatts(groups[window]['Combinational']['total'])),
+        ('Standard-cell leakage (mW)', lambda window: milliwatts(cell_power(groups[window], 'leakage'))),
+        ('SRAM macros, Liberty (mW, estimate)', lambda window: milliwatts(groups[window]['Macro']['total'])),
+        ('SRAM macro leakage (mW, estimate)', lambda window: milliwatts(groups[window]['Macro']['leakage'])),
+    ]
+    rows = [[label] + [value(window) for window in WINDOWS] for label, value in figures]
+    busy, idle = (cell_power(groups[window]) for window in WINDOWS)
+    rows.append(['Idle ratio (limit)', '', f'{100.0 * idle / busy:.3f}% ({limit:g}%)'])
+    lines += table([f'Seed {worst}'] + [WINDOW_NAMES[window] for window in WINDOWS], [40, 30, 30], rows)
+    target.write_text('\n'.join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--run', required=True, help='workload on the final netlist')
-    parser.add_argument('--window', required=True, help='the same with {activity}, {start} and {end} in ticks')
+    parser.add_argument('--run', required=True, help='workload on the final netlist from the start state {seed}')
+    parser.add_argument('--window', required=True,
+                        help='the same, recording {activity} of the {window} from {start} to {end} in ticks')
+    parser.add_argument('--reference', help='four-state run recording {activity} from {start} to {end}')
+    parser.add_argument('--seeds', type=int, nargs='+', required=True, help='start states, at least two')
     parser.add_argument('--power', required=True, help='power report for {activity}')
     parser.add_argument('--scope', required=True, help='the netlist in the activity record, such as fbc_tb/dut')
-    parser.add_argument('--busy-activity', help="activity of the sustained window, such as sign-off's")
     parser.add_argument('--tick-ps', type=float, default=1.0, help="the simulator's tick, the bench's precision")
     parser.add_argument('--limit', type=float, required=True, help='idle power limit, percent of sustained')
     parser.add_argument('--folder', required=True)
     parser.add_argument('--timeout', type=int, default=1800)
     args = parser.parse_args()
 
+    if len(set(args.seeds)) < 2:
+        fail('the ratio needs at least two start states')
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
+    figures = folder / 'figures.rst'
+    figures.unlink(missing_ok=True)
 
     # WORKLOAD
-    log = folder / 'workload.log'
-    status, text = run(args.run, log, args.timeout)
-    if status != 0 or not re.search(r'^BENCH PASS\s*$', text, re.M) or re.search(r'^BENCH FAIL', text, re.M):
-        fail(f'the workload does not pass on the netlist (exit {status}), see {log}')
-    figures = read_figures(text)
-    windows = {}
-    for window, names in WINDOWS.items():
-        missing = [name for name in names if name not in figures]
-        if missing:
-            fail(f'the workload prints no FIGURE {", ".join(missing)}')
-        start, end = (figures[name] for name in names)
-        if not 0 <= start < end:
-            fail(f'the {window} window runs from {start} to {end} ns')
-        windows[window] = (start, end)
+    # Every start state must pass the bench and give the same windows, since
+    # reset must make the run independent of the start.
+    windows = None
+    for seed in args.seeds:
+        log = folder / f'seed{seed}_workload.log'
+        status, text = run(args.run, log, args.timeout, seed=seed)
+        if status != 0 or not re.search(r'^BENCH PASS\s*$', text, re.M) or re.search(r'^BENCH FAIL', text, re.M):
+            fail(f'the workload does not pass on the netlist from start state {seed} (exit {status}), see {log}')
+        seed_windows = read_windows(text, log)
+        if windows is None:
+            windows = seed_windows
+        elif seed_windows != windows:
+            fail(f'start state {seed} moves the windows to {seed_windows}, against {windows}')
+
+    # FOUR-STATE REFERENCE
+    # Nets that the four-state run knows throughout a window must have the same
+    # record from every start state.
+    reference = {}
+    if args.reference:
+        for window in WINDOWS:
+            nets, duration, _ = record_window(args.reference, folder, f'four_state_{window}', windows[window],
+                                              args.timeout, args.tick_ps, window=window, scope=args.scope)
+            unknown = set(unknown_nets(nets, duration))
+            print(f'four-state run: {len(unknown)} of {len(nets)} nets unknown for part of the {window} window')
+            reference[window] = {name: states for name, states in nets.items() if name not in unknown}
 
     # ACTIVITY
     activities = {}
-    for window, (start, end) in windows.items():
-        if window == 'busy' and args.busy_activity:
-            activities[window] = Path(args.busy_activity)
-            if not activities[window].is_file():
-                fail(f'no activity file {args.busy_activity}')
-            continue
-        activity = folder / f'{window}.saif'
-        activity.unlink(missing_ok=True)
-        ticks = 1000.0 / args.tick_ps
-        run(args.window, folder / f'{window}_run.log', args.timeout, activity=activity,
-            start=round(start * ticks), end=round(end * ticks))
-        # The run is cut at the window's end, so only the length of its record counts.
-        covered = saif_duration_ns(activity)
-        if covered is None:
-            fail(f'the {window} run wrote no activity, see {folder / f"{window}_run.log"}')
-        if abs(covered - (end - start)) > 0.01 * (end - start):
-            fail(f'the {window} activity covers {covered:.1f} ns of a {end - start:.1f} ns window')
-        activities[window] = folder / f'{window}_activity.tcl'
-        nets, unknown = write_net_activity(activity, args.scope, activities[window])
-        if unknown:
-            print(f'note: {unknown} of {nets} nets are unknown for most of the {window} window')
+    for seed in args.seeds:
+        for window in WINDOWS:
+            name = f'seed{seed}_{window}'
+            nets, duration, span_ps = record_window(args.window, folder, name, windows[window], args.timeout,
+                                                    args.tick_ps, window=window, seed=seed, scope=args.scope)
+            unknown = unknown_nets(nets, duration)
+            if unknown:
+                fail(f'start state {seed}: {len(unknown)} of {len(nets)} nets are unknown for part of the '
+                     f'{window} window ({", ".join(unknown[:3])}), see {folder / (name + ".saif")}')
+            if window in reference:
+                differ = sorted(net for net, states in reference[window].items() if nets.get(net) != states)
+                if differ:
+                    fail(f'start state {seed}: the {window} window differs from the four-state run on {len(differ)} '
+                         f'of the nets that it knows throughout ({", ".join(differ[:3])})')
+            activities[seed, window] = folder / f'{name}_activity.tcl'
+            write_annotation(nets, duration, span_ps, activities[seed, window])
 
     # POWER
-    power = {}
-    for window, activity in activities.items():
-        log = folder / f'{window}_power.log'
+    power = {seed: {} for seed in args.seeds}
+    for (seed, window), activity in activities.items():
+        log = folder / f'seed{seed}_{window}_power.log'
         status, text = run(args.power, log, args.timeout, activity=activity)
         if status != 0:
-            fail(f'the power report for the {window} window failed (exit {status}), see {log}')
+            fail(f'the power report for start state {seed} and the {window} window failed (exit {status}), see {log}')
         groups, annotated = read_power(text, log)
         if annotated < MIN_ANNOTATED_PCT:
-            fail(f'activity annotates {annotated:.1f}% of the {window} window\'s pins, see {log}')
-        power[window] = groups
+            fail(f'activity annotates {annotated:.1f}% of the pins for start state {seed} and the {window} window, '
+                 f'see {log}')
+        power[seed][window] = groups
 
-    print(f'{"window":8} {"from_ns":>10} {"to_ns":>10} {"cells_mw":>10} {"clock_mw":>10} {"macro_mw":>10}')
-    cells = {}
-    for window, (start, end) in windows.items():
-        groups = power[window]
-        cells[window] = sum(groups[name] for name in CELL_GROUPS) * 1e3
-        print(f'{window:8} {start:10.1f} {end:10.1f} {cells[window]:10.3f} '
-              f'{groups["Clock"] * 1e3:10.3f} {groups["Macro"] * 1e3:10.3f}')
-    if cells['busy'] <= 0:
-        fail('the sustained window shows no standard-cell power')
-    ratio = 100.0 * cells['idle'] / cells['busy']
-    verdict = 'PASS' if ratio <= args.limit else 'FAIL'
-    print(f'IDLE POWER {verdict}: {ratio:.1f}% of the sustained figure, limit {args.limit:g}%')
+    # RESULTS
+    print(f'{"seed":>6} {"window":8} {"from_ns":>10} {"to_ns":>10} {"cells_mw":>10} {"clock_mw":>10} {"macro_mw":>10}')
+    for seed in args.seeds:
+        for window, (start, end) in windows.items():
+            groups = power[seed][window]
+            print(f'{seed:6} {window:8} {start:10.1f} {end:10.1f} {cell_power(groups) * 1e3:10.3f} '
+                  f'{groups["Clock"]["total"] * 1e3:10.3f} {groups["Macro"]["total"] * 1e3:10.3f}')
+    ratios = {}
+    for seed in args.seeds:
+        busy, idle = (cell_power(power[seed][window]) for window in WINDOWS)
+        if busy <= 0:
+            fail(f'the sustained window shows no standard-cell power from start state {seed}')
+        ratios[seed] = 100.0 * idle / busy
+    worst = max(args.seeds, key=lambda seed: ratios[seed])
+    spread = max(ratios.values()) - min(ratios.values())
+    print(f'ratio by start state: {", ".join(f"{seed}: {ratios[seed]:.3f}%" for seed in args.seeds)}, '
+          f'spread {spread:.3f} points')
+    write_figures(figures, windows, power, args.seeds, worst, args.limit)
+    print(f'figures: {figures}')
+    verdict = 'PASS' if ratios[worst] <= args.limit else 'FAIL'
+    print(f'IDLE POWER {verdict}: {ratios[worst]:.1f}% of the sustained figure at start state {worst}, '
+          f'the worst of {len(args.seeds)}, limit {args.limit:g}%')
     sys.exit(0 if verdict == 'PASS' else 1)
 
 

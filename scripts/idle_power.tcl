@@ -80,4 +80,4 @@ if {[array exists net_activity]} {
 report_activity_annotation
 
 # POWER
-report_power
+report_power -digits 6
