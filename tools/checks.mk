@@ -109,21 +109,32 @@ scan-shift: $(CELL_MODELS)
 	  --top scan_shift_tb -nospecify --seed $(SCAN_SEED) $(SIM_OPTIONS))
 
 # IDLE POWER
-# The workload runs on the final netlist three times: once whole for its
-# windows, then once for the activity of each window. The router reads the
-# activity with the routed layout and reports power.
+# The netlist runs in two states from random start states, so that no net of
+# the activity is unknown. Registers without reset and unwritten SRAM words
+# otherwise stay unknown through the windows. For each start state the whole
+# workload runs once, then once more for each window's activity. A four-state
+# run of each window is the reference: every net that it knows throughout must
+# have the same record from every start state. The router reads the activity
+# with the routed layout and reports power, and the worst start state decides.
 POWER_NETLIST ?= $(or $(FINAL_NETLIST),build/pnr/final.v)
 POWER_DEF ?= build/pnr/final.def
 POWER_SPEF ?=
 POWER_LIMIT_PCT ?= 15
+POWER_SEEDS ?= 1 2 3
 POWER_DIR = $(CHECKS_DIR)/power
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 POWER_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) \
   $(addprefix +incdir+,$(BENCH_INCLUDE)) --top $(BENCH_TOP) -nospecify --seed 1 $(SIM_OPTIONS) \
   +test=workload +period_ns=$(CORE_PERIOD_NS)
+# The untimed fast form runs the workload in about 8 s against 52 s for the plain
+# two-state form. Both are trials of the simulator, which the reference
+# comparison guards.
+POWER_START ?= --two-state=random:{seed} --two-state-module $(DESIGN_TOP) --two-state-untimed --two-state-fast
+POWER_RECORD = --activity {activity} --activity-scope $(BENCH_TOP).dut --activity-from {start} -timeout {end}
 
 .PHONY: idle-power
 idle-power: $(CELL_MODELS)
@@ -132,11 +143,32 @@ idle-power: $(CELL_MODELS)
 	@test -f "$(POWER_DEF)" || { echo "idle-power: no routed DEF at $(POWER_DEF)"; exit 1; }
 	mkdir -p $(POWER_DIR)
 	python3 scripts/idle_power.py --folder $(POWER_DIR) --limit $(POWER_LIMIT_PCT) --timeout $(CHECK_TIMEOUT) \
-	  --scope $(BENCH_TOP)/dut \
-	  --run "$(POWER_RUN)" \
-	  --window "$(POWER_RUN) --activity {activity} --activity-scope $(BENCH_TOP).dut --activity-from {start} -timeout {end}" \
+	  --scope $(BENCH_TOP)/dut --seeds $(POWER_SEEDS) \
+	  --run "$(POWER_RUN) $(POWER_START)" \
+	  --window "$(POWER_RUN) $(POWER_START) $(POWER_RECORD)" \
+	  --reference "$(POWER_RUN) $(POWER_RECORD)" \
 	  --power "env POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY={activity} \
 	    POWER_SCOPE=$(BENCH_TOP)/dut $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/idle_power.tcl"
+
+# The check must refuse a window with unknown nets. Recorded files stand in
+# for the simulator here: a passing workload log, a clean sustained window and
+# an idle window with unknown nets, so the test needs no netlist.
+POWER_CASE = tests/cases/checks/idle_power
+POWER_CASE_MESSAGE = nets are unknown for part of the idle window
+POWER_CASE_DIR = $(CHECKS_DIR)/power_case
+
+.PHONY: test-check-idle-power
+test-check-idle-power:
+	@rm -rf $(POWER_CASE_DIR)
+	@mkdir -p $(POWER_CASE_DIR)
+	@python3 scripts/idle_power.py --folder $(POWER_CASE_DIR) --limit $(POWER_LIMIT_PCT) \
+	  --scope $(BENCH_TOP)/dut --seeds 1 2 --run "cat $(POWER_CASE)/workload.log" \
+	  --window "cp $(POWER_CASE)/{window}.saif {activity}" --power false \
+	  > $(POWER_CASE_DIR)/check.log 2>&1; status=$$?; cat $(POWER_CASE_DIR)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^idle_power: .*$(POWER_CASE_MESSAGE)' $(POWER_CASE_DIR)/check.log; then \
+	  echo "test-check-idle-power: the check did not refuse the unknown idle window (exit $$status)"; exit 1; \
+	fi
+	@echo "test-check-idle-power: refused as expected"
 
 # SEVEN-ENGINE BENCH
 # The design's own count is five, which the sign-off bench runs. The same
