@@ -34,7 +34,7 @@ The check now runs the netlist in two states from random start states, seeds 1, 
 Results
 =======
 
-``make power-figures`` ran on the layout of run 06 (``build/pnr/final.v``, ``final.def`` and ``final.spef``) at the typical corner (0.7 V, 25 C), with the typical Liberty of all three Vt and the macros' only view. It took 2 minutes 5 seconds on 4 threads, and the same on the 2 threads of ``make own-checks``. Each seed's workload takes about 9 seconds, each window 10 to 12, each four-state window 5 and each power report 3.
+``make power-figures`` ran on the layout of run 06 (``build/pnr/final.v``, ``final.def`` and ``final.spef``) at the typical corner (0.7 V, 25 C), with the typical Liberty of all three Vt and the macros' only view. Two runs on 4 threads took 1 minute 36 seconds and 2 minutes 5 seconds, and one on the 2 threads of ``make own-checks`` took 2 minutes 5 seconds. Each seed's workload takes about 9 seconds, each window 10 to 12, each four-state window 5 and each power report 3.
 
 .. code-block:: text
 
