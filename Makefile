@@ -67,8 +67,8 @@ EXPECT_FAILURE = tests/expect_failure.sh
 BREAK = python3 tests/break_inputs.py
 SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
 
-# The idle power case joins as IDLE_POWER_CASE = test-check-idle-power once its target exists.
-IDLE_POWER_CASE ?=
+# The idle power case replays recorded activity, so it needs no simulator.
+IDLE_POWER_CASE ?= test-check-idle-power
 
 CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift xcheck \
   clock-skew clock-unclocked
@@ -246,6 +246,14 @@ views-check: $(PNR_DIR)/final.odb
 .PHONY: views-soc-top
 views-soc-top:
 	python3 scripts/soc_top.py $(COMMITTED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_TOP)
+
+# HAND-OFF POWER FIGURES
+# The idle power check on the final layout and its parasitics, then its
+# tables for the run record. The tables are printed whatever the verdict.
+.PHONY: power-figures
+power-figures:
+	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef CHECK_THREADS=4; status=$$?; \
+	  cat $(POWER_DIR)/figures.rst && exit $$status
 
 # README PICTURE
 # The routed layout drawn by the flow, reduced for the README.
