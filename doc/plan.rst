@@ -193,6 +193,8 @@ Data flows from west to east:
 - Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine. With five engines the third column's north half has no engine, and global placement keeps out of it, because the neighbouring engine otherwise spread its logic there. Repair buffers may still be placed in it.
 - East band (55 um): the raw store flush with the south edge and the candidate store at the north edge, both at the east edge with their pin edges facing west, so the packer sits between the engines and their pins. The output stage and the compressed-stream pins use the channel between the two stores.
 
+The free half of the third column is left empty on purpose. Cells and macros fill 54.8% of the core and placement spreads the cells to a density of about 0.65, so about a sixth of the core stays empty whatever the plan, and the keep-out only decides where. We tried giving the fifth (or the first) engine a column of its own over the full height, with its regfile at mid-height, and holding the packer in the free half with a narrower east band. In each case some engine kept fewer than 70% of its registers in its own column, and setup, wire length and routing overflow were no better than the spread that placement density alone gives this plan. The packer also belongs beside both stores, since it reads 192 bits from the raw store and 256 from the candidate store.
+
 Every macro has a 1.08 um halo, and a 4.32 um channel on its pin edge that placement keeps free for access wires and hold buffers. The pixel pins are on the west edge and the compressed stream on the east edge, both on M4 and M6. The ring pins are on the north edge on M5, near the ring slice, and ``clk`` enters at the centre of the south edge, beside the reset and scan pins. Signals use M2 to M7.
 
 Power grid

@@ -63,8 +63,11 @@ set macros(engine_pattern) {^(.*u_engine[^./]*)[./]}
 # Engines in each column, north and south of the pixel bus. With five engines the third
 # column's north half has no engine; the engine beside it spread its logic there (47% of
 # its registers stayed in its own half column), so global placement keeps out of that
-# half, which left 84% of that engine's registers in its own column. One engine a column was tried as well: the 23 um columns let every engine
-# spread into its neighbours (35 to 55% of registers in their own column).
+# half, which left 84% of that engine's registers in its own column. One engine a column
+# was tried as well: the 23 um columns let every engine spread into its neighbours (35 to
+# 55% of registers in their own column). A lone fifth or first engine over the full height
+# of a column (at full, three-quarter or half width, regfile at mid-height) left one engine
+# with 44 to 65% in its own column and gained no timing, wire length or overflow.
 set macros(engines_per_column) 2
 set macros(raw_pattern) {*raw*}
 set macros(candidate_pattern) {*cand*}

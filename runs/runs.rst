@@ -71,5 +71,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0
      - FINAL_DRC
      - 21,959
+   * - 11
+     - 5 engines, re-plans of the empty half column (none kept)
+     - detailed route
+     - +20.1 (global routes, lone fifth engine)
+     - 0
+     - +10.0
+     - 0
+     - 0 router
+     - 21,959
 
-The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
+The records of runs 01 to 05 and 11 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
