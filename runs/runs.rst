@@ -71,5 +71,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0
      - 0 judged
      - 21,959
+   * - 11
+     - 5 engines, re-plans of the empty half column (none kept)
+     - detailed route
+     - +20.1 (global routes, lone fifth engine)
+     - 0
+     - +10.0
+     - 0
+     - 0 router
+     - 21,959
 
-The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06. Run 09 (``09-views.rst``) changed no layout: it wrote the hand-off views, showed that two builds repeat them exactly, and compared them with the layout and the block's timing.
+The records of runs 01 to 05 and 07 to 12 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
