@@ -132,9 +132,41 @@ The cluster-sum loop (index register, 8:1 select, 13-bit add, write enable) is t
 Clocks and resets
 =================
 
-``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. An engine's gate opens at least two cycles before its block's first pixel and stays open until its record is handed on. Every root gate enable is ORed with the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores.
+``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores.
 
 Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
+
+Clock gates
+-----------
+
+Each gate is the kit's integrated clock gate, which latches its enable while ``clk`` is low, so an enable that is high in a cycle lets through the edge that ends the cycle. The enables come from each unit's own state. The table gives the ``clk`` edges at which each gated clock runs in ``func``, where ``scan_en`` is 0, and at every other edge the gated clock stays low. A pixel is on the pixel bus for one cycle and is taken by the edge that ends it. A store access is taken by the edge that ends the cycle in which the macro's chip enable is high. Engine e holds the blocks k with k mod N = e, counted from the core reset, and the engines hand on their records in block order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Edges of the gated clock
+   * - Engine, ``g_engine[e].u_gate``
+     - Every edge from the second edge before the one that takes the first pixel of one of its blocks, through the edge at which the candidate store writes that block's palette row. The input stage raises the wake-up together with the first of its two pipeline stages ahead of the pixel bus, and the engine clears its result bus at the last edge.
+   * - DPCM coder, ``u_dpcm_gate``
+     - Every edge from the second edge before the one that takes a block's first pixel, through the fifth edge after the one that takes its last pixel. The fourth of these hands the result to the decision, and the fifth clears the coder's active flag.
+   * - Packer, ``u_packer_gate``
+     - At least the five edges from the fourth edge after the candidate store writes a palette row, and then while the packer holds a job. No edge follows the one at which the output stage takes the last word of the packer's last job, until the fourth edge after the next palette row. The four edges pass through the candidate store's map-row and valid flags, the decision's pending flag and its wake-up register.
+   * - Raw store row buffer, ``u_raw_store.u_buffer_gate``
+     - Each edge that takes a pixel from the bus
+   * - Raw store macro, ``u_raw_store.u_sram.u_gate``
+     - Each edge that takes a read or a write of the raw store
+   * - Candidate assembly, ``u_candidates.u_assembly_gate``
+     - The five edges that take a record's beats from the result bus, the last of which writes the palette row
+   * - Candidate store macro, ``u_candidates.u_sram.u_gate``
+     - Each edge that takes a read or a write of the candidate store
+
+Every gate but the row buffer's and the assembly's is also enabled by the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. That reset ends at the second edge after ``rst_n`` is released, so any gated clock may run up to that edge, and the table holds from the third.
+
+While the block is idle, every root-gated clock is stopped. The block is idle once the last word of the last block taken has left ``m_axis``, until a beat is accepted again, and a beat can restart the clocks from the second edge after the one that takes it. The idle power target rests on this, and the ``workload`` test holds it through its 2,000 idle cycles.
+
+The testbench checks every run against this section (``tb/fbc_tb_gates.sv``). It watches the gate cells and the store macros through probes bound to their cell types, because their instance names are the same in the RTL and in both netlists.
 
 Crossings
 =========
