@@ -29,4 +29,6 @@ module fbc_tb_engines7;
 
   fbc_tb_body body (.*);
 
+  fbc_tb_gates gates (.*);
+
 endmodule
