@@ -144,7 +144,7 @@ idle-power: $(CELL_MODELS)
 # bench may not override a parameter.
 VARIANT_DIR = $(CHECKS_DIR)/engines7
 VARIANT_TESTS ?= workload stalls frame corner resets ring
-VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_engines7.sv \
+VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_engines7.sv \
   --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: test-engines7
@@ -157,4 +157,26 @@ test-engines7: $(CELL_MODELS)
 	    tail -n 5 $$log; echo "test-engines7: run $$test failed (exit $$status), see $$log"; exit 1; \
 	  fi; \
 	  echo "test-engines7: run $$test passed"; \
+	done
+
+# GATE CHECKER ON BAD INPUTS
+# The workload runs once for each root gate with its enable forced high, and
+# the bench's clock gate checker must fail every one of these runs. The row
+# buffer and assembly gates are left out: their enable port is the design's
+# own pixel_valid or result_valid net, which a force on the port also holds.
+GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault
+GATE_FAULTS ?= g_engine[1].u_gate u_dpcm_gate u_packer_gate u_raw_store.u_sram.u_gate u_candidates.u_sram.u_gate
+GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+  $(addprefix +incdir+,$(BENCH_INCLUDE)) --top $(BENCH_TOP) --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: gate-fault
+gate-fault: $(CELL_MODELS)
+	mkdir -p $(GATE_FAULT_DIR)
+	@for gate in $(GATE_FAULTS); do \
+	  log=$(GATE_FAULT_DIR)/$$gate.log; \
+	  timeout $(CHECK_TIMEOUT) $(GATE_FAULT_RUN) "-DFBC_TB_GATE_FAULT=$(BENCH_TOP).dut.$$gate.enable" > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL .*clock gates:' $$log; then \
+	    tail -n 5 $$log; echo "gate-fault: $$gate forced open was not caught (exit $$status), see $$log"; exit 1; \
+	  fi; \
+	  echo "gate-fault: $$gate forced open: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
 	done
