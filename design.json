@@ -51,7 +51,6 @@
     "top": "fbc_tb",
     "files": [
       "tb/fbc_tb_body.sv",
-      "tb/fbc_tb_gates.sv",
       "tb/fbc_tb.sv"
     ],
     "inc": [],

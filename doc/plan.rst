@@ -166,7 +166,7 @@ Every gate but the row buffer's and the assembly's is also enabled by the core's
 
 While the block is idle, every root-gated clock is stopped. The block is idle once the last word of the last block taken has left ``m_axis``, until a beat is accepted again, and a beat can restart the clocks from the second edge after the one that takes it. The idle power target rests on this, and the ``workload`` test holds it through its 2,000 idle cycles.
 
-The testbench checks every run against this section (``tb/fbc_tb_gates.sv``). It watches the gate cells and the store macros through probes bound to their cell types, because their instance names are the same in the RTL and in both netlists.
+A second top-level bench, ``fbc_tb_gate_check``, runs every test of the sign-off bench with a checker (``tb/fbc_tb_gates.sv``) that holds each gated clock to this section. The checker watches the gate cells and the store macros through probes bound to their cell types, whose instance names are the same in the RTL and in both netlists. The sign-off bench itself may not bind into the design, so the checker has a bench of its own, which counts for coverage and mutants.
 
 Crossings
 =========

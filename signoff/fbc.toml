@@ -83,3 +83,13 @@ reason = "the X byte of each XRGB8888 pixel is ignored"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# BENCHES
+# The clock gate checker watches the gate cells and the store macros through
+# probes bound into the design, which the sign-off bench may not do. It runs
+# the sign-off bench's tests once more in a bench of its own.
+
+[[extra_bench]]
+top = "fbc_tb_gate_check"
+files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv"]
+plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2"]

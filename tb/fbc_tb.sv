@@ -29,6 +29,4 @@ module fbc_tb;
 
   fbc_tb_body body (.*);
 
-  fbc_tb_gates gates (.*);
-
 endmodule
