@@ -166,15 +166,15 @@ test-engines7: $(CELL_MODELS)
 # own pixel_valid or result_valid net, which a force on the port also holds.
 GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault
 GATE_FAULTS ?= g_engine[1].u_gate u_dpcm_gate u_packer_gate u_raw_store.u_sram.u_gate u_candidates.u_sram.u_gate
-GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-  $(addprefix +incdir+,$(BENCH_INCLUDE)) --top $(BENCH_TOP) --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
+GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_gate_check.sv \
+  --top fbc_tb_gate_check --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: gate-fault
 gate-fault: $(CELL_MODELS)
 	mkdir -p $(GATE_FAULT_DIR)
 	@for gate in $(GATE_FAULTS); do \
 	  log=$(GATE_FAULT_DIR)/$$gate.log; \
-	  timeout $(CHECK_TIMEOUT) $(GATE_FAULT_RUN) "-DFBC_TB_GATE_FAULT=$(BENCH_TOP).dut.$$gate.enable" > $$log 2>&1; status=$$?; \
+	  timeout $(CHECK_TIMEOUT) $(GATE_FAULT_RUN) "-DFBC_TB_GATE_FAULT=fbc_tb_gate_check.dut.$$gate.enable" > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL .*clock gates:' $$log; then \
 	    tail -n 5 $$log; echo "gate-fault: $$gate forced open was not caught (exit $$status), see $$log"; exit 1; \
 	  fi; \
