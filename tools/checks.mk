@@ -170,7 +170,7 @@ test-check-idle-power:
 # bench may not override a parameter.
 VARIANT_DIR = $(CHECKS_DIR)/engines7
 VARIANT_TESTS ?= workload stalls frame corner resets ring
-VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_engines7.sv \
+VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_engines7.sv \
   --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: test-engines7
@@ -207,3 +207,25 @@ test-check-clock-skew: $(BROKEN_DIR)/clock_skew.odb
 test-check-clock-unclocked: $(BROKEN_DIR)/clock_unclocked.odb
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'CLOCK TREE FAIL: register clock pins without a clock: 1' -- \
 	  env FLOW_IN=$< CLOCK_REPORT=clock_unclocked.txt $(CLOCK_CASE_RUN) scripts/clock_report.tcl
+
+# GATE CHECKER ON BAD INPUTS
+# The workload runs once for each root gate with its enable forced high, and
+# the bench's clock gate checker must fail every one of these runs. The row
+# buffer and assembly gates are left out: their enable port is the design's
+# own pixel_valid or result_valid net, which a force on the port also holds.
+GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault
+GATE_FAULTS ?= g_engine[1].u_gate u_dpcm_gate u_packer_gate u_raw_store.u_sram.u_gate u_candidates.u_sram.u_gate
+GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_gate_check.sv \
+  --top fbc_tb_gate_check --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: gate-fault
+gate-fault: $(CELL_MODELS)
+	mkdir -p $(GATE_FAULT_DIR)
+	@for gate in $(GATE_FAULTS); do \
+	  log=$(GATE_FAULT_DIR)/$$gate.log; \
+	  timeout $(CHECK_TIMEOUT) $(GATE_FAULT_RUN) "-DFBC_TB_GATE_FAULT=fbc_tb_gate_check.dut.$$gate.enable" > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL .*clock gates:' $$log; then \
+	    tail -n 5 $$log; echo "gate-fault: $$gate forced open was not caught (exit $$status), see $$log"; exit 1; \
+	  fi; \
+	  echo "gate-fault: $$gate forced open: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	done
