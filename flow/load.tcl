@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set_thread_count $flow(threads)
-
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {

@@ -34,8 +34,6 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 
-set flow(threads) 8
-
 # FLOORPLAN
 
 # Core area = (cell area x (1 + scan) + macro area) / utilization, at width = 1.6 x height.
