@@ -54,6 +54,48 @@ proc leaf_nets {net} {
 buffer_ports -buffer_cell $cts(port_buffer)
 detailed_placement
 
+# ROOT CLOCK GATES
+
+# The gates that stop whole units are moved into a column beside the clock pin on the
+# south edge and locked there, so that in idle the trunks out to their units stop too.
+# The tree builder then balances each gated branch below its gate.
+set clock_port [$block findBTerm $cts(root_clock)]
+set root_gates {}
+foreach pattern $cts(root_gates) {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    if {[[$inst findITerm CLK] getNet] ne [$clock_port getNet]} {
+      error "root clock gate [$inst getName] is not clocked straight from $cts(root_clock)"
+    }
+    lappend root_gates $inst
+    incr matched
+  }
+  if {$matched == 0} {
+    error "root clock gate $pattern matches no instance"
+  }
+}
+
+lassign [centre $clock_port] pin_x pin_y
+set row_height [lindex [site_size] 1]
+set row $cts(root_gate_row)
+foreach gate $root_gates {
+  set width [um [[$gate getMaster] getWidth]]
+  set y [expr {[um [[$block getCoreArea] yMin]] + $row * $row_height}]
+  $gate setLocation [dbu [expr {$pin_x - $width / 2}]] [dbu $y]
+  $gate setPlacementStatus PLACED
+  incr row
+}
+detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus LOCKED
+  lassign [centre $gate] x y
+  puts [format "root clock gate: %s at %.2f %.2f, %.1f um from the %s pin" [$gate getName] $x $y \
+          [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $cts(root_clock)]
+}
+
 # SRAM CLOCK PINS
 
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers
