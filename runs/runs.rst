@@ -71,5 +71,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0
      - FINAL_DRC
      - 21,959
+   * - 10
+     - 5 engines, root clock gates beside the clock pin
+     - sign-off (timing, layout, decks)
+     - +24.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 judged
+     - 21,959
 
-The records of runs 01 to 05 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
+The records of runs 01 to 05 and 10 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 06.
