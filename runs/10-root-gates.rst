@@ -106,6 +106,6 @@ The root gates were also swapped to ICGx8DC before the tree, so that each drives
 Not checked
 ===========
 
-- The whole sign-off run. The function, logic and project groups, gatesim and equivalence among them, were not run on this layout. The scan shift, four-state reset and seven-engine checks were not run either. The floorplan and SLVT checks passed on the final DEF.
+- The whole sign-off run. Its function, logic and project groups, gatesim and its own equivalence check among them, were not run on this layout. The project's equivalence check proved the final netlist equal to the RTL, and the scan shift (17 chains) and the four-state reset check passed on the final netlist. The floorplan and SLVT checks passed on the final DEF. The seven-engine bench was not run, since it reads only the RTL.
 - The sign-off record still holds the figures of run 06. Hold slack (6.8 against 8.6 ps) and wire length (+2.3%) differ from it by more than 2%.
 - The idle figure carries the same uncertainty as in run 07, since 420 of 51,336 nets stay unknown for most of each window.
