@@ -71,6 +71,15 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0
      - 0 judged
      - 21,959
+   * - 10
+     - 5 engines, root clock gates beside the clock pin
+     - sign-off (timing, layout, decks)
+     - +24.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 judged
+     - 21,959
    * - 11
      - 5 engines, re-plans of the empty half column (none kept)
      - detailed route
