@@ -11,7 +11,9 @@ UNIT_ENGINES := 5 6 7
 SIGNOFF_CONFIG := signoff/fbc.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -153,6 +155,11 @@ FINAL_GDS ?= build/pnr/final.gds
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/fbc
 	$(MAKE) own-checks
+
+# The release bars on the same build, in a folder of its own.
+.PHONY: release
+release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release
 
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
