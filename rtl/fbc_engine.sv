@@ -518,6 +518,14 @@ module fbc_engine (
 
   logic [7:0] occupancy;   // cycles since the first read of the block
   logic [4:0] quiet;       // cycles since the last accumulate
+  bit         reset_seen = 1'b0;
+
+  // The budgets are checked only after a reset has acted, because a random start state breaks them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -533,7 +541,7 @@ module fbc_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(load_valid_q && accumulate));
       assert (!(load_valid_q && full[load_half]));
       assert (!(load_done && busy));
