@@ -27,7 +27,7 @@ The plan was reviewed before design work, from the statement of work and the pla
      - Closing the per-frame counts when the input's tile count reaches the frame size misses the last blocks, whose modes are known about 190 cycles later. A 2 x 2 frame closes with zero counts.
      - high
      - Start and end of frame travel with the block slot, and the counts close when the end-of-frame block leaves the output.
-     - Runs ``workload`` and ``stalls``, which read the counts over the ring after each frame and compare them with the model.
+     - Runs ``workload`` and ``stalls``, which read the counts over the ring after each frame and compare them with the model. Every run compares each read of the count registers with the value that the specification's transfer timing gives at the edge where the read is taken.
    * - R4
      - A core reset alone clears the core's toggle while the ring's request stays set, so a later size write is taken or dropped depending on history. Two writes one ring cycle apart drop the second or tear it.
      - high
@@ -37,7 +37,7 @@ The plan was reviewed before design work, from the statement of work and the pla
      - Without a ready on the ring, a packet arriving during ``ring_rst_n`` is taken and dropped, and the ring master waits forever.
      - high
      - Valid and ready on both ring ports, with ready low in reset.
-     - Run ``resets``: ring reset alone in mid-traffic, requests at hop 0 and hops 1 to 15, and a packet offered in the first cycle after release.
+     - Run ``resets``: ring reset alone in mid-traffic, requests at hop 0 and hops 1 to 15, and a packet offered in the first cycle after release. Run ``release``: the packet is taken at the third ``ring_clk`` edge after the release, in each ``clk`` phase of the release.
    * - R6
      - A 1 x 1 frame after a DMA stall closes every 16 cycles, shorter than the count handshake, so counts are torn or lost. A frame size of 0 never closes.
      - medium
@@ -72,7 +72,7 @@ The plan was reviewed before design work, from the statement of work and the pla
      - After a core-only reset, enable crosses in about 3 core cycles while the frame size needs the ring side to see the reset end first, so the first frame runs with the reset size and all later marks and counts shift.
      - high
      - Enable and frame size cross together in one transfer, and the core's enable is cleared by a reset of either domain, so no block is accepted until a transfer has arrived after the reset.
-     - Run ``resets``: core reset alone with the blender's ``s_axis_tvalid`` held high, checking that the first frame uses the programmed size.
+     - Run ``resets``: core reset alone with the blender's ``s_axis_tvalid`` held high, checking that the first frame uses the programmed size. Run ``release``: after each core reset ``s_axis_tready`` rises at the edge that the specification gives, in each ``clk`` phase of a ``ring_clk`` period and with ``clk`` held after the release.
    * - C2
      - After a core reset in mid-tile, the cleared counter takes the tile's 17th pixel as pixel 0, and every later block joins two tiles.
      - high

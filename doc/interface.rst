@@ -136,7 +136,7 @@ Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both 
 Frame size
 ----------
 
-The frame size is read from ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 14 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 56 ``clk`` cycles apart, which is longer than the count transfer to the ring.
+The frame size is read from the core's copy of ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 14 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 56 ``clk`` cycles apart, which is longer than the count transfer to the ring.
 
 Coding
 ======
@@ -242,6 +242,8 @@ A block leaves as ``ceil(size / 64)`` words, 12 at most, with ``m_axis_tlast`` o
 
 Blocks leave in the order in which they arrived. ``m_axis_tvalid``, once high, stays high with the same data until the word is taken. A stall on ``m_axis_tready`` fills the internal queues, then the 16 block slots, and then holds ``s_axis_tready`` low at the next block boundary; no block is lost.
 
+While ``m_axis_tvalid`` is low, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 and ``m_axis_tdata`` repeats the last word sent. There are two exceptions. Until the first ``clk`` edge after ``rst_n`` falls, ``m_axis_tlast`` and ``m_axis_tuser`` can still show the word that the reset dropped. After a core reset, ``m_axis_tdata`` is undefined until the first word leaves.
+
 Register ring
 =============
 
@@ -292,6 +294,8 @@ The slice takes a packet when ``ring_in_valid`` and ``ring_in_ready`` are high o
 
 When ``ring_out_ready`` is high, a packet leaves one ``ring_clk`` cycle after it was taken, and the slice takes one packet every cycle. A register write takes effect at the edge where the packet is taken, so a read that follows it on the ring returns the new value.
 
+While ``ring_out_valid`` is low, ``ring_out_data`` holds the last packet sent. It is 0 from the first ``ring_clk`` edge after ``ring_rst_n`` falls until the first packet after the reset leaves.
+
 Registers
 ---------
 
@@ -341,12 +345,20 @@ Enable and frame size
 
 ``ENABLE`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed pair differs from the pair last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
 
-Clearing ``ENABLE`` in mid-frame leaves the frame open. When ``ENABLE`` is set again, the input waits for a frame start, and the open frame is closed when the new frame's first block leaves.
+Clearing ``ENABLE`` in mid-frame leaves the frame open. If the core's copy of ``ENABLE`` is clear in any cycle in which the input is between blocks, the input waits for a frame start once ``ENABLE`` is set again, and the open frame is closed when the new frame's first block leaves. If ``ENABLE`` is set again before the block in progress ends, the frame goes on as if ``ENABLE`` had stayed set.
 
 Frame counts and status
 -----------------------
 
-The core counts the blocks of each mode as they leave ``m_axis``. A frame closes when the last word of its last block leaves, or, for a frame cut short by a ``s_axis_tuser[0]`` on a tile boundary or by ``ENABLE``, when the last word of the next frame's first block leaves, before that block is counted. At a close, the core sends the three counts, the new ``FRAMES_CLOSED`` and its sticky status bits to the ring side as one transfer, which updates the four read-only registers together and ORs the bits into ``STATUS``. The core then clears the bits that it sent. The registers change within 4 ``ring_clk`` plus 4 ``clk`` cycles of the close. A close that finds the previous transfer still pending sets ``COUNT_OVERRUN``, and its counts are lost. With legal frame sizes this never happens.
+The core counts the blocks of each mode as they leave ``m_axis``. A frame closes when the last word of its last block leaves, or, for a frame cut short by a ``s_axis_tuser[0]`` on a tile boundary or by ``ENABLE``, when the last word of the next frame's first block leaves, before that block is counted. At a close, the core sends the three counts, the new ``FRAMES_CLOSED`` and its sticky status bits to the ring side as one transfer, which updates the four read-only registers together and ORs the bits into ``STATUS``. The core then clears the bits that it sent. A close that finds the previous transfer still pending sets ``COUNT_OVERRUN``, and its counts are lost, though ``FRAMES_CLOSED`` counts it. With legal frame sizes this never happens.
+
+The transfer is timed by edges:
+
+- The core counts a close at the second ``clk`` edge after the frame's last word is transferred, or at the first edge for a frame closed by the next frame's first block. The transfer starts at that edge.
+- The four read-only registers and ``STATUS`` change at the third ``ring_clk`` edge after it. Only edges at which the ring side is out of reset count, so a close counted before the ring side has left a reset waits for it.
+- The transfer stays pending until the second ``clk`` edge after the registers change. A close counted at that edge or earlier finds it pending.
+
+These counts, and those under Resets, are for synchronizers that take a changed input at the next edge, as in simulation. In silicon each crossing can take one edge more.
 
 Status bits
 -----------
@@ -380,17 +392,21 @@ Each domain has its own reset, asserted asynchronously and released in step with
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, the core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
+     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the core keeps its frame count, so the next transfer carries every close counted since the last ring reset, even one whose own transfer the reset abandoned. The core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Every register returns to 0 and a packet held in the slice is discarded. The core's copy of ``ENABLE`` is cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copies of ``ENABLE`` and ``FRAME_SIZE`` are cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A frame start in mid-block still opens its new block (see Framing errors), and that frame takes the cleared size, 2 x 2, unless a new ``FRAME_SIZE`` has reached the core by then. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
    * - both
      - both lengths
      - Everything returns to its reset state.
 
 A ring reset discards any packet that the slice holds, because valid and ready protect only packets that have not yet been taken. A ring master must therefore drain the ring before it resets a slice, or time out and repeat its request.
 
-A reset ends inside the block two edges of its clock after the pin is released, because of the synchronizer. ``ring_in_ready`` therefore rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, and a packet offered from the first cycle after the release is taken at the third edge. ``s_axis_tready`` stays low after ``rst_n`` until ``ENABLE`` and ``FRAME_SIZE`` have crossed again.
+Each domain sees a reset from the moment its pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
+
+- ``ring_in_ready`` rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, so a packet offered from the first cycle after the release is taken at the third edge.
+- After ``rst_n``, the ring side resends ``ENABLE`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
+- A close is lost if the core is in either reset at the edge where it would be counted (see Frame counts and status). A count transfer whose registers have not yet changed is abandoned when either pin falls. A status bit raised while the core is in either reset is lost.
 
 Order where requests meet
 =========================
