@@ -64,6 +64,7 @@
       "+test=frame",
       "+test=corner",
       "+test=resets",
+      "+test=release",
       "+test=ring",
       "+test=stalls +seed=2",
       "+test=ring +seed=2"

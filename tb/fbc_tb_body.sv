@@ -39,7 +39,7 @@ module fbc_tb_body (
   localparam int MAX_CLOSES = 512;
   localparam int BEAT_SLOTS = 32768;
   localparam int EXPECT_SLOTS = 512;
-  localparam int HISTORY = 1024;
+  localparam int CLOSE_SLOTS = 16;
   localparam int RING_SLOTS = 1024;
   localparam int SEQ_SLOTS = 4096;
   localparam int MAX_ERRORS = 10;
@@ -49,6 +49,8 @@ module fbc_tb_body (
   localparam real LAND_NS = 40.0;          // close to ring registers, 4 ring_clk plus 4 clk with margin
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_RESET_CLK_CYCLES = 24;    // at least RING_RESET_CYCLES of ring_clk
+  localparam int HELD_AT = 24;                  // pixel that carries the held frame start; its padded block is in the table
 
   // register addresses
   localparam int CONTROL = 0;
@@ -85,6 +87,7 @@ module fbc_tb_body (
   localparam int DMA_READY = 0;
   localparam int DMA_RANDOM = 1;
   localparam int DMA_HELD = 2;
+  localparam int DMA_LAST = 3;             // hold a frame's last word until dma_edge
 
   // RUN STATE
 
@@ -97,7 +100,9 @@ module fbc_tb_body (
   int close_sweep_steps = 24;
   int ring_sweep_steps = 30;
   int both_rounds = 2;
-  int read_attempts = 4;
+  int release_phases = 6;                  // clk cycles in a ring_clk period, rounded up
+  int release_holds = 24;                  // clk periods of hold, beyond three ring_clk periods
+  int close_offsets = 5;
   int boundary_leads = 4;
   real boundary_lead [4] = '{0.5, 1.25, 2.0, 3.0};
 
@@ -148,6 +153,7 @@ module fbc_tb_body (
 
   int dma_mode = DMA_READY;
   int dma_chance = 0;                      // stall chance out of 256
+  longint unsigned dma_edge = 0;           // clk edge at which a held last word may leave
 
   // INPUT TRACKER
 
@@ -160,9 +166,13 @@ module fbc_tb_body (
   int frame_tiles = 0;
   int frame_taken = 0;
   int pad_left = 0;
+  bit holding_block = 1'b0;                // the bench keeps back the rest of an open block
   int pad_length = 0;
   longint unsigned pad_end_cycle = 0;
   logic [3:0] core_pending = 4'b0;         // sticky bits that the core has not sent yet
+  logic [3:0] core_maybe = 4'b0;           // raised near a reset, which may have dropped them
+  logic [3:0] ring_maybe = 4'b0;           // sent in a transfer that may carry them
+  longint unsigned status_settle_edge = 0; // bits raised before this clk edge may be lost to a reset
   logic [3:0] ring_status = 4'b0;          // STATUS as the ring should hold it
   int tracker_pushed = 0;
 
@@ -174,16 +184,31 @@ module fbc_tb_body (
   int out_word = 0;
   int out_counts [3];
 
-  // frame closes seen at the output
+  // frame closes seen at the output, each waiting for the clk edge at which the core counts it
   int closes_total = 0;                    // since the start of the run
-  int tracker_closed = 0;                  // since the last core reset
-  logic [71:0] history [HISTORY];          // {palette, dpcm, raw}
-  bit history_lost [HISTORY];
-  real history_time [HISTORY];
+  longint unsigned close_edge [CLOSE_SLOTS];
+  logic [71:0] close_counts [CLOSE_SLOTS]; // {palette, dpcm, raw}
+  int close_head = 0;
+  int close_tail = 0;
   event close_event;
-  bit offset_known = 1'b1;
-  int offset_notes = 0;
-  int closed_offset = 0;
+
+  // COUNT TRANSFER
+
+  // The core's frame count and the ring's copy of it, edge by edge
+  int frames_counted = 0;                  // closes the core has counted since the last ring reset
+  int closes_counted = 0;                  // since the start of the run
+  int closes_dropped = 0;                  // lost to a reset before the core counted them
+  bit transfer_pending = 1'b0;
+  bit transfer_landed = 1'b0;
+  int transfer_ring_left = 0;              // ring_clk edges out of reset until the registers change
+  int transfer_ack_left = 0;               // clk edges from then until a close may start a transfer
+  logic [15:0] transfer_frames;
+  logic [71:0] transfer_counts;
+  logic [3:0] transfer_bits;
+  logic [15:0] ring_frames = 16'h0;        // FRAMES_CLOSED as the ring holds it
+  logic [71:0] ring_counts = 72'h0;        // {COUNT_PALETTE, COUNT_DPCM, COUNT_RAW}
+  longint unsigned landed_ring_cycle = 0;   // ring_clk edge of the last change
+  longint unsigned status_write_edge = 0;
 
   // REGISTER SHADOWS
 
@@ -210,6 +235,7 @@ module fbc_tb_body (
   int ring_ready_chance = 256;
   longint unsigned ring_taken = 0;
   longint unsigned ring_release_cycle = 0;
+  longint unsigned ring_release_edge = 0;  // clk edge after which ring_rst_n rises
   longint unsigned first_take_after_release = 0;
   int requests_at_release = 0;
 
@@ -224,7 +250,31 @@ module fbc_tb_body (
   logic [7:0] m_held_user;
   bit ring_hold = 1'b0;
   logic [43:0] ring_held_data;
-  int core_release_edges = 0;
+
+  // last transfers, which the data outputs hold while not valid
+  bit word_known = 1'b0;                   // a word has left since the last core reset
+  logic [63:0] last_word;
+  logic [43:0] last_packet = 44'h0;
+
+  // RESETS AS THE DESIGN SEES THEM
+
+  // A domain sees a reset from the pin's fall through the second edge of its clock after the pin rises.
+  bit rst_core = 1'b1;                     // rst_n at clk edges
+  bit ring_rst_core = 1'b1;                // ring_rst_n at clk edges
+  bit rst_ring = 1'b1;                     // rst_n at ring_clk edges
+  bit ring_rst_ring = 1'b1;                // ring_rst_n at ring_clk edges
+  int rst_core_left = 0;                   // release edges still to come
+  int ring_rst_core_left = 0;
+  int rst_ring_left = 0;
+  int ring_rst_ring_left = 0;
+  bit rst_core_before = 1'b1;              // as seen at the previous edge
+  bit ring_rst_ring_before = 1'b1;
+
+  // s_axis_tready after a core reset
+  int ready_watch = 0;                     // 1 before the ring side's resend, 2 before the core takes it, 3 counting
+  bit resend_enable = 1'b0;
+  longint unsigned ready_rise_edge = 0;
+  int ready_rises = 0;
 
   // REPORTING
 
@@ -309,17 +359,33 @@ module fbc_tb_body (
 
   // CLOCKS
 
+  // A held clock stays low and skips its edges, so that the edges after it keep their phase.
+  bit clk_held = 1'b0;
+  bit ring_clk_held = 1'b0;
+
   initial begin
     real period;
+    bit high;
     clk = 1'b0;
+    high = 1'b0;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      high = !high;
+      clk = high && !clk_held;
+    end
   end
 
   initial begin
+    bit high;
     ring_clk = 1'b0;
+    high = 1'b0;
     #1.7;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      high = !high;
+      ring_clk = high && !ring_clk_held;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -383,7 +449,7 @@ module fbc_tb_body (
     if (!size_safe && $realtime - size_change_ns < SETTLE_NS) begin
       fail($sformatf("bench timing: a frame starts %0.1f ns after a FRAME_SIZE change", $realtime - size_change_ns));
     end
-    if (across < 2 || down < 2) core_pending |= SIZE_ERROR;
+    if (across < 2 || down < 2) raise_status(SIZE_ERROR);
     frame_tiles = (across < 2 ? 2 : across) * (down < 2 ? 2 : down);
     frame_taken = 0;
     in_waiting = 1'b0;
@@ -399,7 +465,7 @@ module fbc_tb_body (
     in_pixel = position + 1;
 
     if (tlast != (position == 31)) begin
-      core_pending |= TLAST_ERROR;
+      raise_status(TLAST_ERROR);
       pad_left = 31 - position;
       pad_length = pad_left;
       finish_block(position + 1, 1'b1);
@@ -430,8 +496,8 @@ module fbc_tb_body (
 
     if (tuser) begin
       tlast_wrong = tlast != (in_pixel == 31);
-      core_pending |= SOF_ERROR;
-      if (tlast_wrong) core_pending |= TLAST_ERROR;
+      raise_status(SOF_ERROR);
+      if (tlast_wrong) raise_status(TLAST_ERROR);
       if (in_pixel != 0) begin
         pad_left = 32 - in_pixel;
         pad_length = pad_left;
@@ -446,12 +512,20 @@ module fbc_tb_body (
     take_pixel(tdata, tlast);
   endtask
 
-  // The core's copy of ENABLE went low at a block boundary and comes back now.
+  // A status bit reaches the core's sticky bits a few cycles after the beat that raises it, and
+  // a reset drops it until the core is out of reset. Near a reset the outcome is left open.
+  task automatic raise_status(input logic [3:0] bits);
+    if (rst_core || ring_rst_core || cycle < status_settle_edge) core_maybe |= bits;
+    else core_pending |= bits;
+  endtask
+
+  // The core's copy of ENABLE went low and comes back now. An input that stopped at a block boundary
+  // waits for a frame start. A block that the bench holds open goes on, and its frame with it.
   task automatic enable_returns();
-    if (in_pixel != 0) begin
+    if (in_pixel != 0 && !holding_block) begin
       fail($sformatf("input accepted beats while disabled: block stopped at pixel %0d", in_pixel));
     end
-    in_waiting = 1'b1;
+    if (in_pixel == 0) in_waiting = 1'b1;
   endtask
 
   task automatic tracker_core_reset();
@@ -462,42 +536,27 @@ module fbc_tb_body (
     close_at_next_block = 1'b0;
     pad_left = 0;
     core_pending = 4'b0;
+    core_maybe = 4'b0;
     expect_head = expect_tail;
     out_word = 0;
     for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
-    tracker_closed = 0;
-    offset_known = 1'b0;
     size_safe = 1'b1;
   endtask
 
   // OUTPUT SIDE
 
-  task automatic record_close(input bit lost);
+  // Called at the clk edge where the frame's last word leaves. The core counts a close at the
+  // second edge after that, or at the first for a frame closed by the next frame's first block.
+  task automatic record_close(input bit by_start);
     int slot;
-    logic [63:0] first;
-    logic [63:0] second;
-    tracker_closed++;
-    slot = tracker_closed % HISTORY;
-    history[slot] = {24'(out_counts[2]), 24'(out_counts[1]), 24'(out_counts[0])};
-    history_lost[slot] = lost;
-    history_time[slot] = $realtime;
-    if (lost) begin
-      core_pending |= COUNT_OVERRUN;
-    end else begin
-      ring_status |= core_pending;
-      core_pending = 4'b0;
+    if (close_tail - close_head >= CLOSE_SLOTS) begin
+      fail("close queue overflow");
+      return;
     end
-
-    if (closes_total < model_close_count) begin
-      first = model_closes[2 * closes_total];
-      second = model_closes[2 * closes_total + 1];
-      if (first[15:0] != 16'(tracker_closed) || first[39:16] != 24'(out_counts[0])
-          || first[63:40] != 24'(out_counts[1]) || second[23:0] != 24'(out_counts[2]) || second[28] == lost) begin
-        fail($sformatf("bench close %0d (raw %0d, DPCM %0d, palette %0d) differs from the model's (%0d: raw %0d, DPCM %0d, palette %0d)",
-                       tracker_closed, out_counts[0], out_counts[1], out_counts[2],
-                       first[15:0], first[39:16], first[63:40], second[23:0]));
-      end
-    end
+    slot = close_tail % CLOSE_SLOTS;
+    close_edge[slot] = cycle + (by_start ? 2 : 3);
+    close_counts[slot] = {24'(out_counts[2]), 24'(out_counts[1]), 24'(out_counts[0])};
+    close_tail++;
     closes_total++;
     checked_closes++;
     for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
@@ -505,17 +564,63 @@ module fbc_tb_body (
   endtask
 
   task automatic block_left(input int entry, input logic [2:0] flags);
-    bit closed_here;
-    closed_here = 1'b0;
-    if (flags[2]) begin
-      record_close(1'b0);
-      closed_here = 1'b1;
-    end
+    if (flags[2]) record_close(1'b1);
     if (flags[0] && !flags[2]) begin
       for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
     end
     out_counts[entry_mode(entry)]++;
-    if (flags[1]) record_close(closed_here);
+    if (flags[1]) record_close(1'b0);
+  endtask
+
+  // A counted close starts a transfer of its counts unless the last one is still pending.
+  task automatic count_close(input logic [71:0] counts);
+    logic [63:0] first;
+    logic [63:0] second;
+    bit lost;
+    frames_counted = (frames_counted + 1) % 65536;
+    lost = transfer_pending;
+    if (closes_counted < model_close_count) begin
+      first = model_closes[2 * closes_counted];
+      second = model_closes[2 * closes_counted + 1];
+      if (first[15:0] != 16'(frames_counted) || first[39:16] != counts[23:0] || first[63:40] != counts[47:24]
+          || second[23:0] != counts[71:48] || second[28] == lost) begin
+        fail($sformatf("bench close %0d (raw %0d, DPCM %0d, palette %0d%s) differs from the model's (%0d: raw %0d, DPCM %0d, palette %0d%s)",
+                       frames_counted, counts[23:0], counts[47:24], counts[71:48], lost ? ", overrun" : "",
+                       first[15:0], first[39:16], first[63:40], second[23:0], second[28] ? "" : ", overrun"));
+      end
+    end
+    closes_counted++;
+    if (lost) begin
+      core_pending |= COUNT_OVERRUN;
+      return;
+    end
+    transfer_pending = 1'b1;
+    transfer_landed = 1'b0;
+    transfer_ring_left = 3;
+    transfer_frames = 16'(frames_counted);
+    transfer_counts = counts;
+    transfer_bits = core_pending;
+    core_pending = 4'b0;
+    ring_maybe |= core_maybe;
+    core_maybe = 4'b0;
+  endtask
+
+  // Closes due at this clk edge, and the acknowledge of a transfer that has landed.
+  task automatic count_closes(input longint unsigned edge_number);
+    int slot;
+    bit in_reset;
+    in_reset = rst_core || ring_rst_core;
+    if (ring_rst_core) frames_counted = 0;
+    while (close_head != close_tail && close_edge[close_head % CLOSE_SLOTS] <= edge_number) begin
+      slot = close_head % CLOSE_SLOTS;
+      close_head++;
+      if (in_reset) closes_dropped++;
+      else count_close(close_counts[slot]);
+    end
+    if (transfer_pending && transfer_landed) begin
+      transfer_ack_left--;
+      if (transfer_ack_left == 0) transfer_pending = 1'b0;
+    end
   endtask
 
   task automatic check_word();
@@ -549,30 +654,83 @@ module fbc_tb_body (
     end
   endtask
 
+  // s_axis_tready stays low after a core reset and rises at the fourth clk edge after the first one
+  // at which the core, out of reset, can see the ring side's resend.
+  task automatic check_ready_release(input longint unsigned edge_number);
+    if (ready_watch == 0) return;
+    if (ready_watch == 2 && !rst_core && !ring_rst_core) begin
+      ready_rise_edge = edge_number + 4;
+      ready_watch = 3;
+    end
+    if (ready_watch < 3 || edge_number < ready_rise_edge) begin
+      if (s_axis_tready) begin
+        fail($sformatf("s_axis_tready high after a core reset, %0s", ready_watch < 3 ? "before the ring side's resend can have arrived"
+                       : $sformatf("%0d clk edges before the edge that the resend sets", ready_rise_edge - edge_number)));
+        ready_watch = 0;
+      end
+      return;
+    end
+    if (s_axis_tready != resend_enable) begin
+      fail($sformatf("s_axis_tready %0b at the fourth clk edge after the resend after a core reset, with ENABLE %0b",
+                     s_axis_tready, resend_enable));
+    end else if (resend_enable) begin
+      ready_rises++;
+    end
+    ready_watch = 0;
+  endtask
+
+  // Outputs that the specification fixes while their valid is low.
+  task automatic check_idle_output();
+    if (!m_axis_tvalid && !(rst_core && !rst_core_before) && (m_axis_tlast || m_axis_tuser != 8'h0)) begin
+      fail($sformatf("m_axis_tlast %0b and m_axis_tuser %02h with m_axis_tvalid low", m_axis_tlast, m_axis_tuser));
+    end
+    if (!rst_core && !m_axis_tvalid && word_known && m_axis_tdata != last_word) begin
+      fail($sformatf("m_axis_tdata %016h with m_axis_tvalid low, not the last word sent (%016h)", m_axis_tdata, last_word));
+    end
+  endtask
+
+  task automatic step_core_resets();
+    bit in_reset;
+    in_reset = rst_core || ring_rst_core;
+    rst_core_before = rst_core;
+    if (rst_core_left > 0) begin
+      rst_core_left--;
+      if (rst_core_left == 0) rst_core = 1'b0;
+    end
+    if (ring_rst_core_left > 0) begin
+      ring_rst_core_left--;
+      if (ring_rst_core_left == 0) ring_rst_core = 1'b0;
+    end
+    if (in_reset && !rst_core && !ring_rst_core) status_settle_edge = cycle + 64;
+  endtask
+
   // CORE CLOCK EDGE
 
   always @(posedge clk) begin
+    longint unsigned edge_number;
+    edge_number = cycle + 1;
+
     // reset rules
-    if (!rst_n) begin
-      core_release_edges = 0;
-      if (checking && (s_axis_tready || m_axis_tvalid)) begin
+    if (checking) begin
+      if (rst_core && (s_axis_tready || m_axis_tvalid)) begin
         fail($sformatf("in core reset: s_axis_tready %0b, m_axis_tvalid %0b", s_axis_tready, m_axis_tvalid));
       end
-      m_hold = 1'b0;
-    end else begin
-      core_release_edges++;
-      if (checking && core_release_edges <= 2 && s_axis_tready) begin
-        fail($sformatf("s_axis_tready high %0d cycles after the core reset, before ENABLE can have crossed", core_release_edges));
-      end
+      check_ready_release(edge_number);
+      check_idle_output();
     end
+    if (rst_core) m_hold = 1'b0;
 
-    if (rst_n && checking) begin
+    if (!rst_core && checking) begin
       // output stability and check
       if (m_hold && (!m_axis_tvalid || m_axis_tdata != m_held_data || m_axis_tlast != m_held_last || m_axis_tuser != m_held_user)) begin
         fail($sformatf("m_axis changed while stalled: was %016h/%0b/%02h, now valid %0b %016h/%0b/%02h",
                        m_held_data, m_held_last, m_held_user, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tuser));
       end
-      if (m_axis_tvalid && m_axis_tready) check_word();
+      if (m_axis_tvalid && m_axis_tready) begin
+        check_word();
+        last_word = m_axis_tdata;
+        word_known = 1'b1;
+      end
       m_hold = m_axis_tvalid && !m_axis_tready;
       m_held_data = m_axis_tdata;
       m_held_last = m_axis_tlast;
@@ -600,6 +758,9 @@ module fbc_tb_body (
         if (gap_chance > 0 && random_range(0, 0, 255) < gap_chance) gap_left = random_range(0, 1, gap_longest);
       end
     end
+
+    count_closes(edge_number);
+    step_core_resets();
   end
 
   // PIXEL AND DMA DRIVERS
@@ -616,9 +777,17 @@ module fbc_tb_body (
     case (dma_mode)
       DMA_READY: m_axis_tready <= 1'b1;
       DMA_HELD: m_axis_tready <= 1'b0;
+      DMA_LAST: m_axis_tready <= !(m_axis_tvalid && frame_last_word()) || cycle + 1 == dma_edge;
       default: m_axis_tready <= random_range(1, 0, 255) >= dma_chance;
     endcase
   end
+
+  function automatic bit frame_last_word();
+    int entry;
+    if (expect_head == expect_tail) return 1'b0;
+    entry = expect_entry[expect_head % EXPECT_SLOTS];
+    return expect_flags[expect_head % EXPECT_SLOTS][1] && out_word == entry_length(entry) - 1;
+  endfunction
 
   task automatic push_beat(input logic [33:0] beat);
     if (beat_tail - beat_head >= BEAT_SLOTS) begin
@@ -634,6 +803,14 @@ module fbc_tb_body (
     for (int pixel = 0; pixel < block_pixels; pixel++) begin
       tdata = {8'(random_next(3)), entry_pixel(entry, pixel)};
       push_beat({sof && pixel == 0, pixel == 31, tdata});
+    end
+  endtask
+
+  task automatic push_pixels(input int entry, input int first, input int count, input bit sof);
+    logic [31:0] tdata;
+    for (int pixel = first; pixel < first + count; pixel++) begin
+      tdata = {8'(random_next(3)), entry_pixel(entry, pixel)};
+      push_beat({sof && pixel == first, pixel == 31, tdata});
     end
   endtask
 
@@ -661,12 +838,18 @@ module fbc_tb_body (
     case (address)
       CONTROL: return {31'b0, control_shadow};
       FRAME_SIZE: return size_shadow;
+      FRAMES_CLOSED: return {16'h0, ring_frames};
+      COUNT_RAW: return {8'h0, ring_counts[23:0]};
+      COUNT_DPCM: return {8'h0, ring_counts[47:24]};
+      COUNT_PALETTE: return {8'h0, ring_counts[71:48]};
       default: return 32'h0;
     endcase
   endfunction
 
+  // Status bits raised near a close may travel with it or with the next one, so reads of STATUS
+  // are judged where the bench knows the outcome.
   function automatic bit register_dynamic(input int address);
-    return address >= STATUS && address <= COUNT_PALETTE;
+    return address == STATUS;
   endfunction
 
   task automatic register_written(input int address, input logic [31:0] data);
@@ -675,6 +858,7 @@ module fbc_tb_body (
       CONTROL: begin
         if (data[0] && !control_shadow) enable_returns();
         control_shadow = data[0];
+        ready_watch = 0;
       end
       FRAME_SIZE: begin
         size = data & 32'h0FFF_0FFF;
@@ -684,7 +868,10 @@ module fbc_tb_body (
         end
         size_shadow = size;
       end
-      STATUS: ring_status &= ~data[3:0];
+      STATUS: begin
+        ring_status &= ~data[3:0];
+        if (!transfer_pending || transfer_landed) ring_maybe &= ~data[3:0];
+      end
       default: ;
     endcase
   endtask
@@ -748,6 +935,32 @@ module fbc_tb_body (
     return {2'b10, packet[41:32], register_value(int'(packet[37:32]))};
   endfunction
 
+  // The registers change at the third ring_clk edge after the core counts the close, counting
+  // only edges at which the ring side is out of reset.
+  task automatic land_transfer();
+    if (!transfer_pending || transfer_landed || rst_ring || ring_rst_ring) return;
+    transfer_ring_left--;
+    if (transfer_ring_left > 0) return;
+    transfer_landed = 1'b1;
+    transfer_ack_left = 2;
+    ring_frames = transfer_frames;
+    ring_counts = transfer_counts;
+    ring_status |= transfer_bits;
+    landed_ring_cycle = ring_cycle + 1;
+  endtask
+
+  task automatic step_ring_resets();
+    ring_rst_ring_before = ring_rst_ring;
+    if (rst_ring_left > 0) begin
+      rst_ring_left--;
+      if (rst_ring_left == 0) rst_ring = 1'b0;
+    end
+    if (ring_rst_ring_left > 0) begin
+      ring_rst_ring_left--;
+      if (ring_rst_ring_left == 0) ring_rst_ring = 1'b0;
+    end
+  endtask
+
   always @(posedge ring_clk) begin
     logic [43:0] packet;
     logic [43:0] expected;
@@ -755,17 +968,32 @@ module fbc_tb_body (
     int slot;
     ring_cycle <= ring_cycle + 1;
 
-    if (!ring_rst_n) begin
+    // the resend after a core reset goes at the ring side's first edge out of reset
+    if (ready_watch == 1 && !rst_ring && !ring_rst_ring) begin
+      resend_enable = control_shadow;
+      ready_watch = 2;
+    end
+
+    if (ring_rst_ring) begin
       if (checking && (ring_in_ready || ring_out_valid)) begin
         fail($sformatf("in ring reset: ring_in_ready %0b, ring_out_valid %0b", ring_in_ready, ring_out_valid));
       end
+      if (checking && ring_rst_ring_before && ring_out_data != 44'h0) begin
+        fail($sformatf("ring_out_data %011h in ring reset", ring_out_data));
+      end
       ring_hold = 1'b0;
     end else if (checking) begin
+      if (ring_rst_ring_before && !ring_in_ready) fail("ring_in_ready low at the first ring_clk edge after the ring reset ends");
+
       // packets leaving
       if (ring_hold && (!ring_out_valid || ring_out_data != ring_held_data)) begin
         fail($sformatf("ring_out changed while stalled: was %011h, now valid %0b %011h", ring_held_data, ring_out_valid, ring_out_data));
       end
+      if (!ring_out_valid && ring_out_data != last_packet) begin
+        fail($sformatf("ring_out_data %011h with ring_out_valid low, not the last packet sent (%011h)", ring_out_data, last_packet));
+      end
       if (ring_out_valid && ring_out_ready) begin
+        last_packet = ring_out_data;
         if (flight_head == flight_tail) begin
           fail($sformatf("ring packet %011h out with none in flight", ring_out_data));
         end else begin
@@ -790,7 +1018,10 @@ module fbc_tb_body (
       if (ring_in_valid && ring_in_ready) begin
         packet = request_packet[request_head % RING_SLOTS];
         expected = transform(packet, dynamic);
-        if (!packet[43] && packet[41:38] == 4'd0 && packet[42]) register_written(int'(packet[37:32]), packet[31:0]);
+        if (!packet[43] && packet[41:38] == 4'd0 && packet[42]) begin
+          register_written(int'(packet[37:32]), packet[31:0]);
+          if (packet[37:32] == 6'(STATUS)) status_write_edge = ring_cycle + 1;
+        end
         slot = flight_tail % RING_SLOTS;
         flight_expect[slot] = expected;
         flight_dynamic[slot] = dynamic;
@@ -802,6 +1033,9 @@ module fbc_tb_body (
         if (first_take_after_release == 0) first_take_after_release = ring_cycle + 1;
       end
     end
+
+    land_transfer();
+    step_ring_resets();
   end
 
   always @(negedge ring_clk) begin
@@ -815,6 +1049,40 @@ module fbc_tb_body (
   end
 
   // RESETS
+
+  // Either reset abandons the count transfer in flight.
+  always @(negedge rst_n) begin
+    rst_core = 1'b1;
+    rst_core_left = 0;
+    rst_ring = 1'b1;
+    rst_ring_left = 0;
+    transfer_pending = 1'b0;
+    word_known = 1'b0;
+    ready_watch = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_core_left = 2;
+    rst_ring_left = 2;
+    ready_watch = 1;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_rst_core = 1'b1;
+    ring_rst_core_left = 0;
+    ring_rst_ring = 1'b1;
+    ring_rst_ring_left = 0;
+    transfer_pending = 1'b0;
+    ring_frames = 16'h0;
+    ring_counts = 72'h0;
+    last_packet = 44'h0;
+    ready_watch = 0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rst_core_left = 2;
+    ring_rst_ring_left = 2;
+  end
 
   // The slice drops what it holds, so every packet in flight is lost and its requester told.
   task automatic ring_reset_acts();
@@ -830,7 +1098,9 @@ module fbc_tb_body (
     end
     size_shadow = 32'h0;
     ring_status = 4'b0;
-    offset_known = 1'b0;
+    core_pending = 4'b0;
+    core_maybe = 4'b0;
+    ring_maybe = 4'b0;
   endtask
 
   // Assert between edges and release a quarter period after an edge.
@@ -869,7 +1139,7 @@ module fbc_tb_body (
       return;
     end
     edges = first_take_after_release - ring_release_cycle;
-    if (edges > 3) fail($sformatf("%s: packet offered at the release taken at ring_clk edge %0d after it", where, edges));
+    if (edges != 3) fail($sformatf("%s: packet offered at the release taken at ring_clk edge %0d after it, not the third", where, edges));
     if (!first_take_reported) note($sformatf("%s: packet offered at the release taken at ring_clk edge %0d after it", where, edges));
     first_take_reported = 1'b1;
   endtask
@@ -898,8 +1168,6 @@ module fbc_tb_body (
         requests_at_release = request_tail - request_head;
       end
     join
-    offset_known = 1'b1;
-    closed_offset = 0;
   endtask
 
   // WAITS
@@ -984,76 +1252,20 @@ module fbc_tb_body (
     ring_wait(seqs[4], closed_last, lost);
   endtask
 
-  task automatic check_count_set(input logic [31:0] closed, input logic [31:0] raw, input logic [31:0] dpcm,
-                                 input logic [31:0] palette, input string where);
-    int number;
-    int slot;
-    logic [71:0] counts;
-    if (closed[31:16] != 0 || raw[31:24] != 0 || dpcm[31:24] != 0 || palette[31:24] != 0) begin
-      fail($sformatf("%s: unused count bits set (%08h %08h %08h %08h)", where, closed, raw, dpcm, palette));
-    end
-    if (!offset_known && closed == 0 && raw == 0 && dpcm == 0 && palette == 0) begin
-      note($sformatf("%s: no close has reached the ring since its reset", where));
-      return;
-    end
-    if (!offset_known) begin
-      closed_offset = int'(closed[15:0]) - tracker_closed;
-      offset_known = 1'b1;
-      if (closed_offset != 0 || offset_notes < 2) begin
-        note($sformatf("%s: FRAMES_CLOSED reads %0d after a reset, with %0d closes seen since the last core reset",
-                       where, closed[15:0], tracker_closed));
-        offset_notes++;
-      end
-    end
-    number = int'(16'(int'(closed[15:0]) - closed_offset));
-    if (number == 0) begin
-      if (raw != 0 || dpcm != 0 || palette != 0) fail($sformatf("%s: counts %0d/%0d/%0d before any close", where, raw, dpcm, palette));
-      return;
-    end
-    if (number > tracker_closed || number <= tracker_closed - HISTORY) begin
-      fail($sformatf("%s: FRAMES_CLOSED %0d, but %0d frames have closed", where, closed[15:0], tracker_closed + closed_offset));
-      return;
-    end
-    slot = number % HISTORY;
-    counts = history[slot];
-    if (history_lost[slot]) begin
-      fail($sformatf("%s: counts of frame %0d reached the ring, though its close was an overrun", where, number));
-    end else if (raw != 32'(counts[23:0]) || dpcm != 32'(counts[47:24]) || palette != 32'(counts[71:48])) begin
-      fail($sformatf("%s: frame %0d counts raw %0d DPCM %0d palette %0d, expected %0d %0d %0d",
-                     where, number, raw, dpcm, palette, counts[23:0], counts[47:24], counts[71:48]));
-    end
-    count_reads++;
-  endtask
-
-  // Count registers after every close, while frames keep flowing.
+  // Count registers after every close, while frames keep flowing. Every read of them is compared
+  // with the ring's copy at the edge where the slice takes it.
   initial begin
     logic [31:0] closed_first;
     logic [31:0] raw;
     logic [31:0] dpcm;
     logic [31:0] palette;
     logic [31:0] closed_last;
-    int landed;
-    real issued;
     forever begin
       @(close_event);
       if (!reader_on) continue;
       #(LAND_NS);
-      for (int attempt = 0; attempt < read_attempts; attempt++) begin
-        issued = $realtime;
-        landed = tracker_closed;
-        while (landed > 0 && history_time[landed % HISTORY] > issued - LAND_NS) landed--;
-        read_counts(closed_first, raw, dpcm, palette, closed_last);
-        if (!reader_on) break;
-        if (closed_first != closed_last) continue;
-        if (offset_known && int'(16'(int'(closed_first[15:0]) - closed_offset)) < landed
-            && !history_lost[landed % HISTORY]) begin
-          fail($sformatf("FRAMES_CLOSED reads %0d, but frame %0d closed at %0.1f ns and should have reached the ring",
-                         closed_first[15:0], landed + closed_offset, history_time[landed % HISTORY]));
-        end
-        check_count_set(closed_first, raw, dpcm, palette, "count read after a close");
-        reader_checked++;
-        break;
-      end
+      read_counts(closed_first, raw, dpcm, palette, closed_last);
+      reader_checked++;
     end
   end
 
@@ -1075,13 +1287,10 @@ module fbc_tb_body (
     wait_quiet(where);
     read_counts(closed_first, raw, dpcm, palette, closed_last);
     ring_read(STATUS, status);
-    if (closed_first != closed_last) fail($sformatf("%s: FRAMES_CLOSED moved from %0d to %0d with nothing flowing", where, closed_first, closed_last));
-    check_count_set(closed_last, raw, dpcm, palette, where);
-    if (offset_known && closed_last[15:0] != 16'(tracker_closed + closed_offset)) begin
-      fail($sformatf("%s: FRAMES_CLOSED %0d, expected %0d", where, closed_last[15:0], 16'(tracker_closed + closed_offset)));
-    end
+    count_reads++;
+    if (transfer_pending && !transfer_landed) fail($sformatf("%s: a count transfer is still crossing with nothing flowing", where));
     if (status[31:4] != 0) fail($sformatf("%s: unused STATUS bits set (%08h)", where, status));
-    check_status(status[3:0], ring_status, core_pending, where);
+    check_status(status[3:0], ring_status, core_pending | core_maybe | ring_maybe, where);
 
     if (use_model) begin
       if (closed_last[15:0] != model_words[0][15:0]) fail($sformatf("%s: FRAMES_CLOSED %0d, model %0d", where, closed_last[15:0], model_words[0][15:0]));
@@ -1445,6 +1654,153 @@ module fbc_tb_body (
     check_now(where);
   endtask
 
+  // RELEASE RUN
+
+  // rst_n at its minimum length, released a quarter cycle after the given clk edge past a ring_clk
+  // edge, then clk held for the given number of periods. A frame start waits from the release on.
+  task automatic core_release(input int phase, input int hold);
+    @(posedge ring_clk);
+    repeat (phase + 1) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    tracker_core_reset();
+    skip_to_frame_start();
+    push_frame(tiles_of(size_shadow));
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    if (hold > 0) begin
+      clk_held = 1'b1;
+      #(hold * clk_period);
+      clk_held = 1'b0;
+    end
+  endtask
+
+  // ring_rst_n at its minimum length, asserted and released a quarter cycle after clk edges, and
+  // released after the clk edge that makes the length RING_RESET_CLK_CYCLES plus phase.
+  task automatic ring_release(input int phase, input int hold);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    ring_rst_n = 1'b0;
+    ring_reset_acts();
+    ring_release_edge = cycle + RING_RESET_CLK_CYCLES + phase;
+    repeat (RING_RESET_CLK_CYCLES + phase) @(posedge clk);
+    #(clk_period / 4.0);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+    first_take_after_release = 0;
+    requests_at_release = request_tail - request_head;
+    if (hold > 0) begin
+      ring_clk_held = 1'b1;
+      #(hold * RING_PERIOD);
+      ring_clk_held = 1'b0;
+    end
+  endtask
+
+  task automatic test_release();
+    int offset;
+    int seq;
+    logic [31:0] data;
+    bit lost;
+
+    // core reset alone, released in each clk cycle of a ring_clk period, then with clk held after
+    // the release until the core's end of reset falls after the ring side's resend
+    configure(3, 2);
+    wait_ring_cycles(12);
+    for (int step = 0; step < release_phases + release_holds; step++) begin
+      core_release(step % release_phases, step < release_phases ? 0 : step - release_phases + 1);
+      check_now($sformatf("core reset released in phase %0d, clk held %0d cycles", step % release_phases,
+                          step < release_phases ? 0 : step - release_phases + 1));
+    end
+    if (ready_rises < release_phases + release_holds) begin
+      fail($sformatf("%0d of %0d core resets checked the rise of s_axis_tready", ready_rises, release_phases + release_holds));
+    end
+
+    // ring reset alone in mid-frame, released in each clk cycle of a ring_clk period, with a packet
+    // offered from the release on
+    for (int step = 0; step < release_phases; step++) begin
+      configure(3, 2);
+      wait_ring_cycles(12);
+      push_frame(6);
+      wait_cycles(random_range(3, 20, 150));
+      fork
+        ring_release(step, 0);
+        begin
+          wait_cycles(8);
+          seq = ring_issue(ring_packet(1'b0, 1'b0, 0, FRAME_SIZE, 32'h0));
+        end
+      join
+      ring_wait(seq, data, lost);
+      if (data != 32'h0) fail($sformatf("FRAME_SIZE read %08h after a ring reset", data));
+      check_first_take($sformatf("ring reset released in phase %0d", step));
+      expect_stopped(40, 400, "input after a ring reset");
+      configure(3, 2);
+      wait_ring_cycles(12);
+      check_now($sformatf("ring reset released in phase %0d", step));
+    end
+
+    // a frame's last word leaving at each clk edge around the end of a ring reset in the core, with
+    // ring_clk running and held after the release
+    for (int step = 0; step < 2 * close_offsets; step++) begin
+      offset = 1 + step % close_offsets;
+      configure(2, 2);
+      wait_ring_cycles(12);
+      dma_mode = DMA_LAST;
+      dma_edge = 0;
+      push_frame(4);
+      do @(negedge clk); while (!(m_axis_tvalid && frame_last_word()));
+      wait_cycles(4);
+      fork
+        ring_release(step % release_phases, step < close_offsets ? 0 : 2);
+        begin
+          wait (!ring_rst_n);
+          wait_cycles(1);
+          dma_edge = ring_release_edge + offset - 2;
+        end
+      join
+      while (cycle < dma_edge + 8) @(posedge clk);
+      dma_mode = DMA_READY;
+      wait_ring_cycles(12);
+      expect_register(FRAMES_CLOSED, offset >= 3 ? 32'h1 : 32'h0,
+                      $sformatf("FRAMES_CLOSED after a close counted %0d clk edges after a ring reset release", offset));
+      configure(2, 2);
+      wait_ring_cycles(12);
+      push_frame(4);
+      check_now($sformatf("close %0d clk edges after a ring reset release", offset));
+    end
+
+    held_start_in_ring_reset();
+  endtask
+
+  // A frame start in mid-block during a ring reset starts a frame with the core's cleared frame
+  // size, 2 x 2. Its first block is kept open until ENABLE is back, so the frame goes on and
+  // closes after four tiles.
+  task automatic held_start_in_ring_reset();
+    configure(3, 2);
+    wait_ring_cycles(12);
+    push_pixels(0, 0, HELD_AT, 1'b1);
+    wait_input_drained("held frame start");
+    wait_cycles(4);
+    holding_block = 1'b1;
+    fork
+      ring_release(0, 0);
+      begin
+        wait_cycles(2);
+        push_pixels(1, 0, 1, 1'b1);
+      end
+    join
+    expect_register(CONTROL, 32'h0, "CONTROL after a ring reset with a block held open");
+    configure(3, 2);
+    #(SETTLE_NS);
+    if (in_pixel != 1) fail($sformatf("held frame start: the open block has %0d pixels, expected 1", in_pixel));
+    holding_block = 1'b0;
+    push_pixels(1, 1, 31, 1'b0);
+    for (int tile = 1; tile < 4; tile++) push_block(random_range(3, 0, pool_entries - 1), 1'b0);
+    push_block(random_range(3, 0, pool_entries - 1), 1'b0);
+    push_frame(6);
+    check_now("frame started by a frame start in mid-block during a ring reset");
+  endtask
+
   // RING RUN
 
   task automatic test_ring();
@@ -1574,6 +1930,37 @@ module fbc_tb_body (
     expect_register(STATUS, 32'h5, "STATUS after writing upper bits");
     ring_write(STATUS, 32'h0000_0005);
     expect_register(STATUS, 32'h0, "STATUS after clearing the rest");
+
+    // a clear of SIZE_ERROR taken in the ring_clk cycle before, in and after the one where a close sets it
+    for (int lead = -1; lead <= 1; lead++) clear_meets_close(lead);
+  endtask
+
+  // The clear is queued after the edge before the one that it aims at, so the slice takes it there.
+  task automatic clear_meets_close(input int lead);
+    int closes_before;
+    int seq;
+    logic [31:0] data;
+    bit lost;
+    string where;
+    where = $sformatf("STATUS clear taken %0d ring_clk cycles after a close sets SIZE_ERROR", lead);
+    closes_before = closes_counted;
+    push_frame(4);
+    while (closes_counted == closes_before) @(posedge clk);
+    do begin
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4.0);
+    end while ((transfer_landed ? 0 : transfer_ring_left) != 1 - lead);
+    seq = ring_issue(ring_packet(1'b0, 1'b1, 0, STATUS, 32'(SIZE_ERROR)));
+    ring_wait(seq, data, lost);
+    while (!transfer_landed) @(posedge ring_clk);
+    if (longint'(status_write_edge) - longint'(landed_ring_cycle) != longint'(lead)) begin
+      fail($sformatf("%s: bench timing, the clear was taken at ring_clk edge %0d and the close landed at %0d",
+                     where, status_write_edge, landed_ring_cycle));
+    end
+    ring_read(STATUS, data);
+    if (data != (lead <= 0 ? 32'(SIZE_ERROR) : 32'h0)) fail($sformatf("%s: STATUS reads %08h", where, data));
+    check_now(where);
+    ring_write(STATUS, 32'h0000_000F);
   endtask
 
   // WATCHDOG
@@ -1603,11 +1990,6 @@ module fbc_tb_body (
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     for (int mode = 0; mode < 3; mode++) out_counts[mode] = 0;
-    for (int slot = 0; slot < HISTORY; slot++) begin
-      history[slot] = 72'h0;
-      history_lost[slot] = 1'b0;
-      history_time[slot] = 0.0;
-    end
     for (int slot = 0; slot < SEQ_SLOTS; slot++) begin
       result_state[slot] = 0;
       result_data[slot] = 32'h0;
@@ -1634,6 +2016,7 @@ module fbc_tb_body (
       "frame": watchdog_ns = 400000.0;
       "corner": watchdog_ns = 200000.0;
       "resets": watchdog_ns = 1000000.0;
+      "release": watchdog_ns = 400000.0;
       "ring": watchdog_ns = 300000.0;
       default: begin
         $display("BENCH FAIL %s: unknown test", test_name);
@@ -1664,6 +2047,7 @@ module fbc_tb_body (
     case (test_name)
       "workload", "stalls", "frame", "corner": run_script(test_name);
       "resets": test_resets();
+      "release": test_release();
       "ring": test_ring();
       default: ;
     endcase
@@ -1673,8 +2057,8 @@ module fbc_tb_body (
     wait_cycles(300);
     if (request_head != request_tail || flight_head != flight_tail) fail("ring packets still outstanding at the end");
 
-    $display("checked %0d blocks (%0d words), %0d frame closes, %0d ring packets, %0d count reads (%0d after closes)",
-             checked_blocks, checked_words, checked_closes, checked_packets, count_reads, reader_checked);
+    $display("checked %0d blocks (%0d words), %0d frame closes (%0d counted, %0d lost to a reset), %0d ring packets, %0d count reads (%0d after closes), %0d s_axis_tready rises after a core reset",
+             checked_blocks, checked_words, checked_closes, closes_counted, closes_dropped, checked_packets, count_reads, reader_checked, ready_rises);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, errors);

@@ -39,6 +39,7 @@ OP_READER = 0x41
 OP_END = 0xFF
 
 NOWAIT = 1 << 40
+HELD_AT = 24              # the bench's pixel for a frame start in mid-block during a ring reset
 
 DMA_READY = 0
 DMA_RANDOM = 1
@@ -765,6 +766,9 @@ def main():
     stalls(table, random.Random("stalls"), pool)
     frame(table, random.Random("frame"), pool)
     corner(table, random.Random("corner"), pool, corners, neighbours)
+
+    # the release run cuts the first pool block with a frame start on pixel HELD_AT
+    table.add(pool[0][:HELD_AT] + [0] * (model.BLOCK_PIXELS - HELD_AT))
 
     write_hex("encodings.hex", table.lines())
     print(f"encodings: {len(table.keys)} blocks")
