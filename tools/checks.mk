@@ -143,7 +143,7 @@ idle-power: $(CELL_MODELS)
 # bench body runs here against the largest accepted count, since a sign-off
 # bench may not override a parameter.
 VARIANT_DIR = $(CHECKS_DIR)/engines7
-VARIANT_TESTS ?= workload stalls frame corner resets ring
+VARIANT_TESTS ?= workload stalls frame corner resets release ring
 VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_engines7.sv \
   --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
 
