@@ -402,7 +402,7 @@ Each domain has its own reset, asserted asynchronously and released in step with
 
 A ring reset discards any packet that the slice holds, because valid and ready protect only packets that have not yet been taken. A ring master must therefore drain the ring before it resets a slice, or time out and repeat its request.
 
-Each domain sees a reset from the moment its pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
+Each domain sees either reset from the moment the pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
 
 - ``ring_in_ready`` rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, so a packet offered from the first cycle after the release is taken at the third edge.
 - After ``rst_n``, the ring side resends ``ENABLE`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
