@@ -108,4 +108,4 @@ built = "build/views/*.sdc"
 [[extra_bench]]
 top = "fbc_tb_gate_check"
 files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2"]
+plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2"]
