@@ -558,6 +558,16 @@ module fbc_packer (
   assign active = busy | a_valid | b_valid | c_valid | flush_pending | word_valid | slot_free_valid;
 
   // CHECKS
-  landing_expected: assert property (@(posedge clk) disable iff (rst) !(raw_landing & !row_pending));
+
+  // The check waits for a reset to act, because a random start state breaks it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  landing_expected: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(raw_landing & !row_pending));
 
 endmodule
