@@ -83,3 +83,48 @@ The plan was reviewed before design work, from the statement of work and the pla
      - medium
      - The specification states that a ring reset discards packets held in the slice, and that the master must drain the ring first or time out and repeat.
      - Run ``resets``: ring resets in mid-traffic with ``ring_out_ready`` stalls, in which every packet that the slice holds when ``ring_rst_n`` falls is counted as lost, and any packet that leaves after the release must match a request still in flight.
+
+Findings on the first full pass
+===============================
+
+The first whole sign-off of the frozen RTL (run 06) and its own checks (run 07) were read again for what they left unproved. Each finding below has the run or test that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The idle power ratio rests on a four-state netlist run in which 424 of 50,845 nets stay unknown for most of each window, so the figure that completes the work rests on unknown activity.
+     - high
+     - The unknown nets were traced to regfile read bits that every write masks (185), registers without reset that the workload never loads (73) and the logic behind them (166). The netlist now runs in two states from three random start states, the script refuses any net with unknown time in either window, a four-state run of each window is kept as a reference that every seed must match, and the worst seed decides.
+     - Run 08. ``make idle-power`` in the own checks, and ``make test-check-idle-power`` in ``make test``, which must refuse a window with unknown nets.
+   * - P2
+     - The root clock gates sit about halfway down the tree, and the free-running part of the tree is a third of the idle power.
+     - medium
+     - The tree stage places the gates of the engines, the packer and the DPCM coder beside the ``clk`` pin and builds each gated branch below its gate. Sign-off setup and hold stay positive, so the change is kept. Idle power fell only from 12.4% to 12.0%, because most of the idle clock power is the free-running tree of the input stage, decision, output stage and ring crossing, not the gates' position.
+     - Run 10, and every later sign-off (``slack``, ``clocks``) and ``make idle-power``.
+   * - P3
+     - The north half of the third engine column is a placement keep-out, about a tenth of the core, in a floorplan drawn for six engines.
+     - medium
+     - None kept. Three re-plans (a lone fifth or first engine over a whole column at three widths, and the packer in the free slot) were compared with run 05. None improved timing, wire length or overflow beyond the spread of run 05 itself across placement densities, and each let at least one engine spread out of its column (44 to 65% of its registers at home, against 71%). The sixth of the core that placement leaves empty at its density target only moves into the corners without the keep-out.
+     - Run 11. ``scripts/check_floorplan.py`` holds the plan kept.
+   * - P4
+     - No run shows the project's own checks failing.
+     - medium
+     - ``make test-checks`` gives each own check a broken copy of a real input and requires its failure message. It found that the floorplan check passed a pin inside the core, that the clock report had no limit, and that the four-state check passed on the RTL alone when the netlist was missing. All three were fixed.
+     - Run 12. ``make test-checks``, part of ``make test``.
+   * - P5
+     - The run table held placeholders in row 06, run 06's record called sign-off tighter than the flow where it was looser, and the antenna check's N/A was not stated.
+     - low
+     - Row 06 filled from its sign-off, the record corrected (+24.7 ps against the flow's +19.4 ps), and the README states that the kit has no antenna rules.
+     - ``runs/runs.rst``, run 06's record, the README's table.
+   * - P6
+     - The bench accepted any ``FRAMES_CLOSED`` value after a reset of one domain alone, tested a ``STATUS`` clear meeting an update only in the ring's unit bench, and the engine's budget assertions fired from a random start before reset.
+     - medium
+     - The bench follows each close to the edge at which the core counts it and compares every read of the counts exactly across resets of either domain. The ``ring`` run clears a status bit one cycle before, in and after the cycle in which a close sets it. The engine's and the packer's assertions wait for the first reset (assertion code only; the synthesized netlist is byte-identical).
+     - Runs ``resets``, ``release`` and ``ring``. Sign-off ``gatesim`` from random starts. Run 13.
