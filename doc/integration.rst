@@ -4,6 +4,15 @@ Integration notes
 
 The SoC carries two instances of the same macro, one per graphics plane. Nothing in the macro tells the two apart: each sits on its own place in the register ring, and the ring master addresses it by hop count.
 
+Placing the two instances
+=========================
+
+The pixel stream enters on the west edge and the compressed stream leaves on the east edge, so an instance placed unrotated (R0) has its pixel pins facing a blender to its west and its output facing a DMA channel to its east. Mirrored about its vertical axis (MY) the two sides swap, for a blender to the east. Mirrored about its horizontal axis (MX) the pixel and output pins keep their sides, and the ring pins and ``clk`` change places between north and south, so two instances stacked as R0 under MX face each other with their ring pins across one channel. Only the unrotated block was built and checked here. A mirrored copy must be placed so that its pins still land on the SoC's routing tracks.
+
+The LEF blocks M1 to M8 over the whole block and leaves M9 free between the supply straps. The block keeps 2.16 um between its die edge and its rows, so no placement halo is needed for its own cells. The SoC should keep standard cells and its own wires at least 2 um clear of the east and north edges, where the pins sit 0.192 um apart on M4 and M6 and on M5, so that each pin can be reached straight on its layer. Every signal pin is on the boundary.
+
+.. include:: pins.rst
+
 Views
 =====
 
@@ -39,24 +48,110 @@ Timing models
 
 ``make views-check`` holds the committed abstract to the final layout, and times an SoC top with two instances of the models against the block's flat timing on its final parasitics. It fails on a difference of over 2 ps.
 
-Pins and supplies
-=================
+Supply
+======
 
-The pixel stream enters on the west edge and the compressed stream leaves on the east edge, both on M4 and M6, so the blender abuts the west edge and the DMA channel meets the east edge. The ring ports are on the north edge on M5. ``clk`` enters at the centre of the south edge, beside the resets and the scan ports. The block uses M1 to M7 for signals, and its supplies VDD and VSS are on M9 straps every 10.8 um, which the SoC's M9 grid or bumps must reach. The block's own static drop counts against the SoC's share of the 3% limit.
+VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the block, 16 for VDD and 17 for VSS, every 10.8 um. The SoC's M9 grid or bumps must meet every strap. Inside the block the static drop is 1.71% (12.0 mV at engine 0's regfile, run 14), with ideal supplies on every M9 strap. The drops add, so the SoC's grid may take at most 1.29% of the 3% limit up to the block's straps. The figure rests on the SRAMs' Liberty power plus the stated 2 mW a regfile and 5 mW a store, and is an estimate for that reason.
 
-Clocks and resets
-=================
+Clocks
+======
 
-``clk`` runs at 841.7 ps and ``ring_clk`` at 5 ns, with no phase relation between them. Both must run while either reset is asserted, because every register behind a reset synchronizer has a synchronous reset. The minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``.
+``clk`` runs at 841.7 ps (1.188 GHz) and ``ring_clk`` at 5 ns, with no phase relation between them. Both must run while either reset is asserted, because every register behind a reset synchronizer has a synchronous reset. The block's clock tree, measured from the clock pin to the register clock pins on the final parasitics (run 14):
 
-Software and the ring master
-============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Port registers from the mean (ps)
+   * - ``clk``
+     - SS
+     - 188.6
+     - 197.1
+     - 203.7
+     - 3.4
+   * - ``clk``
+     - FF
+     - 109.9
+     - 119.3
+     - 125.0
+     - 4.1
+   * - ``ring_clk``
+     - SS
+     - 67.8
+     - 69.0
+     - 69.7
+     - 1.1
+   * - ``ring_clk``
+     - FF
+     - 40.7
+     - 41.8
+     - 42.9
+     - 1.1
+
+The port budgets count from the mean arrival at the port registers: 320 ps for the pixel input, where the blender abuts, 420 ps for the compressed output across the DMA channel, and 2,250 ps for the ring. Sign-off holds every port register within 42.1 ps of the mean, and the worst sits 3.4 ps at SS and 4.1 ps at FF from it. The SoC's tree should therefore clock the neighbours at about the block's mean insertion delay, within the windows of run 09.
+
+Register ring
+=============
+
+Both instances sit on the one register ring, and the ring master addresses a register by the number of slices that a request must pass first (its hop count). A slice that takes a request with a hop count above zero passes it on with the count reduced by one, and a response passes unchanged, so with the two instances next to each other the first is reached at hop count h and the second at h + 1. A packet takes one ``ring_clk`` cycle through a slice when the next node is ready. No strap pin tells the instances apart.
 
 - Write ``FRAME_SIZE`` before setting ``ENABLE``, because one transfer carries both to the core and can carry a new enable with an old size.
 - A ring reset discards the packet that the slice holds. Drain the ring before resetting a slice, or time out and repeat the request.
 - Poll ``FRAMES_CLOSED`` to learn that a new set of counts has arrived. The four read-only registers change in the same cycle.
 
-Test
+Resets
+======
+
+``rst_n`` needs at least 16 ``clk`` cycles and ``ring_rst_n`` at least 4 ``ring_clk`` cycles. Each is asserted asynchronously, released in step with its own clock inside the block, and passed to the other domain.
+
+- ``rst_n`` alone drops every block in flight and clears the core's copy of ``ENABLE``. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again after the release, so the input opens only when they have arrived. The input then waits for a frame start.
+- ``ring_rst_n`` alone returns every register to 0, discards a packet held in the slice and closes the input at the next block boundary. Blocks already taken are still coded and sent.
+- The SoC may assert and release the two resets in any order, since each is passed to the other domain. Releasing ``ring_rst_n`` first and programming the registers before or after ``rst_n`` ends both work. The interface specification (Resets) gives the edges at which the ports come out of reset.
+
+Scan
 ====
 
-In scan shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns. There are 17 chains: 0 to 15 on ``clk`` and 16 on ``ring_clk``, each starting and ending on free-running flops near the south scan pins. The scan flops have only an inverted output, so a chain inverts at every stage, and the chain length sets whether a pattern comes out inverted.
+In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts. There are 17 chains: 0 to 15 on ``clk`` with 558 or 559 registers each, and 16 on ``ring_clk`` with 235. Each begins and ends on a free-running register near the south scan pins. The scan flops have only an inverted output, so a chain inverts at every stage and its length decides whether a pattern comes out inverted. Sign-off times shift at SS and FF (setup +4.43 ns, hold +6.8 ps in run 14), and ``make scan-shift`` shifts a pattern through every chain of the final netlist.
+
+Power
+=====
+
+The figures come from the workload run of the bench on the final netlist with its parasitics, at the typical corner (0.7 V, 25 C) that sign-off uses for power, from three random start states (seeds 1 to 3, run 14). The netlist runs in two states, so no net is unknown. The worst seed is given, and the three differ by under 0.01 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Sustained
+     - Idle (2,000 cycles)
+   * - Standard cells (mW)
+     - 21.731
+     - 2.607
+   * - of which the clock tree (mW)
+     - 6.027 (27.7%)
+     - 0.856 (32.8%)
+   * - Standard-cell leakage (mW)
+     - 0.046
+     - 0.072
+   * - SRAM macros by their Liberty (mW, estimate)
+     - 33.508
+     - 0.902
+   * - Idle against sustained, standard cells (limit 15%)
+     - 
+     - 12.0%
+
+Sign-off's own figure for the sustained window, with the stated macro powers of 2 mW a regfile and 5 mW a store added to their Liberty power, is 74.67 mW, and it is an estimate for the same reason. Most of the idle power is the free-running tree and the clock pins of the input stage, decision, output stage and ring crossing, which stay clocked while the block waits for pixels.
+
+Estimates and gaps
+==================
+
+- Both SRAM macros have a typical Liberty view only, which the block times with a 10% derate at SS and FF. Every timing figure on a path through them, and every power and drop figure, is an estimate.
+- The SRAMs have no layout in the kit and stay empty cells in the GDS, to be replaced by the SoC's memories. LVS traces the metal to their LEF pins.
+- The two-instance check (run 09) used the timing models and the LEF only. No SoC clock tree was built, so the clock windows above are a requirement on that tree.
+- The block holds seven SRAM macros (five engine regfiles and two stores), because five engines are the count nearest the cell estimate (run 01). The plan's eight assumed six engines.
