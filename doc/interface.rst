@@ -2,7 +2,7 @@
 Uvarovite-FBC interface specification
 =====================================
 
-Uvarovite-FBC takes XRGB8888 pixels in 8x4 tile order on a 32-bit AXI4-Stream and sends each tile, coded losslessly as raw, DPCM or palette, on a 64-bit AXI4-Stream. A register ring slice holds the enable, the frame size and the per-frame mode counts. This document gives everything that can be seen at the ports and in the registers. The reference model (``model/``) implements it bit for bit and is the tie-breaker where this text is unclear.
+Uvarovite-FBC takes XRGB8888 pixels in 8x4 tile order on a 32-bit AXI4-Stream and sends each tile, coded losslessly as raw, DPCM or palette, on a 64-bit AXI4-Stream. A register ring slice holds the enable, the raw-only mode, the frame size and the per-frame mode counts. This document gives everything that can be seen at the ports and in the registers. The reference model (``model/``) implements it bit for bit and is the tie-breaker where this text is unclear.
 
 Ports
 =====
@@ -141,7 +141,7 @@ The frame size is read from the core's copy of ``FRAME_SIZE`` at each frame star
 Coding
 ======
 
-Each block is coded three ways, and the mode with the fewest bits is sent. Ties go to raw, then to DPCM. Sizes are in bits.
+Each block is coded three ways, and the mode with the fewest bits is sent. Ties go to raw, then to DPCM. Sizes are in bits. Every block of a raw-only frame is sent raw whatever its sizes (see Raw-only mode).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore wri
    * - 0x00
      - ``CONTROL``
      - RW
-     - [0] ``ENABLE``
+     - [0] ``ENABLE``, [1] ``FORCE_RAW``
    * - 0x01
      - ``FRAME_SIZE``
      - RW
@@ -340,12 +340,25 @@ Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore wri
 
 Writing 1 to a ``STATUS`` bit clears it. Where a write that clears a bit meets an update that sets it, the bit ends set.
 
-Enable and frame size
----------------------
+``FORCE_RAW`` is new in release 1.1. In a release 1.0 macro, ``CONTROL[1]`` reads 0 and ignores writes.
 
-``ENABLE`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed pair differs from the pair last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
+Enable, raw-only mode and frame size
+------------------------------------
+
+``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed word (the three fields) differs from the word last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary, and ``FORCE_RAW`` and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
 
 Clearing ``ENABLE`` in mid-frame leaves the frame open. If the core's copy of ``ENABLE`` is clear in any cycle in which the input is between blocks, the input waits for a frame start once ``ENABLE`` is set again, and the open frame is closed when the new frame's first block leaves. If ``ENABLE`` is set again before the block in progress ends, the frame goes on as if ``ENABLE`` had stayed set.
+
+Raw-only mode
+-------------
+
+A frame is raw-only when the core's copy of ``FORCE_RAW`` is set at its frame start. The core reads its copies of ``FORCE_RAW`` and ``FRAME_SIZE`` at the same edge: the first ``clk`` edge after the one at which the frame's first beat is accepted, or, for a frame start that arrives in mid-block (see Framing errors), the edge at which the held beat opens the new block after the padding. Every block of a raw-only frame is sent raw (mode 0, length 12) and counted in ``COUNT_RAW``, padded blocks included. The engines and the DPCM coder still code every block, and only the choice of mode changes. A frame that started before the core's copy changed keeps its coding to its last block, so blocks of two frames in flight can leave in different modes. ``FORCE_RAW`` has no effect on ``ENABLE``, on framing or on the counts' timing.
+
+The three fields cross in one transfer, so what the core sees depends on how they were written:
+
+- ``ENABLE`` and ``FORCE_RAW`` written in one ``CONTROL`` packet reach the core at the same edge. From a disabled input, the first frame taken after the enable is then raw-only.
+- ``CONTROL`` and ``FRAME_SIZE`` written in two packets reach the core in one transfer if the second write is taken before the transfer of the first starts, and in two transfers otherwise. A frame that starts between two transfers takes the fields of the first and the old values of the others.
+- Clearing ``ENABLE`` and setting ``FORCE_RAW`` in one packet closes the input at the next block boundary, and the first frame after ``ENABLE`` is set again is raw-only unless ``FORCE_RAW`` has been cleared by then.
 
 Frame counts and status
 -----------------------
@@ -392,10 +405,10 @@ Each domain has its own reset, asserted asynchronously and released in step with
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copy of ``ENABLE`` is cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the core keeps its frame count, so the next transfer carries every close counted since the last ring reset, even one whose own transfer the reset abandoned. The core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
+     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copies of ``ENABLE`` and ``FORCE_RAW`` are cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the core keeps its frame count, so the next transfer carries every close counted since the last ring reset, even one whose own transfer the reset abandoned. The core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Every register returns to 0 and a packet held in the slice is discarded. The core's copies of ``ENABLE`` and ``FRAME_SIZE`` are cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A frame start in mid-block still opens its new block (see Framing errors), and that frame takes the cleared size, 2 x 2, unless a new ``FRAME_SIZE`` has reached the core by then. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset pair (``ENABLE`` clear) to the core.
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copies of ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` are cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A frame start in mid-block still opens its new block (see Framing errors), and that frame takes the cleared size, 2 x 2, and is coded normally, unless new values have reached the core by then. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset word (``ENABLE`` and ``FORCE_RAW`` clear) to the core.
    * - both
      - both lengths
      - Everything returns to its reset state.
@@ -405,7 +418,7 @@ A ring reset discards any packet that the slice holds, because valid and ready p
 Each domain sees either reset from the moment the pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
 
 - ``ring_in_ready`` rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, so a packet offered from the first cycle after the release is taken at the third edge.
-- After ``rst_n``, the ring side resends ``ENABLE`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
+- After ``rst_n``, the ring side resends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
 - A close is lost if the core is in either reset at the edge where it would be counted (see Frame counts and status). A count transfer whose registers have not yet changed is abandoned when either pin falls. A status bit raised while the core is in either reset is lost.
 
 Order where requests meet
@@ -427,5 +440,7 @@ Order where requests meet
      - The block is taken whole. ``s_axis_tready`` falls at the block boundary.
    * - A ``FRAME_SIZE`` write in mid-frame
      - It applies from the next frame start.
+   * - A ``FORCE_RAW`` write in mid-frame
+     - It applies from the next frame start. Blocks of the open frame keep their coding.
    * - Two writes to one register before a transfer to the core ends
-     - Only the last pair is sure to reach the core. The core never sees a value that was not written.
+     - Only the last word is sure to reach the core. The core never sees a value that was not written.
