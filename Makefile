@@ -31,6 +31,9 @@ include flow/flow.mk
 # clock report's cases
 include tools/checks.mk
 
+# Release 1.1: the patched copy, its synthesis, the ECO stage and its checks
+include eco/eco.mk
+
 # The floorplan reads the netlist by content, so make must build it first.
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
