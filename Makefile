@@ -195,24 +195,27 @@ pin-table: $(FINAL_DEF)
 # constraints of both modes, from the final database. The abstract, the timing
 # models and the constraints are committed in views/, where sign-off holds them
 # to the build: make views-commit copies them there.
-VIEW_DIR = build/views
+VIEW_DIR ?= build/views
+# Another release's layout: VIEW_PNR_DIR and VIEW_GDS name its database and GDS.
+VIEW_PNR_DIR ?= $(PNR_DIR)
+VIEW_GDS ?= $(FINAL_GDS)
 VIEW_SESSIONS = slow fast func shift
-COMMITTED_VIEW_DIR = views
+COMMITTED_VIEW_DIR ?= views
 COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib fbc_func.sdc fbc_shift.sdc
 
 .PHONY: views
-views: $(FINAL_GDS) $(PNR_DIR)/final.odb
+views: $(VIEW_GDS) $(VIEW_PNR_DIR)/final.odb
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	@for session in $(VIEW_SESSIONS); do \
 	  echo "views: $$session"; \
-	  VIEW_SESSION=$$session FLOW_IN=$(PNR_DIR)/final.odb VIEW_SPEF=$(PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_SESSION=$$session FLOW_IN=$(VIEW_PNR_DIR)/final.odb VIEW_SPEF=$(VIEW_PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
 	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_DIR) \
 	    $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/views.tcl > $(VIEW_DIR)/$$session.log 2>&1 \
 	    || { tail -n 20 $(VIEW_DIR)/$$session.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(VIEW_DIR)/fbc.gds
-	cp $(PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef
+	cp $(VIEW_GDS) $(VIEW_DIR)/fbc.gds
+	cp $(VIEW_PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef
 	cd $(VIEW_DIR) && sha256sum fbc.gds fbc.v fbc.spef $(COMMITTED_VIEWS) > SHA256SUMS
 	cat $(VIEW_DIR)/SHA256SUMS
 
@@ -226,21 +229,21 @@ views-commit: views
 # models in an SoC top with two planes against the block's flat timing on its
 # final parasitics, one corner a session.
 CHECKED_VIEW_DIR ?= $(COMMITTED_VIEW_DIR)
-VIEW_CHECK_DIR = build/views_check
+VIEW_CHECK_DIR ?= build/views_check
 VIEW_CHECK_TOP = tests/cases/views/soc_top.v
 VIEW_TOLERANCE = 2.0
 
 .PHONY: views-check
-views-check: $(PNR_DIR)/final.odb
+views-check: $(VIEW_PNR_DIR)/final.odb
 	rm -rf $(VIEW_CHECK_DIR)
 	mkdir -p $(VIEW_CHECK_DIR)
-	python3 scripts/check_lef.py $(CHECKED_VIEW_DIR)/fbc.lef $(PNR_DIR)/final.def --settings flow/settings.tcl
+	python3 scripts/check_lef.py $(CHECKED_VIEW_DIR)/fbc.lef $(VIEW_PNR_DIR)/final.def --settings flow/settings.tcl
 	python3 scripts/soc_top.py $(CHECKED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_DIR)/soc_top.v
 	@diff -q $(VIEW_CHECK_TOP) $(VIEW_CHECK_DIR)/soc_top.v \
 	  || { echo "$(VIEW_CHECK_TOP) is stale: make views-soc-top"; exit 1; }
 	@status=0; \
 	for corner in slow fast; do \
-	  PORT_DESIGN=block PORT_CORNER=$$corner FLOW_IN=$(PNR_DIR)/final.odb PORT_SPEF=$(PNR_DIR)/final.spef \
+	  PORT_DESIGN=block PORT_CORNER=$$corner FLOW_IN=$(VIEW_PNR_DIR)/final.odb PORT_SPEF=$(VIEW_PNR_DIR)/final.spef \
 	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_CHECK_DIR) PORT_OUT=$(VIEW_CHECK_DIR)/block_$$corner.txt \
 	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/block_$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEW_CHECK_DIR)/block_$$corner.log; exit 1; }; \

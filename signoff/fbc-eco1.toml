@@ -5,6 +5,48 @@ name = "fbc-eco1"
 # design is the patched copy that make eco-source writes under build/.
 design = "build/eco1/design.json"
 
+[files]
+synth = "build/eco1/synth/fbc.v"
+def = "build/eco1/pnr/final.def"
+gds = "build/eco1/pnr/final.gds"
+
+# FROZEN LAYOUT
+# The ECO starts from the routed 1.0 database. New cells are placed around the
+# locked start cells, and the new flops hang on leaves of the 1.0 clock tree.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 adds the raw-only mode to the signed-off 1.0 layout"
+# The 25 new flops of the raw-only flag join leaves of the 1.0 clock tree.
+except = ["u_ring.control_force_raw*", "u_ring.u_control_transfer.hold_force_raw*", "u_ring.u_control_transfer.force_raw*",
+  "u_input.block_force_raw*", "u_input.s1_force_raw*", "u_input.s2_force_raw*", "u_input.s3_force_raw*",
+  "u_decide.force_raw_q*", "u_decide.take_force_raw_q*"]
+
+# ECO GOALS
+# Bounds from the trial ECO (84 cells added, none removed, resized or moved,
+# 220 nets routed again). The margins leave room for about 15 hold buffers
+# with their nets, should a later patch need them.
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 0                            # every splice adds a gate beside the old net
+
+[[goal]]
+figure = "cells_resized"
+max = 0                            # a wider start cell would not keep its site
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
+
 # MACROS
 # The kit's models of both SRAMs have other ports or none, so our own
 # behavioural models stand in. Their Liberty has a typical view only.
@@ -82,6 +124,22 @@ reason = "the X byte of each XRGB8888 pixel is ignored"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# HAND-OFF VIEWS
+# make eco-views writes them from the ECO's database, and make eco-views-commit
+# copies them into views/eco1/. The 1.0 views stay held by the 1.0 configuration.
+
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/eco1/views/*.sdc"
 
 # BENCHES
 # The clock gate checker watches the gate cells and the store macros through
