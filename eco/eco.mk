@@ -156,6 +156,7 @@ eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory idle-power $(ECO_CHECK_OPTIONS) POWER_NETLIST=$(ECO_PNR)/final.v \
 	  POWER_DEF=$(ECO_PNR)/final.def POWER_SPEF=$(ECO_PNR)/final.spef BENCH_FILES="$(ECO_BENCH_FILES)"
 	$(MAKE) --no-print-directory eco-views-check
+	$(MAKE) --no-print-directory eco-new-paths
 
 $(ECO_REPORTS)/clock_report_final.txt: $(ECO_PNR)/final.odb scripts/clock_report.tcl
 	@echo "eco: clock report"
@@ -163,3 +164,11 @@ $(ECO_REPORTS)/clock_report_final.txt: $(ECO_PNR)/final.odb scripts/clock_report
 	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(ECO_PNR)/clock_report.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(ECO_PNR)/clock_report.log; exit 1; }
 	@sed -n '1,/^$$/d; /^Latency/q; p' $@
+
+# The worst setup and hold paths through cells that the ECO added, for the record.
+.PHONY: eco-new-paths
+eco-new-paths: eco-layout
+	@FLOW_IN=$(ECO_PNR)/final.odb ECO_SPEF=$(ECO_PNR)/final.spef FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(ECO_REPORTS) \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) eco/new_paths.tcl > $(ECO_PNR)/new_paths.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR)/new_paths.log; exit 1; }
+	@grep '^eco:' $(ECO_PNR)/new_paths.log
