@@ -357,7 +357,7 @@ A frame is raw-only when the core's copy of ``FORCE_RAW`` is set at its frame st
 The three fields cross in one transfer, so what the core sees depends on how they were written:
 
 - ``ENABLE`` and ``FORCE_RAW`` written in one ``CONTROL`` packet reach the core at the same edge. From a disabled input, the first frame taken after the enable is then raw-only.
-- ``CONTROL`` and ``FRAME_SIZE`` written in two packets reach the core in one transfer if the second write is taken before the transfer of the first starts, and in two transfers otherwise. A frame that starts between two transfers takes the fields of the first and the old values of the others.
+- ``CONTROL`` and ``FRAME_SIZE`` written in two packets reach the core in one transfer if the second write is taken while an earlier transfer is still pending, because the next transfer then starts only after that one and carries every field as it stands. With no transfer pending, the first write starts a transfer at the next ``ring_clk`` edge, so two packets on consecutive ``ring_clk`` cycles travel in two transfers. A frame that starts between two transfers takes the fields of the first and the old values of the others.
 - Clearing ``ENABLE`` and setting ``FORCE_RAW`` in one packet closes the input at the next block boundary, and the first frame after ``ENABLE`` is set again is raw-only unless ``FORCE_RAW`` has been cleared by then.
 
 Frame counts and status

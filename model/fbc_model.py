@@ -217,13 +217,15 @@ class Block:
     sof: bool = False
     eof: bool = False
     closes_previous: bool = False
+    forced: bool = False            # sent raw because its frame is raw-only
 
     @property
     def user(self):
         return (int(self.sof) << 7) | (self.length << 2) | self.mode
 
 
-def encode_block(pixels):
+def encode_block(pixels, force_raw=False):
+    """Code one block. With force_raw, as in a raw-only frame, the block is sent raw whatever its sizes."""
     pixels = [pixel & 0xFFFFFF for pixel in pixels]
     if len(pixels) != BLOCK_PIXELS:
         raise ValueError("a block has 32 pixels")
@@ -231,7 +233,7 @@ def encode_block(pixels):
     wy, wco, wcg, dpcm_residuals = dpcm(pixels)
     centroids, indices, palette_residuals, w = palette(pixels)
     sizes = (RAW_BITS, dpcm_bits(wy, wco, wcg), palette_bits(w))
-    mode = choose_mode(*sizes)
+    mode = RAW if force_raw else choose_mode(*sizes)
 
     if mode == RAW:
         stream = _raw_stream(pixels)
@@ -242,7 +244,7 @@ def encode_block(pixels):
 
     words = stream.words()
     widths = {"y": wy, "co": wco, "cg": wcg, "palette": w}
-    return Block(mode, sizes[mode], sizes, len(words), words, widths, pixels)
+    return Block(mode, sizes[mode], sizes, len(words), words, widths, pixels, forced=bool(force_raw))
 
 
 def words_of(block):
@@ -266,7 +268,10 @@ class Stream:
     """Accepted input beats in, blocks and frame closes out.
 
     The calls are taken at the time their value reaches the core, so the
-    crossing delay of ENABLE and FRAME_SIZE is not modelled. A block leaves
+    crossing delay of ENABLE, FORCE_RAW and FRAME_SIZE is not modelled. A
+    frame start in mid-block reads FORCE_RAW and FRAME_SIZE when its beat is
+    taken here, while the hardware reads them once the padding is over, so a
+    change that lands during the padding belongs before that beat. A block leaves
     as soon as its last pixel or padding is taken, so a close carries the
     status bits raised up to its block. In the hardware a close comes about
     190 cycles later and can also carry bits raised by the beats in between.
@@ -280,6 +285,8 @@ class Stream:
         self.frames_closed = 0
 
         self._enable = False
+        self._force_raw = False        # off unless the run sets it, as in a 1.0 macro
+        self._frame_force_raw = False
         self._accepting = False
         self._across = 0
         self._down = 0
@@ -298,6 +305,14 @@ class Stream:
         self._enable = bool(enable)
         if not self._pixels:
             self._apply_enable()
+
+    def set_force_raw(self, force_raw):
+        self._force_raw = bool(force_raw)
+
+    def set_control(self, value):
+        """A CONTROL write, whose ENABLE and FORCE_RAW reach the core together."""
+        self.set_force_raw(value & 2)
+        self.set_enable(value & 1)
 
     def set_frame_size(self, across, down):
         self._across = across & FRAME_SIZE_MASK
@@ -368,6 +383,7 @@ class Stream:
         if across < MIN_TILES or down < MIN_TILES:
             self.core_status |= SIZE_ERROR
         self._frame_tiles = max(across, MIN_TILES) * max(down, MIN_TILES)
+        self._frame_force_raw = self._force_raw
         self._tiles = 0
         self._waiting = False
         self._first_block = True
@@ -389,7 +405,7 @@ class Stream:
             pixels = pixels + [0] * (BLOCK_PIXELS - len(pixels))
         self._pixels = []
 
-        block = encode_block(pixels)
+        block = encode_block(pixels, force_raw=self._frame_force_raw)
         block.sof = self._first_block
         block.eof = last
         block.closes_previous = self._close_at_next_block

@@ -149,4 +149,40 @@ built = "build/eco1/views/*.sdc"
 [[extra_bench]]
 top = "fbc_tb_gate_check"
 files = ["build/eco1/src/tb/fbc_tb_body.sv", "build/eco1/src/tb/fbc_tb_gates.sv", "build/eco1/src/tb/fbc_tb_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2"]
+plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2", "+test=raw_frames", "+test=raw_mode", "+test=raw_mode +seed=2"]
+
+# FAULTS
+# Each plants one bug in the raw-only logic of the patched copy, which the
+# bench must catch: a mutant draw over the whole design seldom lands there.
+
+[[fault]]
+patch = "tests/faults/eco1/held_start_force.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/held_start_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/decide_force_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/transfer_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/control_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/copy_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/pixel_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/write_bit.patch"
+fails = "bench"

@@ -543,3 +543,112 @@ def test_status_write_one_to_clear():
     assert stream.status == fbc.SIZE_ERROR
     stream.clear_status(fbc.SIZE_ERROR)
     assert stream.status == 0
+
+
+# RAW-ONLY MODE
+
+def raw_words(pixels):
+    _, words = pack_fields([(pixel, 24) for pixel in pixels])
+    return words
+
+
+def test_force_raw_is_off_by_default():
+    pixels = load("palette_stripes")["pixels"]
+    assert fbc.encode_block(pixels) == fbc.encode_block(pixels, force_raw=False)
+    assert not fbc.encode_block(pixels).forced
+
+    stream = opened()
+    send(stream, pixels, sof=True)
+    assert stream.blocks[0].mode == fbc.PALETTE
+    assert not stream.blocks[0].forced
+
+
+@pytest.mark.parametrize("name", case_ids())
+def test_forced_block_is_sent_raw(name):
+    case = load(name)
+    block = fbc.encode_block(case["pixels"], force_raw=True)
+    assert block.mode == fbc.RAW
+    assert block.bits == fbc.RAW_BITS
+    assert block.length == 12
+    assert block.words == raw_words(case["pixels"])
+    assert block.sizes == tuple(case["sizes"])
+    assert block.user == 12 << 2
+
+
+def test_force_raw_applies_from_the_next_frame_start():
+    stream = opened()
+    send(stream, flat(1), sof=True)
+    stream.set_force_raw(True)
+    for value in range(2, 5):
+        send(stream, flat(value))
+    for value in range(4):
+        send(stream, flat(value), sof=value == 0)
+    stream.set_force_raw(False)
+    send(stream, flat(8), sof=True)
+
+    assert [block.mode for block in stream.blocks] == [fbc.DPCM] * 4 + [fbc.RAW] * 4 + [fbc.DPCM]
+    assert [block.forced for block in stream.blocks[3:6]] == [False, True, True]
+    assert stream.blocks[4].user == 0x80 | (12 << 2)
+    assert counts(stream.closes[0]) == (0, 4, 0)
+    assert counts(stream.closes[1]) == (4, 0, 0)
+
+
+def test_raw_only_frame_keeps_its_mode_after_a_clear():
+    stream = opened(3, 2)
+    send(stream, load("palette_stripes")["pixels"], sof=True)
+    stream.set_force_raw(True)
+    for value in range(5):
+        send(stream, flat(value))
+    for value in range(6):
+        send(stream, flat(value), sof=value == 0)
+        if value == 2:
+            stream.set_force_raw(False)
+    assert [block.mode for block in stream.blocks] == [fbc.PALETTE] + [fbc.DPCM] * 5 + [fbc.RAW] * 6
+    assert counts(stream.closes[0]) == (0, 5, 1)
+    assert counts(stream.closes[1]) == (6, 0, 0)
+
+
+def test_control_write_sets_enable_and_force_raw_together():
+    stream = fbc.Stream()
+    stream.set_frame_size(2, 2)
+    stream.set_control(3)
+    for value in range(4):
+        send(stream, flat(value), sof=value == 0)
+    assert all(block.forced for block in stream.blocks)
+
+    # ENABLE cleared with FORCE_RAW set: the frame left open keeps its coding
+    stream.set_control(1)
+    send(stream, flat(5), sof=True)
+    stream.set_control(2)
+    with pytest.raises(fbc.StreamError):
+        stream.beat(0, False, 1)
+    stream.set_control(3)
+    for value in range(4):
+        send(stream, flat(value), sof=value == 0)
+    assert [block.forced for block in stream.blocks[4:]] == [False] + [True] * 4
+    assert stream.blocks[5].closes_previous
+    assert counts(stream.closes[1]) == (0, 1, 0)
+    assert counts(stream.closes[2]) == (4, 0, 0)
+
+
+def test_padded_blocks_follow_their_frame():
+    stream = opened()
+    stream.set_force_raw(True)
+    send(stream, flat(1), sof=True)
+    for index in range(6):
+        stream.beat(0x010203, index == 5, 0)
+    assert stream.blocks[1].pixels == [0x010203] * 6 + [0] * 26
+    assert stream.blocks[1].mode == fbc.RAW and stream.blocks[1].eof
+    assert stream.closes[0].status == fbc.TLAST_ERROR
+    assert counts(stream.closes[0]) == (2, 0, 0)
+
+    # a frame start in mid-block pads the raw-only frame's block, and the new frame reads the cleared bit
+    send(stream, flat(2), sof=True)
+    for index in range(9):
+        stream.beat(0x202020, False, 0)
+    stream.set_force_raw(False)
+    send(stream, flat(7), sof=True)
+    assert [block.forced for block in stream.blocks[2:]] == [True, True, False]
+    assert stream.blocks[3].pixels == [0x202020] * 9 + [0] * 23
+    assert stream.blocks[4].mode == fbc.DPCM and stream.blocks[4].sof
+    assert counts(stream.closes[1]) == (2, 0, 0)
