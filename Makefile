@@ -40,7 +40,7 @@ $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test bench place equiv early floorplan-check slvt-check test-checks
+test: model-test bench eco-bench place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
