@@ -128,3 +128,33 @@ The first whole sign-off of the frozen RTL (run 06) and its own checks (run 07) 
      - medium
      - The bench follows each close to the edge at which the core counts it and compares every read of the counts exactly across resets of either domain. The ``ring`` run clears a status bit one cycle before, in and after the cycle in which a close sets it. The engine's and the packer's assertions wait for the first reset (assertion code only; the synthesized netlist is byte-identical).
      - Runs ``resets``, ``release`` and ``ring``. Sign-off ``gatesim`` from random starts. Run 13.
+
+Findings on the release 1.1 change
+==================================
+
+The raw-only mode of release 1.1 and its ECO on the routed 1.0 database were reviewed before the work, from the requirements, the plan and the 1.0 documents and RTL. The function itself was found sound, and three findings concern the ECO and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The new force bits add loads to the slot and frame-start nets. Repair upsizes a driver, the wider cell overlaps its locked neighbour, detailed placement moves it, and frozen placement fails.
+     - medium
+     - The ECO resizes no start cell. New cells are legalized with every start cell locked, and the stage stops if a start cell moved. Any repair runs with every start cell set dont_touch and adds buffers only. The trial and final ECO needed no repair.
+     - Sign-off ``frozen`` (placement) and the goals ``cells_moved`` and ``cells_resized`` at 0 in the 1.1 configuration. Runs 15 and 16.
+   * - E2
+     - Adding the bit to the transfer's compare changes the next state of the request and every held bit, and forcing the choice changes ``job_mode``, ``job_length`` and ``job_widths``. Copying these registers' whole cones would add and remove hundreds of cells.
+     - medium
+     - The plan splices the new term into the existing net: it finds the new net that equals an old net with every new register at 0, and adds one OR or AND gate on the old net with a term of the new registers alone. Four splices serve the 46 changed registers, and no 1.0 cell is removed. New registers get their own cones, read from the spliced layout where a net already exists. The goals come from the trial.
+     - Run 15 (trial: 84 cells added, 0 removed, 220 nets routed again). Sign-off ``equiv`` of the ECO netlist against the synthesized patched RTL, and ``rtl`` against the patched RTL.
+   * - E3
+     - With the change only in a build copy, the committed specification lists ``CONTROL`` as ``[0] ENABLE`` and the model has no ``FORCE_RAW``, so an integrator reads back 3 where the specification says 1.
+     - medium
+     - The interface specification gives ``FORCE_RAW`` as new in 1.1, when the core reads it, how it crosses with ``ENABLE`` and ``FRAME_SIZE``, and each reset. The reference model has it as an option that is off by default.
+     - Model unit tests of the option in ``make model-test``. The patched bench's ``raw_frames`` run against the model's vectors in ``tests/cases/force_raw/``, and its ``raw_mode`` run. The 1.0 ``make signoff`` on the same checkout (run 16).

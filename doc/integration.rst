@@ -148,6 +148,19 @@ The figures come from the workload run of the bench on the final netlist with it
 
 Sign-off's own figure for the sustained window, with the stated macro powers of 2 mW a regfile and 5 mW a store added to their Liberty power, is 74.67 mW, and it is an estimate for the same reason. Most of the idle power is the free-running tree and the clock pins of the input stage, decision, output stage and ring crossing, which stay clocked while the block waits for pixels.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``CONTROL[1]`` ``FORCE_RAW`` (the raw-only mode in the interface specification). A 1.0 macro reads the bit as 0 and ignores writes to it, so software that writes only ``ENABLE`` sees no difference between the two releases.
+
+The change was made as an ECO on the routed 1.0 database, and the macro's outside is unchanged:
+
+- The outline, the pins and their order, and every 1.0 cell's place are as in 1.0. Sign-off's frozen check holds them.
+- The LEF is the same file, so the SoC floorplan, the pin table above and the keep-outs stand. ``make eco-views-check`` compares the checksums (``e17ac9a7...``, in the release note).
+- The timing models and constraints of 1.1 are in ``views/eco1/``. Their port figures differ from 1.0's by little (the port registers sit within 5.4 ps of the mean clock arrival at SS against 3.4 ps), and the SoC should read the 1.1 models with a 1.1 macro.
+- The 25 new flops join the existing chains on their own clocks: chain 14 holds 571 registers and chain 16, on ``ring_clk``, 237. The other chains hold 558 to 563.
+- The engines and the DPCM coder keep running for a raw-only frame, so coding power does not change with the bit. All 25 new flops are on free-running clocks, and the clock tree figure in the idle window rose from 0.856 to 1.001 mW. The idle ratio of 1.1 is 12.7% (2.787 mW against 21.917 mW, worst of three start states), against 12.0% for 1.0.
+
 Estimates and gaps
 ==================
 
