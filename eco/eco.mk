@@ -140,6 +140,9 @@ eco-release: $(ECO_SYNTH) eco-layout eco-views
 eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(ECO_NAME)-bench
 
+# The copy's RTL is passed only to the RTL check, whose recipe builds nothing:
+# with it, a netlist check would rebuild the 1.0 synthesis from the copy.
+#
 # What the sign-off command does not measure, on the ECO layout: floorplan
 # rules, SLVT share, the clock report, scan shift through every chain with the
 # new flops, the four-state reset check on the patched RTL and the ECO netlist,
@@ -152,7 +155,8 @@ eco-own-checks: eco-layout
 	python3 scripts/slvt_share.py $(ECO_PNR)/final.def --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
 	$(MAKE) --no-print-directory $(ECO_REPORTS)/clock_report_final.txt
 	$(MAKE) --no-print-directory scan-shift $(ECO_CHECK_OPTIONS) SCAN_NETLIST=$(ECO_PNR)/final.v
-	$(MAKE) --no-print-directory xcheck $(ECO_CHECK_OPTIONS) RTL_FILES="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_PNR)/final.v
+	$(MAKE) --no-print-directory xcheck-rtl $(ECO_CHECK_OPTIONS) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) --no-print-directory xcheck-netlist $(ECO_CHECK_OPTIONS) XCHECK_NETLIST=$(ECO_PNR)/final.v
 	$(MAKE) --no-print-directory idle-power $(ECO_CHECK_OPTIONS) POWER_NETLIST=$(ECO_PNR)/final.v \
 	  POWER_DEF=$(ECO_PNR)/final.def POWER_SPEF=$(ECO_PNR)/final.spef BENCH_FILES="$(ECO_BENCH_FILES)"
 	$(MAKE) --no-print-directory eco-views-check

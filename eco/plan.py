@@ -246,6 +246,10 @@ class Planner:
                 if not np.array_equal(self.old_values[old_d], self.new_values[new_d]):
                     raise RuntimeError(f"{register} differs without a new register in its cone")
 
+        # A plan without new registers means that the old netlist is not the 1.0 one.
+        if not self.added_registers():
+            raise RuntimeError("the new netlist has no register that the old one lacks")
+
         # New registers first, so that copies can read them.
         for name in self.added_registers():
             cell_name, connections = self.new.instances[name]
