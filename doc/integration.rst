@@ -157,9 +157,9 @@ The change was made as an ECO on the routed 1.0 database, and the macro's outsid
 
 - The outline, the pins and their order, and every 1.0 cell's place are as in 1.0. Sign-off's frozen check holds them.
 - The LEF is the same file, so the SoC floorplan, the pin table above and the keep-outs stand. ``make eco-views-check`` compares the checksums (``e17ac9a7...``, in the release note).
-- The timing models and constraints of 1.1 are in ``views/eco1/``. Their port figures differ from 1.0's by little (the port registers sit within 5.4 ps of the mean clock arrival at SS against 3.4 ps), and the SoC should read the 1.1 models with a 1.1 macro.
+- The timing models and constraints of 1.1 are in ``views/eco1/``. Their port figures differ from 1.0's by little (the port registers sit within 5.3 ps of the mean clock arrival at SS against 3.4 ps, and the models match flat timing within 0.84 ps), and the SoC should read the 1.1 models with a 1.1 macro.
 - The 25 new flops join the existing chains on their own clocks: chain 14 holds 571 registers and chain 16, on ``ring_clk``, 237. The other chains hold 558 to 563.
-- The engines and the DPCM coder keep running for a raw-only frame, so coding power does not change with the bit. All 25 new flops are on free-running clocks, and the clock tree figure in the idle window rose from 0.856 to 1.001 mW. The idle ratio of 1.1 is 12.7% (2.787 mW against 21.917 mW, worst of three start states), against 12.0% for 1.0.
+- The engines and the DPCM coder keep running for a raw-only frame, so coding power does not change with the bit. All 25 new flops are on free-running clocks, and the clock tree figure in the idle window rose from 0.856 to 0.868 mW. The idle ratio of 1.1 is 12.2% (2.655 mW against 21.779 mW, worst of three start states, run 16), against 12.0% for 1.0, and sign-off's sustained power 74.72 mW against 74.67 mW.
 
 Estimates and gaps
 ==================

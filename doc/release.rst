@@ -1,16 +1,19 @@
-===========
+=============
+Release notes
+=============
+
 Release 1.0
 ===========
 
 Release 1.0 of Uvarovite-FBC is commit 3869ac4: the frame-buffer block compressor as one flat ASAP7 macro at 1.188 GHz, with five palette engines and seven SRAM macros on a die of 184.842 x 118.800 um.
 
 Verdict
-=======
+-------
 
 On a clean build of that commit, ``make signoff`` ended SIGNOFF PASS (29 checks passed, record renewed) with every own check passing, and ``make release`` ended SIGNOFF PASS at the release bars (30 checks passed, the record held). The figures are in ``runs/14-closure-signoff.rst`` and the README.
 
 Views
-=====
+-----
 
 ``make views`` writes these files. The LEF, both Liberty files and both SDCs are also committed in ``views/``. Two builds in separate folders gave the same sums.
 
@@ -28,10 +31,44 @@ Views
 The reference model is ``model/fbc_model.py`` and the testbench is in ``tb/``. The integration notes (``doc/integration.rst``) give placement, supply, clocks, resets, scan and the power figures.
 
 Known weaknesses
-================
+----------------
 
 - The SRAM macros have a typical Liberty view only and no layout. Their timing, power and drop figures are estimates, and they are empty cells in the GDS.
 - One mutant survives, a row-buffer bit whose inversion always cancels. The clock-gate mutants are caught only by the clock gate bench, which does not count at a release.
 - The free-running tree of the input stage, decision, output stage and ring crossing is about a third of the idle power (12.0% against the 15% limit).
 - Power is measured at TT on zero-delay activity.
 - No SoC clock tree was built, so the clock windows in the integration notes are a requirement on it.
+
+Release 1.1
+===========
+
+Release 1.1 adds ``CONTROL[1]`` ``FORCE_RAW``, the raw-only mode of the interface specification, to the signed-off 1.0 layout as a functional ECO. The RTL and bench change is ``eco/force_raw.patch``, applied to a copy. The ECO added 84 cells (25 flops) and removed, resized and moved none. The outline, pins, LEF and every 1.0 cell's place are those of 1.0.
+
+Verdict
+-------
+
+On a clean build of commit b60def9 (run 16), ``make eco-signoff`` ended SIGNOFF PASS for ``fbc-eco1`` (31 checks passed, figures recorded), and every own check on the ECO layout passed on the same build (run again with commit 8eb436c, whose recipe no longer rebuilds the 1.0 synthesis from the copy), and ``make eco-release`` ended SIGNOFF PASS at the release bars (32 passed, record 21 of 21). On the same build ``make signoff`` still ended SIGNOFF PASS for 1.0 with run 14's recorded figures, and ``make release`` too.
+
+Views
+-----
+
+``make eco-views`` writes these files into ``build/eco1/views``, and the LEF, both Liberty files and both SDCs are committed in ``views/eco1/``. The development build and run 16 gave the same sums. The LEF is the 1.0 file.
+
+.. code-block:: text
+
+   9f17f71132f035054b882a75b220855dd3d90799d8be8b9c2557eddaa01e4d9a  fbc.gds
+   2b37a99fb78f8a3c2a2e331049dc4361f614704091dbd29289f8048bfb235d00  fbc.v
+   24a43305a34ba3a941a20fad27011c21132d708f1ceb574af9cb40b83ab7be78  fbc.spef
+   e17ac9a733dbfa686cd55a3082dd175d693026fbf843373fecb0f54a6e379f12  fbc.lef
+   d87965bed213ec6216b89cf8b1b52ef072c4918adf93a8ed1d0c0d1d8839994b  fbc_slow.lib
+   9ce73cd37d34ea495072b3728b230cb24e891c680cb58d492716145dc0d9b79a  fbc_fast.lib
+   44acfe568edcb223253f188282f19dfade95e5e1a2206fee4fe20dc29e19d4ba  fbc_func.sdc
+   de4a4aef614900348d0d64d35f7d6e55d4f4835a00bb71ecd6ef48460cacf2e4  fbc_shift.sdc
+
+Known weaknesses
+----------------
+
+- Those of 1.0 stand.
+- No mutant of the sign-off draw falls in the new logic. Eight planted faults there (``tests/faults/eco1``) are each caught by the bench in sign-off's ``faults`` check, which does not run at a release.
+- A fault that loads the core's copy from the ring register instead of the held word shows only inside the window in which two writes race a transfer, where the specification allows either value, and the bench does not catch it. The crossing check holds the structure of the transfer.
+- The 1.1 timing models differ slightly from 1.0's, so an SoC must read the models of the release that it places.

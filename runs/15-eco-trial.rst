@@ -60,7 +60,7 @@ Figures
      - 5.4 ps, 16.2 ps
    * - Idle power ratio, worst of 3 start states
      - 12.0%
-     - 12.7%
+     - 12.2% (run 16; see below)
    * - Routing violations, DRC judged
      - 0, 0
      - 0, 0
@@ -79,5 +79,7 @@ What failed on the way
 - The first plan copied the whole start cone, 30 cells with 13 XOR gates, because synthesis had grouped the wider compare differently from 1.0. Splitting the new function into the old net ORed with a term of the new registers alone cut the plan from 109 to 84 cells.
 - The CONTROL write path read ``ring_in_data[1]`` straight from the port, beside its input buffer, and hold at FF was +3.1 ps. Reading the buffered net gave +8.0 ps, the 1.0 figure, and leaves the port's load as in 1.0.
 - The new flops were first created with brackets unescaped, while the layout keeps them escaped in names read from the 1.0 netlist. Sign-off then found 49 nets with partial parasitics and could not run the drop analysis. The edits now escape them.
+
+The trial's own checks first gave 12.7% idle power, but that run had rebuilt the 1.0 synthesis from the patched copy and measured a full layout of the patched RTL instead of the ECO (run 16, What failed on the way). The figure above is run 16's, on the ECO layout.
 
 Not run in this trial: the bench, gate simulation, coverage, mutants, power and the drop analysis with the patched bench, which wait for the 1.1 bench.

@@ -18,3 +18,22 @@ fbc,setup_slack_ns,0.024787
 fbc,synth_cells,43751
 fbc,timed_endpoints,38205
 fbc,wire_length_um,282393
+fbc-eco1,bench_busy_end_ns,4029.39
+fbc-eco1,bench_busy_start_ns,150.297
+fbc-eco1,bench_cycles,7685
+fbc-eco1,bench_idle_end_ns,6069.56
+fbc-eco1,bench_idle_start_ns,4385.56
+fbc-eco1,bench_pixels_per_cycle,1
+fbc-eco1,cell_area_um2,7163.14
+fbc-eco1,core_area_um2,20666.2
+fbc-eco1,die_area_um2,21959.2
+fbc-eco1,excepted_endpoints,3500
+fbc-eco1,exceptions,12
+fbc-eco1,hold_slack_ns,0.006764
+fbc-eco1,max_delays_ns,15.8417
+fbc-eco1,period_ns,0.8417
+fbc-eco1,power_mw,74.7194
+fbc-eco1,setup_slack_ns,0.024793
+fbc-eco1,synth_cells,43166
+fbc-eco1,timed_endpoints,38305
+fbc-eco1,wire_length_um,283649
