@@ -31,16 +31,13 @@ include flow/flow.mk
 # clock report's cases
 include tools/checks.mk
 
-# Release 1.1: the patched copy, its synthesis, the ECO stage and its checks
-include eco/eco.mk
-
 # The floorplan reads the netlist by content, so make must build it first.
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test bench eco-bench place equiv early floorplan-check slvt-check test-checks
+test: model-test bench place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
@@ -273,6 +270,43 @@ power-figures:
 .PHONY: readme-picture
 readme-picture: $(FINAL_PICTURE)
 	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
+
+# EARLIER RELEASES
+# Releases 1.0 and 1.1 are built from their release commit, exported under
+# build/ with its own build folder, by that commit's own targets: make signoff
+# and make release for 1.0, make eco-signoff and make eco-release for 1.1 (an
+# ECO on the 1.0 database). The export is no git checkout, so its scripts list
+# files by folder. Each release runs in sequence, since the second reuses the
+# first one's database.
+RELEASE_COMMIT = 8cf6fec8ec89408a188e5505937904d065ee4f72
+RELEASE_EXPORT = build/releases/$(shell echo $(RELEASE_COMMIT) | cut -c1-7)
+RELEASE_JOBS ?= 4
+
+.PHONY: release-export release-1.0 release-1.1 releases
+release-export:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "release commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
+	@if [ -f $(RELEASE_EXPORT)/.commit ] && [ "$$(cat $(RELEASE_EXPORT)/.commit)" = $(RELEASE_COMMIT) ]; then \
+	  echo "releases: $(RELEASE_EXPORT) holds $(RELEASE_COMMIT)"; \
+	else \
+	  rm -rf $(RELEASE_EXPORT) && mkdir -p $(RELEASE_EXPORT) && \
+	  git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_EXPORT) && \
+	  echo $(RELEASE_COMMIT) > $(RELEASE_EXPORT)/.commit && echo "releases: exported $(RELEASE_COMMIT) to $(RELEASE_EXPORT)"; \
+	fi
+
+RELEASE_MAKE = GIT_CEILING_DIRECTORIES=$(abspath $(dir $(RELEASE_EXPORT))) $(MAKE) --no-print-directory -C $(RELEASE_EXPORT) \
+  SIGNOFF_JOBS=$(RELEASE_JOBS)
+
+release-1.0: release-export
+	$(RELEASE_MAKE) signoff
+	$(RELEASE_MAKE) release
+
+release-1.1: release-export
+	$(RELEASE_MAKE) eco-signoff
+	$(RELEASE_MAKE) eco-release
+
+releases: release-export
+	$(MAKE) --no-print-directory release-1.0
+	$(MAKE) --no-print-directory release-1.1
 
 .PHONY: clean
 clean:

@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench",
+      "tests/cases/force_raw"
     ],
     "seconds": 40,
     "plusargs": [
@@ -67,7 +68,10 @@
       "+test=release",
       "+test=ring",
       "+test=stalls +seed=2",
-      "+test=ring +seed=2"
+      "+test=ring +seed=2",
+      "+test=raw_frames",
+      "+test=raw_mode",
+      "+test=raw_mode +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,6 +81,7 @@ module fbc #(
   logic                   ring_out_valid_q;
 
   logic                   enable;
+  logic                   force_raw;
   logic [11:0]            tiles_across;
   logic [11:0]            tiles_down;
 
@@ -94,6 +95,7 @@ module fbc #(
   logic [3:0]             block_slot;
   logic                   block_sof;
   logic                   block_eof;
+  logic                   block_force_raw;
   logic                   dpcm_wake;
   logic                   status_tlast_error;
   logic                   status_sof_error;
@@ -178,6 +180,7 @@ module fbc #(
     .s_axis_tlast       (s_axis_tlast),
     .s_axis_tuser       (s_axis_tuser),
     .enable             (enable),
+    .force_raw          (force_raw),
     .tiles_across       (tiles_across),
     .tiles_down         (tiles_down),
     .engine_ready       (engine_ready),
@@ -193,6 +196,7 @@ module fbc #(
     .block_slot         (block_slot),
     .block_sof          (block_sof),
     .block_eof          (block_eof),
+    .block_force_raw    (block_force_raw),
     .dpcm_wake          (dpcm_wake),
     .status_tlast_error (status_tlast_error),
     .status_sof_error   (status_sof_error),
@@ -308,6 +312,7 @@ module fbc #(
     .block_slot    (block_slot),
     .block_sof     (block_sof),
     .block_eof     (block_eof),
+    .block_force_raw (block_force_raw),
     .dpcm_valid    (dpcm_valid),
     .dpcm_slot     (dpcm_slot),
     .dpcm_width_y  (dpcm_width_y),
@@ -413,6 +418,7 @@ module fbc #(
     .status_sof_error    (status_sof_error),
     .status_size_error   (status_size_error),
     .enable              (enable),
+    .force_raw           (force_raw),
     .tiles_across        (tiles_across),
     .tiles_down          (tiles_down)
   );

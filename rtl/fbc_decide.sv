@@ -6,6 +6,7 @@ module fbc_decide (
   input  logic [3:0]  block_slot,
   input  logic        block_sof,
   input  logic        block_eof,
+  input  logic        block_force_raw,
   input  logic        dpcm_valid,
   input  logic [3:0]  dpcm_slot,
   input  logic [3:0]  dpcm_width_y,
@@ -36,6 +37,7 @@ module fbc_decide (
   // the engines finish in block order, so the head simply steps through the slots.
   logic [15:0] frame_sof_q;
   logic [15:0] frame_eof_q;
+  logic [15:0] force_raw_q;               // block is sent raw whatever its sizes
   logic [11:0] dpcm_widths_q [16];
   logic [3:0]  palette_width_q [16];
   logic [15:0] pending_q;                 // palette record in, job not yet taken
@@ -56,6 +58,7 @@ module fbc_decide (
     if (block_valid) begin
       frame_sof_q[block_slot] <= block_sof;
       frame_eof_q[block_slot] <= block_eof;
+      force_raw_q[block_slot] <= block_force_raw;
     end
     if (dpcm_valid) begin
       dpcm_widths_q[dpcm_slot] <= {dpcm_width_cg, dpcm_width_co, dpcm_width_y};
@@ -84,6 +87,7 @@ module fbc_decide (
   logic [11:0] take_widths_q;
   logic [3:0]  take_palette_q;
   logic [5:0]  take_sum_q;
+  logic        take_force_raw_q;
   always_ff @(posedge clk) begin
     if (take) begin
       job_slot <= head_q;
@@ -91,6 +95,7 @@ module fbc_decide (
       job_eof <= frame_eof_q[head_q];
       take_widths_q <= dpcm_widths_q[head_q];
       take_palette_q <= palette_width_q[head_q];
+      take_force_raw_q <= force_raw_q[head_q];
     end
   end
 
@@ -122,7 +127,7 @@ module fbc_decide (
   logic [10:0] dpcm_rounded;
   logic [10:0] palette_rounded;
 
-  assign raw_wins = (dpcm_bits_q >= RAW_BITS) & (palette_bits_q >= RAW_BITS);
+  assign raw_wins = take_force_raw_q | ((dpcm_bits_q >= RAW_BITS) & (palette_bits_q >= RAW_BITS));
   assign dpcm_wins = dpcm_bits_q <= palette_bits_q;
   assign dpcm_rounded = dpcm_bits_q + 11'd63;
   assign palette_rounded = palette_bits_q + 11'd63;

@@ -12,6 +12,7 @@ module fbc_input #(
   input  logic [0:0]             s_axis_tuser,
 
   input  logic                   enable,
+  input  logic                   force_raw,
   input  logic [11:0]            tiles_across,
   input  logic [11:0]            tiles_down,
   input  logic [NUM_ENGINES-1:0] engine_ready,
@@ -28,6 +29,7 @@ module fbc_input #(
   output logic [3:0]             block_slot,
   output logic                   block_sof,
   output logic                   block_eof,
+  output logic                   block_force_raw,
   output logic                   dpcm_wake,
   output logic                   status_tlast_error,
   output logic                   status_sof_error,
@@ -248,6 +250,7 @@ module fbc_input #(
   logic [3:0]             event_slot;
   logic [NUM_ENGINES-1:0] event_engine;
   logic                   block_sof_q;
+  logic                   block_force_raw_q;      // raw-only flag of the frame
   logic [3:0]             block_slot_q;
   logic [NUM_ENGINES-1:0] block_engine_q;
 
@@ -286,6 +289,14 @@ module fbc_input #(
       block_sof_q <= frame_start;
       block_slot_q <= slot_pointer_q;
       block_engine_q <= engine_pointer_q;
+    end
+  end
+
+  // The raw-only flag is taken at each frame start, as the frame size is, and
+  // every later block of the frame keeps it.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      block_force_raw_q <= force_raw;
     end
   end
 
@@ -378,6 +389,7 @@ module fbc_input #(
   logic [NUM_ENGINES-1:0] s1_engine;
   logic                   s1_sof;
   logic                   s1_eof;
+  logic                   s1_force_raw;
 
   logic                   s2_valid;
   logic [4:0]             s2_index;
@@ -386,9 +398,11 @@ module fbc_input #(
   logic [NUM_ENGINES-1:0] s2_engine;
   logic                   s2_sof;
   logic                   s2_eof;
+  logic                   s2_force_raw;
 
   logic                   s3_sof;
   logic                   s3_eof;
+  logic                   s3_force_raw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,6 +424,7 @@ module fbc_input #(
       s1_engine <= event_engine;
       s1_sof <= block_sof_q;
       s1_eof <= event_eof;
+      s1_force_raw <= block_force_raw_q;
     end
   end
 
@@ -421,6 +436,7 @@ module fbc_input #(
       s2_engine <= s1_engine;
       s2_sof <= s1_sof;
       s2_eof <= s1_eof;
+      s2_force_raw <= s1_force_raw;
     end
   end
 
@@ -432,6 +448,7 @@ module fbc_input #(
       pixel_engine <= s2_engine;
       s3_sof <= s2_sof;
       s3_eof <= s2_eof;
+      s3_force_raw <= s2_force_raw;
     end
   end
 
@@ -454,6 +471,7 @@ module fbc_input #(
       block_slot <= pixel_slot;
       block_sof <= s3_sof;
       block_eof <= s3_eof;
+      block_force_raw <= s3_force_raw;
     end
   end
 

@@ -20,6 +20,7 @@ module fbc_ring (
   input  logic        status_sof_error,
   input  logic        status_size_error,
   output logic        enable,
+  output logic        force_raw,
   output logic [11:0] tiles_across,
   output logic [11:0] tiles_down
 );
@@ -66,6 +67,7 @@ module fbc_ring (
 
   // REGISTERS
   logic        control_enable;
+  logic        control_force_raw;
   logic [11:0] frame_across;
   logic [11:0] frame_down;
   logic [3:0]  status;
@@ -91,11 +93,13 @@ module fbc_ring (
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       control_enable <= 1'b0;
+      control_force_raw <= 1'b0;
       frame_across <= 12'd0;
       frame_down <= 12'd0;
     end else if (write_valid) begin
       if (access_address == ADDRESS_CONTROL) begin
         control_enable <= access_data[0];
+        control_force_raw <= access_data[1];
       end
       if (access_address == ADDRESS_FRAME_SIZE) begin
         frame_across <= access_data[11:0];
@@ -130,7 +134,7 @@ module fbc_ring (
   // READ MULTIPLEXER
   always_comb begin
     case (access_address)
-      ADDRESS_CONTROL:       read_data = {31'd0, control_enable};
+      ADDRESS_CONTROL:       read_data = {30'd0, control_force_raw, control_enable};
       ADDRESS_FRAME_SIZE:    read_data = {4'd0, frame_down, 4'd0, frame_across};
       ADDRESS_STATUS:        read_data = {28'd0, status};
       ADDRESS_FRAMES_CLOSED: read_data = {16'd0, frames_closed};
@@ -141,16 +145,18 @@ module fbc_ring (
     endcase
   end
 
-  // ENABLE AND FRAME SIZE TO THE CORE
+  // ENABLE, RAW-ONLY FLAG AND FRAME SIZE TO THE CORE
   fbc_ring_control_transfer u_control_transfer (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_side_reset),
     .program_enable (control_enable),
+    .program_force_raw (control_force_raw),
     .program_across (frame_across),
     .program_down   (frame_down),
     .clk            (clk),
     .core_reset     (core_side_reset),
     .enable         (enable),
+    .force_raw      (force_raw),
     .tiles_across   (tiles_across),
     .tiles_down     (tiles_down)
   );

@@ -1,13 +1,15 @@
-// Transfer of the programmed enable and frame size from the ring clock to the core clock.
+// Transfer of the programmed enable, raw-only flag and frame size from the ring clock to the core clock.
 module fbc_ring_control_transfer (
   input  logic        ring_clk,
   input  logic        ring_reset,        // ring reset or core reset, seen in ring_clk
   input  logic        program_enable,
+  input  logic        program_force_raw,
   input  logic [11:0] program_across,
   input  logic [11:0] program_down,
   input  logic        clk,
   input  logic        core_reset,        // core reset or ring reset, seen in clk
   output logic        enable,
+  output logic        force_raw,
   output logic [11:0] tiles_across,
   output logic [11:0] tiles_down
 );
@@ -30,6 +32,7 @@ module fbc_ring_control_transfer (
   logic        acknowledge_sync;
   logic        restart;
   logic        hold_enable;
+  logic        hold_force_raw;
   logic [11:0] hold_across;
   logic [11:0] hold_down;
   logic        pending;
@@ -37,7 +40,8 @@ module fbc_ring_control_transfer (
   logic        start;
 
   assign pending = request ^ acknowledge_sync;
-  assign changed = {program_enable, program_down, program_across} != {hold_enable, hold_down, hold_across};
+  assign changed = {program_force_raw, program_enable, program_down, program_across}
+                != {hold_force_raw, hold_enable, hold_down, hold_across};
   assign start = !ring_reset & !pending & (restart | changed);
 
   always_ff @(posedge ring_clk) begin
@@ -53,6 +57,7 @@ module fbc_ring_control_transfer (
   always_ff @(posedge ring_clk) begin
     if (start) begin
       hold_enable <= program_enable;
+      hold_force_raw <= program_force_raw;
       hold_across <= program_across;
       hold_down <= program_down;
     end
@@ -76,11 +81,13 @@ module fbc_ring_control_transfer (
     if (core_reset) begin
       request_seen <= 1'b0;
       enable <= 1'b0;
+      force_raw <= 1'b0;
       tiles_across <= 12'd0;
       tiles_down <= 12'd0;
     end else if (capture) begin
       request_seen <= request_sync;
       enable <= hold_enable;
+      force_raw <= hold_force_raw;
       tiles_across <= hold_across;
       tiles_down <= hold_down;
     end

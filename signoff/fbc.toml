@@ -62,8 +62,8 @@ reason = "toggle request and acknowledge of the two transfers between the ring a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_control_transfer.hold_enable", "u_ring.u_control_transfer.hold_across", "u_ring.u_control_transfer.hold_down"]
-reason = "the held enable and frame size change only while no request is pending, and the core loads them only when its synchronized request toggles"
+from = ["u_ring.u_control_transfer.hold_enable", "u_ring.u_control_transfer.hold_force_raw", "u_ring.u_control_transfer.hold_across", "u_ring.u_control_transfer.hold_down"]
+reason = "the held enable, raw-only flag and frame size change only while no request is pending, and the core loads them only when its synchronized request toggles"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,4 +108,40 @@ built = "build/views/*.sdc"
 [[extra_bench]]
 top = "fbc_tb_gate_check"
 files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv"]
-plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2"]
+plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2", "+test=raw_frames", "+test=raw_mode", "+test=raw_mode +seed=2"]
+
+# FAULTS
+# Each plants one bug in the raw-only logic of release 1.1, which the bench
+# must catch: a mutant draw over the whole design seldom lands there.
+
+[[fault]]
+patch = "tests/faults/force_raw/held_start_force.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/held_start_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/decide_force_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/transfer_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/control_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/copy_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/pixel_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_raw/write_bit.patch"
+fails = "bench"
