@@ -10,6 +10,7 @@
     "rtl/fbc_ring_control_transfer.sv",
     "rtl/fbc_ring_count_transfer.sv",
     "rtl/fbc_ring.sv",
+    "rtl/fbc_wake.sv",
     "rtl/fbc_input.sv",
     "rtl/fbc_dpcm.sv",
     "rtl/fbc_raw_store.sv",

@@ -421,6 +421,52 @@ Each domain sees either reset from the moment the pin falls until the second ris
 - After ``rst_n``, the ring side resends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
 - A close is lost if the core is in either reset at the edge where it would be counted (see Frame counts and status). A count transfer whose registers have not yet changed is abandoned when either pin falls. A status bit raised while the core is in either reset is lost.
 
+Power
+=====
+
+From release 1.2 the core stops its own clock when it has no work. Nothing of this is visible at the ports: every output, ``s_axis_tready`` included, behaves in every ``clk`` cycle as in release 1.1, and no register or reset rule changes.
+
+The engines, the DPCM coder and the packer gate their clocks by their own work, as in 1.0. The input stage, the decision, the output stage and the control of the two stores are clocked through root gates whose enable is
+
+- ``awake``, or
+- ``s_axis_tvalid``, straight from the port, so that a beat offered while the core sleeps is taken at the same edge as in 1.1, or
+- the core reset, as the core sees it.
+
+``awake`` is set to 1 by a core reset, and at each ``clk`` edge that follows a cycle with any of the wake terms below. It stays set for a hold-off of 2 ``clk`` cycles after the last such cycle, so the gated units receive the two edges that follow the last cycle of work, and their clock stops from the third. With a wake term in cycle *n* and none after it, ``awake`` is high in cycles *n* + 1 and *n* + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Wake term
+     - Holds while
+   * - Input
+     - ``s_axis_tvalid`` is high
+   * - Block being received
+     - a block is open at the port, padded, or has a held frame start, or a taken beat is in the input pipeline
+   * - Allocated slot
+     - any of the 16 block slots is allocated, from the block's first pixel until the packer frees it, so blocks inside the engines and the DPCM coder count
+   * - Store access
+     - a read of either store or a candidate row write is in progress
+   * - Packer
+     - the packer is active
+   * - Output word
+     - ``m_axis_tvalid`` is high, stalled or not, or the output holds a second word
+   * - Count snapshot
+     - a count transfer to the ring is pending
+   * - Status update
+     - a status bit is being raised towards the ring
+   * - Control capture
+     - the core takes a new ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` from the ring side
+   * - Ring reset
+     - the ring reset is seen in the core
+
+The core side of both transfers, both reset synchronizers and the wake logic run on the ungated clock, so a ring write reaches the core copies and a count acknowledge reaches the core whether the core sleeps or not. The wake on a control capture lets the input stage see a changed ``ENABLE`` at the next edge, as in 1.1. The minimum reset lengths are unchanged.
+
+In scan shift every gate is open (``scan_en``), and the wake logic's flops are on ungated chain segments.
+
+The idle figure, with the clock running and no input for 2,000 cycles, is at most 5% of the sustained figure in release 1.2 (standard cells at TT).
+
 Order where requests meet
 =========================
 

@@ -55,32 +55,35 @@ Data flows from the pixel input on the west edge to the compressed output on the
      - Clock
      - Function
    * - ``fbc_input``
-     - free
+     - core gate
      - Skid buffer, pixel and tile counters, framing checks and zero padding, block slot allocation, dispatch of block k to engine k mod N, engine wake-up
    * - ``fbc_dpcm``
      - gated
      - YCoCg-R on the fly, left and above prediction, three residual widths per block
    * - ``fbc_raw_store``
-     - free control, gated data
+     - core gate for control, gated data
      - Packs 8 pixels into one 256-bit row, 4 rows a block, 16 block slots, read port for the packer
    * - ``fbc_engine`` (x N)
      - gated
      - Seed bank, clustering, final coding pass, residual width, candidate record
    * - ``fbc_candidates``
-     - free control, gated data
+     - core gate for control, gated data
      - Assembles each engine's record into 2 rows a block (palette and width, index map)
    * - ``fbc_decide``
-     - free
+     - core gate
      - Takes blocks in order, compares the three sizes, queues a packer job
    * - ``fbc_packer``
      - gated
      - Rebuilds the winner's payload from the raw block, two pixels a cycle
    * - ``fbc_output``
-     - free
+     - core gate
      - Skid buffer, TUSER and TLAST, per-mode counts, frame close
    * - ``fbc_ring``
      - ``ring_clk`` and free
      - Ring node, registers, both crossings to the core
+   * - ``fbc_wake``
+     - free
+     - Keeps the core's gates open while any unit has work, with a short hold-off
    * - wrappers
      - 
      - ``fbc_sram_2p64x64``, ``fbc_sram_1p64x256``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``, the only modules that name kit cells or macros
@@ -132,7 +135,7 @@ The cluster-sum loop (index register, 8:1 select, 13-bit add, write enable) is t
 Clocks and resets
 =================
 
-``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. Every gate's test enable is ``scan_en``. The free-running tree reaches only the input stage, the decision, the output stage, the ring crossing and the control of the stores. In each corner the clock arrivals at the registers of one clock lie within 30 ps of each other. The SRAM clock pins hang on the register leaves, one buffer further down, and are not held to that spread.
+``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. From release 1.2 three more root gates, the core gates, stop the input stage, the decision, and the output stage with the control of the stores whenever the core has no work. Every gate's test enable is ``scan_en``. The free-running tree reaches only the core side of the ring crossings, the reset synchronizers, the wake logic and the gates themselves. In each corner the clock arrivals at the registers of one clock lie within 30 ps of each other. The SRAM clock pins hang on the register leaves, one buffer further down, and are not held to that spread.
 
 Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
 
@@ -161,10 +164,25 @@ Each gate is the kit's integrated clock gate, which latches its enable while ``c
      - The five edges that take a record's beats from the result bus, the last of which writes the palette row
    * - Candidate store macro, ``u_candidates.u_sram.u_gate``
      - Each edge that takes a read or a write of the candidate store
+   * - Core gates, ``u_input_gate``, ``u_decide_gate``, ``u_output_gate``
+     - Each edge that ends a cycle in which ``awake``, ``s_axis_tvalid`` or the core reset is high (see Core gates)
+   * - Count snapshot, ``u_ring.u_count_transfer.u_snapshot_gate``
+     - Each edge that ends a cycle with a frame close or with the ring reset as the core sees it
 
 Every gate but the row buffer's and the assembly's is also enabled by the core's synchronized reset, because the gated flops have synchronous resets and must see edges while it is asserted. That reset ends at the second edge after ``rst_n`` is released, so any gated clock may run up to that edge, and the table holds from the third.
 
-While the block is idle, every root-gated clock is stopped. The block is idle once the last word of the last block taken has left ``m_axis``, until a beat is accepted again, and a beat can restart the clocks from the second edge after the one that takes it. The idle power target rests on this, and the ``workload`` test holds it through its 2,000 idle cycles.
+While the block is idle, every root-gated clock is stopped. The block is idle once the last word of the last block taken has left ``m_axis``, until a beat is accepted again, and a beat can restart the clocks from the second edge after the one that takes it. The core gates stop two edges after the last word has left, and open at the edge that takes the next beat. The idle power target rests on this, and the ``workload`` test holds it through its 2,000 idle cycles.
+
+Core gates
+----------
+
+The core gates (``u_input_gate``, ``u_decide_gate``, ``u_output_gate``) share one enable, ``awake | s_axis_tvalid | rst``, from ``fbc_wake``. ``awake`` is a register that a core reset sets, and it is set at every edge that follows a cycle with a wake term (interface specification, Power). A two-cycle counter then holds it for a hold-off of two cycles after the last such cycle. The hold-off is the longest chain of gated registers that still moves once every wake term has dropped. A slot freed by the packer reaches ``s_axis_tready`` through ``resources_q`` and ``ready_q``, two edges. The last word to leave ``m_axis`` is counted through ``left_q`` and then ``eof_close_q``, whose fall at the second edge ends the close pulse to the count transfer. A hold-off of one cycle leaves that pulse high, which closes a frame twice. A longer hold-off would cost only idle power.
+
+Every other register of the gated units either holds its value while the core has no work, or changes only to values that no output reads before it is loaded again. The input register ``beat_data_q`` is one of those: with a free clock it takes ``s_axis_tdata`` whenever ``s_axis_tready`` is high, but only a beat that is accepted is ever read, and the edge that accepts one is always clocked. The lockstep check compares the outputs with those of the folded 1.1 RTL in every cycle.
+
+``s_axis_tvalid`` enters the enable without a register, so the edge that takes a beat offered to a sleeping core is clocked, and ``s_axis_tready`` behaves as in 1.1. Its path runs from the west pins to the gates beside the ``clk`` pin, about 170 um, and is checked at the gate's clock pin near the root. The budget is the clock period plus the gate's early clock arrival, less the port registers' mean arrival (``at_mean_arrival``), the 320 ps input delay, the uncertainty and the gate's setup time, about 270 ps. The layout buffers it, and ``make wake-paths`` reports its slack.
+
+The core side of the control transfer takes a new ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` on the free clock, and its capture is a wake term, so the input stage sees a changed copy at the next edge as it would with a free clock. A ring reset as the core sees it clears the copies and is a wake term for the same reason. The count transfer's handshake, both reset synchronizers and the wake logic stay on the free clock, so a count acknowledge needs no wake. The count snapshot and the frame count load only at a close or a ring reset, and a gate of their own stops them in between, which takes 108 of the ring slice's 144 flops on ``clk`` off the free tree. The ring slice's registers on ``ring_clk`` keep their own free clock, because at a sixth of the core's frequency they draw about 0.06 mW in idle.
 
 A second top-level bench, ``fbc_tb_gate_check``, runs every test of the sign-off bench with a checker (``tb/fbc_tb_gates.sv``) that holds each gated clock to this section. The checker watches the gate cells and the store macros through probes bound to their cell types, whose instance names are the same in the RTL and in both netlists. The sign-off bench itself may not bind into the design, so the checker has a bench of its own, which counts for coverage and mutants.
 

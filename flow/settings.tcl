@@ -195,10 +195,12 @@ set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(buffers) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 30.0 ;# ps
 
-# Gates that stop a whole engine, the packer or the DPCM coder sit beside the pin of
-# the core clock, from this row of the core up. The stores' own gates stay with them.
+# Gates that stop a whole engine, the packer, the DPCM coder or the core's input stage,
+# decision and output stage sit beside the pin of the core clock, from this row of the
+# core up. The stores' own gates stay with them.
 set cts(root_clock) clk
-set cts(root_gates) {g_engine*.u_gate.u_icg u_dpcm_gate.u_icg u_packer_gate.u_icg}
+set cts(root_gates) {g_engine*.u_gate.u_icg u_dpcm_gate.u_icg u_packer_gate.u_icg
+  u_input_gate.u_icg u_decide_gate.u_icg u_output_gate.u_icg}
 set cts(root_gate_row) 2
 
 # Each SRAM clock pin loads 25 fF, and a regfile has two.

@@ -75,6 +75,19 @@ module fbc #(
 
   // SIGNALS
 
+  logic                   input_clk;
+  logic                   decide_clk;
+  logic                   output_clk;
+  logic                   core_clock_enable;
+  logic                   awake;
+  logic                   input_busy;
+  logic                   slots_busy;
+  logic                   raw_store_busy;
+  logic                   candidates_busy;
+  logic                   output_busy;
+  logic                   control_capture;
+  logic                   count_pending;
+
   logic                   s_axis_tready_q;
   logic                   m_axis_tvalid_q;
   logic                   ring_in_ready_q;
@@ -167,12 +180,55 @@ module fbc #(
   assign ring_out_valid = ring_out_valid_q & ~ring_rst;
   assign scan_out = '0;
 
+  // CORE WAKE
+
+  // The input stage, the decision, the output stage and the stores' control
+  // run only while the core has work. Their gates sit beside the engines',
+  // packer's and DPCM coder's gates at the clock root.
+  fbc_wake u_wake (
+    .clk              (clk),
+    .rst              (rst),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .input_busy       (input_busy),
+    .slots_busy       (slots_busy),
+    .stores_busy      (raw_store_busy | candidates_busy),
+    .packer_busy      (packer_active),
+    .output_busy      (output_busy),
+    .count_pending    (count_pending),
+    .status_update    (status_tlast_error | status_sof_error | status_size_error),
+    .control_capture  (control_capture),
+    .ring_rst_in_core (ring_rst_in_core),
+    .awake            (awake),
+    .clock_enable     (core_clock_enable)
+  );
+
+  fbc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (core_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  fbc_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (core_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  fbc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (core_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // INPUT STAGE
 
   fbc_input #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_input (
-    .clk                (clk),
+    .clk                (input_clk),
     .rst                (rst),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
@@ -198,6 +254,8 @@ module fbc #(
     .block_eof          (block_eof),
     .block_force_raw    (block_force_raw),
     .dpcm_wake          (dpcm_wake),
+    .busy               (input_busy),
+    .slots_busy         (slots_busy),
     .status_tlast_error (status_tlast_error),
     .status_sof_error   (status_sof_error),
     .status_size_error  (status_size_error)
@@ -271,6 +329,7 @@ module fbc #(
 
   fbc_raw_store u_raw_store (
     .clk             (clk),
+    .control_clk     (output_clk),
     .rst             (rst),
     .test_enable     (scan_en),
     .pixel_valid     (pixel_valid),
@@ -281,13 +340,15 @@ module fbc #(
     .read_address    (raw_read_address),
     .read_ready      (raw_read_ready),
     .read_data_valid (raw_read_data_valid),
-    .read_data       (raw_read_data)
+    .read_data       (raw_read_data),
+    .busy            (raw_store_busy)
   );
 
   // CANDIDATE STORE
 
   fbc_candidates u_candidates (
     .clk             (clk),
+    .control_clk     (output_clk),
     .rst             (rst),
     .test_enable     (scan_en),
     .result_valid    (result_valid),
@@ -300,13 +361,14 @@ module fbc #(
     .cand_width      (cand_width),
     .read_ready      (cand_read_ready),
     .read_data_valid (cand_read_data_valid),
-    .read_data       (cand_read_data)
+    .read_data       (cand_read_data),
+    .busy            (candidates_busy)
   );
 
   // DECISION
 
   fbc_decide u_decide (
-    .clk           (clk),
+    .clk           (decide_clk),
     .rst           (rst),
     .block_valid   (block_valid),
     .block_slot    (block_slot),
@@ -376,7 +438,7 @@ module fbc #(
   // OUTPUT STAGE
 
   fbc_output u_output (
-    .clk                 (clk),
+    .clk                 (output_clk),
     .rst                 (rst),
     .word_valid          (word_valid),
     .word_ready          (word_ready),
@@ -392,7 +454,8 @@ module fbc #(
     .close_valid         (close_valid),
     .close_count_raw     (close_count_raw),
     .close_count_dpcm    (close_count_dpcm),
-    .close_count_palette (close_count_palette)
+    .close_count_palette (close_count_palette),
+    .busy                (output_busy)
   );
 
   // RING SLICE
@@ -404,6 +467,7 @@ module fbc #(
     .clk                 (clk),
     .rst                 (rst),
     .ring_rst_in_core    (ring_rst_in_core),
+    .test_enable         (scan_en),
     .ring_in_valid       (ring_in_valid),
     .ring_in_ready       (ring_in_ready_q),
     .ring_in_data        (ring_in_data),
@@ -417,6 +481,8 @@ module fbc #(
     .status_tlast_error  (status_tlast_error),
     .status_sof_error    (status_sof_error),
     .status_size_error   (status_size_error),
+    .control_capture     (control_capture),
+    .count_pending       (count_pending),
     .enable              (enable),
     .force_raw           (force_raw),
     .tiles_across        (tiles_across),

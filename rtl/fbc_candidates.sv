@@ -1,6 +1,7 @@
 // Candidate store that assembles palette records and keeps two SRAM rows per block slot.
 module fbc_candidates (
   input  logic         clk,
+  input  logic         control_clk,       // gated with the core
   input  logic         rst,
   input  logic         test_enable,
   input  logic         result_valid,
@@ -13,7 +14,8 @@ module fbc_candidates (
   output logic [3:0]   cand_width,
   output logic         read_ready,
   output logic         read_data_valid,   // the cycle after the read is taken
-  output logic [255:0] read_data          // held until the next read is taken, row 1 defined in [95:0] only
+  output logic [255:0] read_data,         // held until the next read is taken, row 1 defined in [95:0] only
+  output logic         busy
 );
 
   // ASSEMBLY
@@ -48,7 +50,7 @@ module fbc_candidates (
 
   assign palette_write = result_valid & result_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       map_write <= 1'b0;
       cand_valid <= 1'b0;
@@ -64,13 +66,15 @@ module fbc_candidates (
   assign read_ready = !(palette_write | map_write);
   assign read_taken = read_valid & read_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       read_data_valid <= 1'b0;
     end else begin
       read_data_valid <= read_taken;
     end
   end
+
+  assign busy = palette_write | map_write | cand_valid | read_valid | read_data_valid;
 
   // MACRO
   logic         sram_enable;

@@ -31,6 +31,8 @@ module fbc_input #(
   output logic                   block_eof,
   output logic                   block_force_raw,
   output logic                   dpcm_wake,
+  output logic                   busy,             // a block is being received
+  output logic                   slots_busy,       // a block slot is allocated
   output logic                   status_tlast_error,
   output logic                   status_sof_error,
   output logic                   status_size_error
@@ -474,6 +476,12 @@ module fbc_input #(
       block_force_raw <= s3_force_raw;
     end
   end
+
+  // CORE WAKE
+
+  assign busy = open_q | busy_q | padding_q | held_q | held_go_q | beat_valid_q | s1_valid | s2_valid
+              | pixel_valid | block_valid | count_load_q | count_step_q;
+  assign slots_busy = |slot_busy_q;
 
   // WAKE AND STATUS
 

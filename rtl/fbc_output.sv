@@ -16,7 +16,8 @@ module fbc_output (
   output logic        close_valid,          // counts are valid with the pulse
   output logic [23:0] close_count_raw,
   output logic [23:0] close_count_dpcm,
-  output logic [23:0] close_count_palette
+  output logic [23:0] close_count_palette,
+  output logic        busy                  // a word is offered or held
 );
 
   // SKID BUFFER
@@ -158,5 +159,7 @@ module fbc_output (
   end
 
   assign close_valid = sof_close | eof_close_q;
+
+  assign busy = m_axis_tvalid | skid_valid_q;
 
 endmodule

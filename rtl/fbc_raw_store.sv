@@ -1,6 +1,7 @@
 // Raw store that holds each block as four rows of eight pixels until the packer reads it.
 module fbc_raw_store (
   input  logic         clk,
+  input  logic         control_clk,        // gated with the core
   input  logic         rst,
   input  logic         test_enable,
   input  logic         pixel_valid,
@@ -11,7 +12,8 @@ module fbc_raw_store (
   input  logic [5:0]   read_address,       // {slot, row}
   output logic         read_ready,         // a row write takes the macro first
   output logic         read_data_valid,    // the cycle after the read is taken
-  output logic [191:0] read_data           // holds until the next read is taken
+  output logic [191:0] read_data,          // holds until the next read is taken
+  output logic         busy
 );
 
   // ROW BUFFER
@@ -60,12 +62,14 @@ module fbc_raw_store (
 
   assign read_data = macro_data[191:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       read_data_valid <= 1'b0;
     end else begin
       read_data_valid <= read_ready;
     end
   end
+
+  assign busy = read_valid | read_data_valid;
 
 endmodule

@@ -8,6 +8,7 @@ module fbc_ring_control_transfer (
   input  logic [11:0] program_down,
   input  logic        clk,
   input  logic        core_reset,        // core reset or ring reset, seen in clk
+  output logic        capture,           // the core takes a new held word
   output logic        enable,
   output logic        force_raw,
   output logic [11:0] tiles_across,
@@ -66,7 +67,6 @@ module fbc_ring_control_transfer (
   // CORE SIDE
   logic request_sync;
   logic request_seen;
-  logic capture;
 
   fbc_sync u_request_sync (
     .clk (clk),

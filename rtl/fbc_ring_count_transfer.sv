@@ -1,6 +1,7 @@
 // Transfer of the per-frame counts and sticky status from the core clock to the ring clock.
 module fbc_ring_count_transfer (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        core_reset,             // core reset or ring reset, seen in clk
   input  logic        frames_reset,           // ring reset, seen in clk
   input  logic        close_valid,
@@ -12,6 +13,7 @@ module fbc_ring_count_transfer (
   input  logic        status_size_error,
   input  logic        ring_clk,
   input  logic        ring_reset,             // ring reset or core reset, seen in ring_clk
+  output logic        pending,                // clk side, a snapshot is crossing
   output logic        update_valid,           // ring_clk pulse, the snapshot below is stable
   output logic [23:0] update_count_raw,
   output logic [23:0] update_count_dpcm,
@@ -36,7 +38,6 @@ module fbc_ring_count_transfer (
   // CORE SIDE
   logic        request;
   logic        acknowledge_sync;
-  logic        pending;
   logic        start;
   logic        overrun;
   logic [2:0]  errors;
@@ -50,8 +51,19 @@ module fbc_ring_count_transfer (
   assign errors = {status_size_error, status_sof_error, status_tlast_error};
   assign frames_next = frames + 16'd1;
 
+  // The frame count and the snapshot change only at a close or a ring reset,
+  // so their clock stops between frames.
+  logic snapshot_clk;
+
+  fbc_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (close_valid | frames_reset),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
   // The frame count belongs to FRAMES_CLOSED, so only a ring reset clears it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (frames_reset) begin
       frames <= 16'd0;
     end else if (close_valid & !core_reset) begin
@@ -74,7 +86,7 @@ module fbc_ring_count_transfer (
   end
 
   // SNAPSHOT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (start) begin
       update_count_raw <= close_count_raw;
       update_count_dpcm <= close_count_dpcm;

@@ -145,3 +145,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/force_raw/write_bit.patch"
 fails = "bench"
+
+# Each plants one bug in the core's wake logic of release 1.2.
+
+[[fault]]
+patch = "tests/faults/wake/slot_term_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wake/capture_term_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wake/tvalid_enable_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wake/hold_off_short.patch"
+fails = "bench"
