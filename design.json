@@ -57,7 +57,8 @@
     "inc": [],
     "data": [
       "tests/cases/bench",
-      "tests/cases/force_raw"
+      "tests/cases/force_raw",
+      "tests/cases/wake"
     ],
     "seconds": 40,
     "plusargs": [

@@ -158,3 +158,33 @@ The raw-only mode of release 1.1 and its ECO on the routed 1.0 database were rev
      - medium
      - The interface specification gives ``FORCE_RAW`` as new in 1.1, when the core reads it, how it crosses with ``ENABLE`` and ``FRAME_SIZE``, and each reset. The reference model has it as an option that is off by default.
      - Model unit tests of the option in ``make model-test``. The patched bench's ``raw_frames`` run against the model's vectors in ``tests/cases/force_raw/``, and its ``raw_mode`` run. The 1.0 ``make signoff`` on the same checkout (run 16).
+
+Findings on the release 1.2 plan
+================================
+
+The idle power plan of release 1.2 was reviewed before the work, from the requirements, the plan and the 1.1 design. The idle estimate, the sibling placement of the new gates, the count transfer's core side on the free clock and the four-state check after reset were found sound, and three findings concern the wake logic and its verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - The core sleeps between frames with ``s_axis_tready`` high. A ring write clears ``ENABLE`` and the core copy changes, but the input stage sees no edge, so the next frame is taken and coded with ``ENABLE`` clear. A ring reset while asleep gives the same, and ``ENABLE`` set while asleep takes the first beat late.
+     - high
+     - The control transfer's capture in the core and the ring reset as the core sees it are wake terms, and ``awake`` resets to 1.
+     - Wake bench runs ``enable``, ``ring`` and ``resets`` (``tb/fbc_tb_wake.sv``). The planted fault ``capture_term_dropped`` is caught by the sign-off bench in the ``faults`` check, by the wake bench and by ``make lockstep-fault``.
+   * - I2
+     - The last beat of a burst is taken, and the decision's job bit is set only when the engine's record arrives about 165 edges later. If only a block being received counted as work, ``awake`` would fall, the record and the DPCM widths would land in stopped flops, and the input would stop once all 16 slots filled.
+     - high
+     - Every allocated slot is a wake term, from the block's first pixel until the packer frees it.
+     - Wake bench run ``silence`` (one block, then silence). The planted fault ``slot_term_dropped`` is caught by the sign-off bench in the ``faults`` check and by the lockstep check.
+   * - I3
+     - The locked bench keeps a frame pending across the resets that it times, times ``s_axis_tready`` only after a core reset and builds its expectations from the accepted beats, so it cannot show that the ports behave as in 1.1 cycle for cycle.
+     - high
+     - A lockstep check runs the fold commit's RTL and the 1.2 RTL from one random stimulus and compares every output port in every cycle of both clocks.
+     - ``make lockstep`` in ``make test``, and ``make lockstep-fault``, which must see it fail on ``capture_term_dropped``.

@@ -110,6 +110,14 @@ top = "fbc_tb_gate_check"
 files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv"]
 plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2", "+test=raw_frames", "+test=raw_mode", "+test=raw_mode +seed=2"]
 
+# The clock gating bench of release 1.2 checks at the ports what the core does
+# around its sleep: the hold-off, silence with blocks in flight, long stalls,
+# ring writes and resets while the core sleeps.
+[[extra_bench]]
+top = "fbc_tb_wake"
+files = ["tb/fbc_tb_wake.sv"]
+plusargs = ["+test=holdoff", "+test=holdoff +seed=2", "+test=silence", "+test=stall", "+test=stall +seed=2", "+test=enable", "+test=ring", "+test=resets", "+test=settings"]
+
 # FAULTS
 # Each plants one bug in the raw-only logic of release 1.1, which the bench
 # must catch: a mutant draw over the whole design seldom lands there.
