@@ -31,13 +31,19 @@ include flow/flow.mk
 # clock report's cases
 include tools/checks.mk
 
+# Every output port of the current RTL against release 1.1, cycle by cycle
+include tools/lockstep.mk
+
+# Benches beside the sign-off bench: clock gating of release 1.2 at the ports
+include tools/benches.mk
+
 # The floorplan reads the netlist by content, so make must build it first.
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test bench place equiv early floorplan-check slvt-check test-checks
+test: model-test bench wake-bench lockstep lockstep-fault place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
@@ -72,8 +78,8 @@ SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
 # The idle power case replays recorded activity, so it needs no simulator.
 IDLE_POWER_CASE ?= test-check-idle-power
 
-CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift xcheck \
-  clock-skew clock-unclocked
+CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift scan-gates xcheck \
+  xcheck-awake clock-skew clock-unclocked
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
 test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
@@ -98,6 +104,12 @@ $(BROKEN_DIR)/scan_enable.v: $(PLACED_NETLIST) tests/break_inputs.py
 
 $(BROKEN_DIR)/no_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
 	$(BREAK) drop-reset $< $@ --register '^u_output\.m_axis_tvalid\$$'
+
+$(BROKEN_DIR)/no_awake_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
+	$(BREAK) drop-reset $< $@ --register '^u_wake\.awake\$$'
+
+$(BROKEN_DIR)/no_awake_reset_placed.v: $(PLACED_NETLIST) tests/break_inputs.py
+	$(BREAK) drop-reset $< $@ --register '^u_wake\.awake\$$'
 
 test-check-floorplan-pin-edge: $(BROKEN_DIR)/pin_edge.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] on the east edge, planned west' -- \
@@ -124,6 +136,15 @@ test-check-scan-trace: $(BROKEN_DIR)/cut_chain.v
 test-check-scan-shift: $(BROKEN_DIR)/scan_enable.v
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'SCAN SHIFT FAIL' $(BROKEN_DIR)/scan_shift/shift.log -- \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(BROKEN_DIR)/scan_shift
+
+# With awake left unknown the core's gates cannot be shown closed before shift.
+test-check-scan-gates: $(BROKEN_DIR)/no_awake_reset_placed.v
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log "the core's root gates are not closed before shift" $(BROKEN_DIR)/scan_gates/shift.log -- \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(BROKEN_DIR)/scan_gates
+
+test-check-xcheck-awake: $(BROKEN_DIR)/no_awake_reset.v
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'awake is unknown' $(BROKEN_DIR)/xcheck_awake/netlist.log -- \
+	  $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$< XCHECK_DIR=$(BROKEN_DIR)/xcheck_awake
 
 test-check-xcheck: $(BROKEN_DIR)/no_reset.v
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'm_axis_tvalid is unknown' $(BROKEN_DIR)/xcheck/netlist.log -- \
@@ -180,6 +201,16 @@ own-checks: $(FINAL_DEF)
 .PHONY: model-test
 model-test:
 	python3 -B -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# WAKE ENABLE PATHS
+# The worst paths into the enables of the core's root gates at both corners,
+# from s_axis_tvalid and from any start, on the final layout.
+.PHONY: wake-paths
+wake-paths: $(PNR_DIR)/final.odb
+	@FLOW_IN=$(PNR_DIR)/final.odb WAKE_SPEF=$(PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/wake_paths.tcl > $(PNR_DIR)/wake_paths.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/wake_paths.log; exit 1; }
+	@grep '^wake:' $(PNR_DIR)/wake_paths.log
 
 # PIN TABLE
 # The integration notes include the pin table of the final layout.

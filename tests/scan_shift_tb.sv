@@ -9,6 +9,8 @@ module scan_shift_tb;
   localparam realtime PERIOD = 10.0;        // both clocks in shift mode
   localparam int PATTERN = 64;              // bits checked beyond the longest chain
   localparam int ERRORS_SHOWN = 20;
+  localparam int RESET_CYCLES = 16;
+  localparam int IDLE_CYCLES = 100;         // far beyond the hold-off
 
   // PORTS
   logic              clk;
@@ -88,12 +90,28 @@ module scan_shift_tb;
     end
   endtask
 
+  // WAKE LOGIC
+  // awake and the enables of the core's root gates, from the netlist.
+  `include "wake_probes.svh"
+
   initial begin
+    // Functional reset and idle input first, so that the core's root gates
+    // are closed when scan_en rises and only their test enable opens them.
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    repeat (IDLE_CYCLES) @(negedge clk);
+    if (awake_probe !== 1'b0 || core_gate_enables !== 3'b000) begin
+      $error("the core's root gates are not closed before shift: awake %b, enables %b", awake_probe, core_gate_enables);
+      failures++;
+    end
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    scan_in = '0;
 
     for (int cycle = 0; cycle < MAX_LENGTH + PATTERN; cycle++) begin
       if (cycle > 0) begin

@@ -33,6 +33,7 @@ module xcheck_tb;
   localparam int CORE_RESET_CYCLES = 16;      // minimum lengths of rst_n and ring_rst_n
   localparam int RING_RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 1200;
+  localparam int IDLE_CYCLES = 1000;
   localparam int FRAME_TILES = 2;             // frames of 2 x 2 tiles
   localparam int ERRORS_SHOWN = 20;
 
@@ -135,6 +136,25 @@ module xcheck_tb;
       if ($isunknown(m_axis_tvalid)) report_unknown("m_axis_tvalid", $sformatf("%b", m_axis_tvalid));
       if ($isunknown(m_axis_tlast)) report_unknown("m_axis_tlast", $sformatf("%b", m_axis_tlast));
       if ($isunknown(m_axis_tuser)) report_unknown("m_axis_tuser", $sformatf("%b", m_axis_tuser));
+    end
+  end
+
+  // WAKE LOGIC
+  // awake and the enables of the core's root gates must be known from the
+  // first edge after reset, and the run must see the core asleep.
+`ifdef XCHECK_RTL
+  wire awake_probe = dut.u_wake.awake;
+  wire [2:0] core_gate_enables = {dut.u_input_gate.enable, dut.u_decide_gate.enable, dut.u_output_gate.enable};
+`else
+  `include "wake_probes.svh"
+`endif
+  int asleep_cycles;
+
+  always @(negedge clk) begin
+    if (core_watch) begin
+      if ($isunknown(awake_probe)) report_unknown("awake", $sformatf("%b", awake_probe));
+      if ($isunknown(core_gate_enables)) report_unknown("a core gate enable", $sformatf("%b", core_gate_enables));
+      if (awake_probe === 1'b0 && core_gate_enables === 3'b000) asleep_cycles++;
     end
   end
 
@@ -292,6 +312,11 @@ module xcheck_tb;
     pixels_on = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
 
+    // Idle input, so that the core sleeps
+    pixels_on = 1'b0;
+    repeat (IDLE_CYCLES) @(posedge clk);
+    pixels_on = 1'b1;
+
     // Core reset alone, in mid-traffic
     repeat ($urandom % 32) @(posedge clk);
     core_reset();
@@ -317,6 +342,11 @@ module xcheck_tb;
     $display("pixels in %0d, words out %0d, ring responses %0d", pixels_in, words_out, responses);
     if (failures != 0) begin
       $display("unknown outputs seen %0d times, the last at %t", failures, last_unknown);
+    end
+    $display("cycles with the core asleep %0d", asleep_cycles);
+    if (asleep_cycles == 0) begin
+      $error("the core never slept, so its gate enables were not seen closed");
+      failures++;
     end
     if (words_out == 0 || responses == 0) begin
       $error("no traffic passed the block, so the check proves nothing");
