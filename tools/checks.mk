@@ -66,8 +66,9 @@ xcheck-rtl: $(CELL_MODELS)
 
 xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_DIR)
+	python3 scripts/wake_probes.py $(XCHECK_NETLIST) -o $(XCHECK_DIR)/wake_probes.svh
 	$(call checked_run,$(XCHECK_DIR)/netlist.log,XCHECK PASS, \
-	  $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv \
+	  $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv +incdir+$(XCHECK_DIR) \
 	  --top xcheck_tb -nospecify --seed $(XCHECK_SEED) $(SIM_OPTIONS))
 
 # ENGINE COUNT RANGE
@@ -98,6 +99,7 @@ scan-shift: $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
 	@python3 scripts/scan_shift.py $(SCAN_DIR)/netlist.v --liberty $(CHECK_LIBERTY) --table $(SCAN_DIR)/scan_chains.svh
+	@python3 scripts/wake_probes.py $(SCAN_DIR)/netlist.v -o $(SCAN_DIR)/wake_probes.svh
 	$(call checked_run,$(SCAN_DIR)/shift.log,SCAN SHIFT PASS, \
 	  $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/netlist.v tests/scan_shift_tb.sv +incdir+$(SCAN_DIR) \
 	  --top scan_shift_tb -nospecify --seed $(SCAN_SEED) $(SIM_OPTIONS))
@@ -163,6 +165,27 @@ test-check-idle-power:
 	  echo "test-check-idle-power: the check did not refuse the unknown idle window (exit $$status)"; exit 1; \
 	fi
 	@echo "test-check-idle-power: refused as expected"
+
+# The check must also refuse power by group that leaves cells out. The clean
+# sustained window stands in for both windows, and a recorded power report, from
+# which one group's row was taken out, stands in for the router.
+POWER_GROUPS_CASE = tests/cases/checks/idle_power_groups
+POWER_GROUPS_CASE_MESSAGE = the groups add up to .* mW of standard cells
+POWER_GROUPS_CASE_DIR = $(CHECKS_DIR)/power_groups_case
+
+.PHONY: test-check-idle-power-groups
+test-check-idle-power: test-check-idle-power-groups
+test-check-idle-power-groups:
+	@rm -rf $(POWER_GROUPS_CASE_DIR)
+	@mkdir -p $(POWER_GROUPS_CASE_DIR)
+	@python3 scripts/idle_power.py --folder $(POWER_GROUPS_CASE_DIR) --limit $(POWER_LIMIT_PCT) \
+	  --scope $(BENCH_TOP)/dut --seeds 1 2 --run "cat $(POWER_CASE)/workload.log" \
+	  --window "cp $(POWER_CASE)/busy.saif {activity}" --power "cat $(POWER_GROUPS_CASE)/power.log" \
+	  > $(POWER_GROUPS_CASE_DIR)/check.log 2>&1; status=$$?; cat $(POWER_GROUPS_CASE_DIR)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^idle_power: $(POWER_GROUPS_CASE_MESSAGE)' $(POWER_GROUPS_CASE_DIR)/check.log; then \
+	  echo "test-check-idle-power-groups: the check did not refuse the groups that leave cells out (exit $$status)"; exit 1; \
+	fi
+	@echo "test-check-idle-power-groups: refused as expected"
 
 # SEVEN-ENGINE BENCH
 # The design's own count is five, which the sign-off bench runs. The same
