@@ -13,6 +13,18 @@ WINDOW_NAMES = {'busy': 'Sustained', 'idle': 'Idle'}
 CELL_GROUPS = ('Sequential', 'Combinational', 'Clock')
 POWER_COLUMNS = ('internal', 'switching', 'leakage', 'total')
 MIN_ANNOTATED_PCT = 95.0
+GROUP_TABLE = re.compile(r'^Standard-cell power by group.*\n^Group\s+Cells.*\n((?:.*\n)*?)^All groups\s+(.*)$', re.M)
+GROUP_ROW = re.compile(r'^(\S+)\s+(\d+)' + r'\s+(\S+)' * 5 + r'\s*$')
+GROUP_COLUMNS = POWER_COLUMNS + ('clock_pins',)
+GROUP_LABELS = {
+    'clock_tree': 'Clock tree and clock gates',
+    'g_engine[*]': 'Engines (``g_engine[*]``)',
+    'u_ring/ring_clk': '``u_ring``, ``ring_clk`` side',
+    'u_ring/clk': '``u_ring``, ``clk`` side',
+    'reset_synchronizers': 'Reset synchronizers',
+    'shared_logic': 'Logic feeding several units',
+    'rest': 'Other cells',
+}
 SCALE_PS = {'s': 1e12, 'ms': 1e9, 'us': 1e6, 'ns': 1e3, 'ps': 1.0, 'fs': 1e-3}
 NET_STATES = re.compile(r'\((T0|T1|TX|TZ|TC|IG)\s+(\d+)\)')
 
@@ -146,7 +158,35 @@ def cell_power(groups, column='total'):
     return sum(groups[name][column] for name in CELL_GROUPS)
 
 
-def write_figures(target, windows, power, seeds, worst, limit):
+def read_breakdown(text, log, total):
+    """Cell count and power in watts of each group of cells, which must add up to the standard-cell total."""
+    match = GROUP_TABLE.search(text)
+    if not match:
+        fail(f'no standard-cell power by group in the power report, see {log}')
+    rows = {}
+    for line in match.group(1).splitlines() + ['All ' + match.group(2)]:
+        row = GROUP_ROW.match(line)
+        try:
+            name, cells, values = row.group(1), int(row.group(2)), [float(value) for value in row.groups()[2:]]
+        except (AttributeError, ValueError):
+            fail(f'cannot read the line "{line}" of the power by group, see {log}')
+        if name in rows:
+            fail(f'group {name} comes twice in the power by group, see {log}')
+        rows[name] = dict(zip(GROUP_COLUMNS, values), cells=cells)
+    sums = rows.pop('All')
+    if not rows:
+        fail(f'the power by group has no groups, see {log}')
+    # Each row is printed to seven digits
+    added = sum(row['total'] for row in rows.values())
+    if abs(added - sums['total']) > 1e-5 * abs(sums['total']):
+        fail(f'the groups add up to {added * 1e3:.6f} mW against the {sums["total"] * 1e3:.6f} mW that the report '
+             f'prints as their sum, see {log}')
+    if abs(added - total) > 1e-5 * abs(total):
+        fail(f'the groups add up to {added * 1e3:.6f} mW against {total * 1e3:.6f} mW of standard cells, see {log}')
+    return rows
+
+
+def write_figures(target, windows, power, breakdown, seeds, worst, limit):
     """Tables of the figures in reStructuredText, for the run record."""
     def table(header, widths, rows):
         lines = ['.. list-table::', '   :header-rows: 1', f'   :widths: {" ".join(str(width) for width in widths)}', '']
@@ -180,6 +220,19 @@ def write_figures(target, windows, power, seeds, worst, limit):
     busy, idle = (cell_power(groups[window]) for window in WINDOWS)
     rows.append(['Idle ratio (limit)', '', f'{100.0 * idle / busy:.3f}% ({limit:g}%)'])
     lines += table([f'Seed {worst}'] + [WINDOW_NAMES[window] for window in WINDOWS], [40, 30, 30], rows)
+
+    # The idle shares add up to the idle ratio
+    rows = []
+    for name, busy_row in breakdown[worst]['busy'].items():
+        idle_row = breakdown[worst]['idle'][name]
+        rows.append([GROUP_LABELS.get(name, f'``{name}``'), str(busy_row['cells']), milliwatts(busy_row['total']),
+                     milliwatts(busy_row['clock_pins']), milliwatts(idle_row['total']),
+                     milliwatts(idle_row['clock_pins']), f'{100.0 * idle_row["total"] / busy:.3f}%'])
+    rows.append(['Standard cells', str(sum(row['cells'] for row in breakdown[worst]['busy'].values())),
+                 milliwatts(busy), '', milliwatts(idle), '', f'{100.0 * idle / busy:.3f}%'])
+    header = [f'Seed {worst} by group', 'Cells', 'Sustained (mW)', 'Sustained, register clock pins (mW)',
+              'Idle (mW)', 'Idle, register clock pins (mW)', 'Idle share of sustained']
+    lines += table(header, [28, 8, 12, 14, 12, 14, 12], rows)
     target.write_text('\n'.join(lines))
 
 
@@ -194,6 +247,8 @@ def main():
     parser.add_argument('--scope', required=True, help='the netlist in the activity record, such as fbc_tb/dut')
     parser.add_argument('--tick-ps', type=float, default=1.0, help="the simulator's tick, the bench's precision")
     parser.add_argument('--limit', type=float, required=True, help='idle power limit, percent of sustained')
+    parser.add_argument('--sustained-max', type=float,
+                        help='bound on the sustained standard-cell power of every start state, mW')
     parser.add_argument('--folder', required=True)
     parser.add_argument('--timeout', type=int, default=1800)
     args = parser.parse_args()
@@ -253,6 +308,7 @@ def main():
 
     # POWER
     power = {seed: {} for seed in args.seeds}
+    breakdown = {seed: {} for seed in args.seeds}
     for (seed, window), activity in activities.items():
         log = folder / f'seed{seed}_{window}_power.log'
         status, text = run(args.power, log, args.timeout, activity=activity)
@@ -263,6 +319,7 @@ def main():
             fail(f'activity annotates {annotated:.1f}% of the pins for start state {seed} and the {window} window, '
                  f'see {log}')
         power[seed][window] = groups
+        breakdown[seed][window] = read_breakdown(text, log, cell_power(groups))
 
     # RESULTS
     print(f'{"seed":>6} {"window":8} {"from_ns":>10} {"to_ns":>10} {"cells_mw":>10} {"clock_mw":>10} {"macro_mw":>10}')
@@ -278,12 +335,24 @@ def main():
             fail(f'the sustained window shows no standard-cell power from start state {seed}')
         ratios[seed] = 100.0 * idle / busy
     worst = max(args.seeds, key=lambda seed: ratios[seed])
+    busy_groups, idle_groups = ([(name, row['cells']) for name, row in breakdown[worst][window].items()]
+                                for window in WINDOWS)
+    if busy_groups != idle_groups:
+        fail(f'the groups of start state {worst} differ between the windows')
     spread = max(ratios.values()) - min(ratios.values())
     print(f'ratio by start state: {", ".join(f"{seed}: {ratios[seed]:.3f}%" for seed in args.seeds)}, '
           f'spread {spread:.3f} points')
-    write_figures(figures, windows, power, args.seeds, worst, args.limit)
+    write_figures(figures, windows, power, breakdown, args.seeds, worst, args.limit)
     print(f'figures: {figures}')
     verdict = 'PASS' if ratios[worst] <= args.limit else 'FAIL'
+    if args.sustained_max is not None:
+        highest = max(args.seeds, key=lambda seed: cell_power(power[seed]['busy']))
+        sustained = cell_power(power[highest]['busy']) * 1e3
+        bound = 'PASS' if sustained <= args.sustained_max else 'FAIL'
+        print(f'SUSTAINED POWER {bound}: {sustained:.3f} mW at start state {highest}, the highest of '
+              f'{len(args.seeds)}, bound {args.sustained_max:g} mW')
+        if bound == 'FAIL':
+            verdict = 'FAIL'
     print(f'IDLE POWER {verdict}: {ratios[worst]:.1f}% of the sustained figure at start state {worst}, '
           f'the worst of {len(args.seeds)}, limit {args.limit:g}%')
     sys.exit(0 if verdict == 'PASS' else 1)
