@@ -115,7 +115,10 @@ scan-shift: $(CELL_MODELS)
 POWER_NETLIST ?= $(or $(FINAL_NETLIST),build/pnr/final.v)
 POWER_DEF ?= build/pnr/final.def
 POWER_SPEF ?=
-POWER_LIMIT_PCT ?= 15
+# Release 1.2 holds idle power to 5% of the sustained figure, and the sustained
+# figure to 1% above release 1.1's 21.779 mW (run 16).
+POWER_LIMIT_PCT ?= 5
+POWER_SUSTAINED_MAX_MW ?= 21.997
 POWER_SEEDS ?= 1 2 3
 POWER_DIR = $(CHECKS_DIR)/power
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
@@ -139,6 +142,7 @@ idle-power: $(CELL_MODELS)
 	@test -f "$(POWER_DEF)" || { echo "idle-power: no routed DEF at $(POWER_DEF)"; exit 1; }
 	mkdir -p $(POWER_DIR)
 	python3 scripts/idle_power.py --folder $(POWER_DIR) --limit $(POWER_LIMIT_PCT) --timeout $(CHECK_TIMEOUT) \
+	  $(if $(POWER_SUSTAINED_MAX_MW),--sustained-max $(POWER_SUSTAINED_MAX_MW)) \
 	  --scope $(BENCH_TOP)/dut --seeds $(POWER_SEEDS) \
 	  --run "$(POWER_RUN) $(POWER_START)" \
 	  --window "$(POWER_RUN) $(POWER_START) $(POWER_RECORD)" \
