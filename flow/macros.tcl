@@ -178,6 +178,17 @@ if {$per_column == 2 && $engine_count < $slots} {
   puts [format "empty engine slot %.2f %.2f %.2f %.2f kept free in global placement" $left $middle $right $core_y1]
 }
 
+# WEST BAND
+
+# The input stage and the DPCM coder settle beside the pixel bus in the middle band, so
+# the placer spread the engines of the first column into the empty west band, outside
+# their columns (engine 1 kept 69% of its registers in its own column in run 19).
+# Global placement keeps out of the band; port and repair buffers may still be
+# legalized into it.
+set blockage [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $column_x0] [dbu $core_y1]]
+$blockage setSoft
+puts [format "west band %.2f %.2f %.2f %.2f kept free in global placement" $core_x0 $core_y0 $column_x0 $core_y1]
+
 # ROWS AND TAPS
 
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $macros(tap_distance) \
