@@ -56,7 +56,7 @@ VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the bl
 Clocks
 ======
 
-``clk`` runs at 841.7 ps (1.188 GHz) and ``ring_clk`` at 5 ns, with no phase relation between them. Both must run while either reset is asserted, because every register behind a reset synchronizer has a synchronous reset. The block's clock tree, measured from the clock pin to the register clock pins on the final parasitics (run 14):
+``clk`` runs at 841.7 ps (1.188 GHz) and ``ring_clk`` at 5 ns, with no phase relation between them. Both must run while either reset is asserted, because every register behind a reset synchronizer has a synchronous reset. The block's clock tree of release 1.2, measured from the clock pin to the register clock pins on the final parasitics (run 19):
 
 .. list-table::
    :header-rows: 1
@@ -70,30 +70,32 @@ Clocks
      - Port registers from the mean (ps)
    * - ``clk``
      - SS
-     - 188.6
-     - 197.1
-     - 203.7
-     - 3.4
+     - 182.3
+     - 189.6
+     - 208.0
+     - 6.0
    * - ``clk``
      - FF
-     - 109.9
-     - 119.3
-     - 125.0
-     - 4.1
+     - 106.7
+     - 115.0
+     - 122.1
+     - 5.4
    * - ``ring_clk``
      - SS
-     - 67.8
-     - 69.0
-     - 69.7
-     - 1.1
+     - 65.2
+     - 66.1
+     - 67.2
+     - 0.9
    * - ``ring_clk``
      - FF
+     - 38.9
+     - 39.6
      - 40.7
-     - 41.8
-     - 42.9
-     - 1.1
+     - 0.7
 
-The port budgets count from the mean arrival at the port registers: 320 ps for the pixel input, where the blender abuts, 420 ps for the compressed output across the DMA channel, and 2,250 ps for the ring. Sign-off holds every port register within 42.1 ps of the mean, and the worst sits 3.4 ps at SS and 4.1 ps at FF from it. The SoC's tree should therefore clock the neighbours at about the block's mean insertion delay, within the windows of run 09.
+Release 1.0 had a ``clk`` mean of 197.1 ps at SS and 119.3 ps at FF (run 14). In 1.2 the input stage, the decision and the output stage hang on three root gates beside the ``clk`` pin, as the engines do, and their registers' arrivals moved with them.
+
+The port budgets count from the mean arrival at the port registers: 320 ps for the pixel input, where the blender abuts, 420 ps for the compressed output across the DMA channel, and 2,250 ps for the ring. Sign-off holds every port register within 42.1 ps of the mean, and in 1.2 the worst sits 17.4 ps from it by sign-off's measure (3.4 ps in 1.0), since the port registers of both streams are now behind the core gates. The SoC's tree should therefore clock the neighbours at about the block's mean insertion delay, within the windows of run 09.
 
 Register ring
 =============
@@ -116,12 +118,12 @@ Resets
 Scan
 ====
 
-In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts. There are 17 chains: 0 to 15 on ``clk`` with 558 or 559 registers each, and 16 on ``ring_clk`` with 235. Each begins and ends on a free-running register near the south scan pins. The scan flops have only an inverted output, so a chain inverts at every stage and its length decides whether a pattern comes out inverted. Sign-off times shift at SS and FF (setup +4.43 ns, hold +6.8 ps in run 14), and ``make scan-shift`` shifts a pattern through every chain of the final netlist.
+In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts. There are 17 chains in 1.2: 0 to 15 on ``clk`` with 559 or 560 registers each, and 16 on ``ring_clk`` with 237. Each begins and ends on a free-running register near the south scan pins. Every clock gate opens while ``scan_en`` is 1, and ``make scan-shift`` starts the shift with the core's gates closed by a functional reset and idle input. The scan flops have only an inverted output, so a chain inverts at every stage and its length decides whether a pattern comes out inverted. Sign-off times shift at SS and FF (setup +4.41 ns, hold +8.8 ps in run 19), and ``make scan-shift`` shifts a pattern through every chain of the final netlist.
 
 Power
 =====
 
-The figures come from the workload run of the bench on the final netlist with its parasitics, at the typical corner (0.7 V, 25 C) that sign-off uses for power, from three random start states (seeds 1 to 3, run 14). The netlist runs in two states, so no net is unknown. The worst seed is given, and the three differ by under 0.01 points.
+The figures come from the workload run of the bench on the final netlist with its parasitics, at the typical corner (0.7 V, 25 C) that sign-off uses for power, from three random start states (seeds 1 to 3, run 19). The netlist runs in two states, so no net is unknown. The worst seed is given, and the three differ by under 0.01 points.
 
 .. list-table::
    :header-rows: 1
@@ -131,22 +133,22 @@ The figures come from the workload run of the bench on the final netlist with it
      - Sustained
      - Idle (2,000 cycles)
    * - Standard cells (mW)
-     - 21.731
-     - 2.607
-   * - of which the clock tree (mW)
-     - 6.027 (27.7%)
-     - 0.856 (32.8%)
+     - 21.617
+     - 0.444
+   * - of which the clock tree and clock gates (mW)
+     - 5.969 (27.6%)
+     - 0.237 (53.3%)
    * - Standard-cell leakage (mW)
-     - 0.046
-     - 0.072
+     - 0.055
+     - 0.083
    * - SRAM macros by their Liberty (mW, estimate)
-     - 33.508
+     - 33.511
      - 0.902
-   * - Idle against sustained, standard cells (limit 15%)
+   * - Idle against sustained, standard cells (limit 5% in 1.2)
      - 
-     - 12.0%
+     - 2.05%
 
-Sign-off's own figure for the sustained window, with the stated macro powers of 2 mW a regfile and 5 mW a store added to their Liberty power, is 74.67 mW, and it is an estimate for the same reason. Most of the idle power is the free-running tree and the clock pins of the input stage, decision, output stage and ring crossing, which stay clocked while the block waits for pixels.
+Sign-off's own figure for the sustained window, with the stated macro powers of 2 mW a regfile and 5 mW a store added to their Liberty power, is 74.60 mW, and it is an estimate for the same reason. In idle, what still runs is the trunk of the tree to the root gates, the ring slice (0.115 mW on both clocks), the wake logic and the reset synchronizers, and leakage. Release 1.1 drew 2.655 mW in idle (12.2%), most of it in the free tree and the registers of the input stage, decision and output stage.
 
 Release 1.1
 ===========
@@ -156,10 +158,21 @@ Release 1.1 adds ``CONTROL[1]`` ``FORCE_RAW`` (the raw-only mode in the interfac
 The change was made as an ECO on the routed 1.0 database, and the macro's outside is unchanged:
 
 - The outline, the pins and their order, and every 1.0 cell's place are as in 1.0. Sign-off's frozen check holds them.
-- The LEF is the same file, so the SoC floorplan, the pin table above and the keep-outs stand. ``make eco-views-check`` compares the checksums (``e17ac9a7...``, in the release note).
-- The timing models and constraints of 1.1 are in ``views/eco1/``. Their port figures differ from 1.0's by little (the port registers sit within 5.3 ps of the mean clock arrival at SS against 3.4 ps, and the models match flat timing within 0.84 ps), and the SoC should read the 1.1 models with a 1.1 macro.
+- The LEF is the same file, so the SoC floorplan, the pin table above and the keep-outs stand. The release note gives its checksum (``e17ac9a7...``).
+- The timing models and constraints of 1.1 are in ``views/eco1/`` of its release commit. Their port figures differ from 1.0's by little (the port registers sit within 5.3 ps of the mean clock arrival at SS against 3.4 ps, and the models match flat timing within 0.84 ps), and the SoC should read the 1.1 models with a 1.1 macro.
 - The 25 new flops join the existing chains on their own clocks: chain 14 holds 571 registers and chain 16, on ``ring_clk``, 237. The other chains hold 558 to 563.
 - The engines and the DPCM coder keep running for a raw-only frame, so coding power does not change with the bit. All 25 new flops are on free-running clocks, and the clock tree figure in the idle window rose from 0.856 to 0.868 mW. The idle ratio of 1.1 is 12.2% (2.655 mW against 21.779 mW, worst of three start states, run 16), against 12.0% for 1.0, and sign-off's sustained power 74.72 mW against 74.67 mW.
+
+Release 1.2
+===========
+
+Release 1.2 stops the core's clock while it has no work. Software and the SoC see no difference at the ports: every output behaves as in 1.1 in every cycle, and the registers and reset rules are those of 1.1.
+
+- The outline, the pins and their order and the LEF are 1.0's, so the SoC floorplan, the pin table and the keep-outs stand (``e17ac9a7...``, in the release note).
+- The timing models of 1.2 are in ``views/``. ``s_axis_tvalid`` now also reaches the core gates' enables, so its setup time in the model is 176.5 ps at SS, the largest of the pixel inputs. The models match the block's flat timing within 0.78 ps in the two-instance top.
+- The insertion delays above are 1.2's. The mean at SS is 7.5 ps earlier than 1.0's, which the SoC's tree should follow.
+- The first beat after idle is taken at the same edge as in 1.1, because ``s_axis_tvalid`` opens the gates without a register. The blender need not wait for anything.
+- Idle power falls from 12.2% to 2.05% of the sustained figure, and sustained power is 0.7% below 1.1's.
 
 Estimates and gaps
 ==================

@@ -239,7 +239,7 @@ The outline was fixed at RTL freeze from the synthesized area of the five-engine
 
 Data flows from west to east:
 
-- West band (12 um): input stage and DPCM coder, beside the pixel pins.
+- West band (12 um): kept free of cells in global placement, for the pixel ports' buffers and repair. The input stage and DPCM coder settle beside the pixel bus in the middle band, and without the keep-out the first column's engines spread into the band (run 19).
 - Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine. With five engines the third column's north half has no engine, and global placement keeps out of it, because the neighbouring engine otherwise spread its logic there. Repair buffers may still be placed in it.
 - East band (55 um): the raw store flush with the south edge and the candidate store at the north edge, both at the east edge with their pin edges facing west, so the packer sits between the engines and their pins. The output stage and the compressed-stream pins use the channel between the two stores.
 

@@ -74,3 +74,37 @@ Known weaknesses
 - No mutant of the sign-off draw falls in the new logic. Eight planted faults there (``tests/faults/eco1``) are each caught by the bench in sign-off's ``faults`` check, which does not run at a release.
 - A fault that loads the core's copy from the ring register instead of the held word shows only inside the window in which two writes race a transfer, where the specification allows either value, and the bench does not catch it. The crossing check holds the structure of the transfer.
 - The 1.1 timing models differ slightly from 1.0's, so an SoC must read the models of the release that it places.
+
+Release 1.2
+===========
+
+Release 1.2 is main from commit fe44f4a on. It stops the clock of the input stage, the decision, the output stage and the stores' control while the core has no work (interface specification, Power), and folds the 1.1 change into the source. Every port behaves as in 1.1 in every cycle. The outline, pins and LEF are 1.0's. The Liberty views change, because ``s_axis_tvalid`` now reaches the core gates' enables (its setup time at the clock pin is 176.5 ps at SS in the model).
+
+Verdict
+-------
+
+On a clean build of commit fe44f4a (run 19), ``make signoff`` ended SIGNOFF PASS (30 checks passed, record renewed) with every own check passing: idle 2.05% of the sustained figure, sustained 21.620 mW against 1.1's 21.779 mW. ``make release`` on the same build ended SIGNOFF FAIL on the mutants bar alone: the design's own bench caught 25 of the 30 mutants drawn, where a release needs 26. The five it misses change nothing at the ports (README, Status). Release 1.2 is therefore not released, and 1.1 remains the release to use.
+
+Views
+-----
+
+``make views`` writes these files, and the LEF, both Liberty files and both SDCs are committed in ``views/``. A development build and run 19 gave the same sums. The LEF is the 1.0 file.
+
+.. code-block:: text
+
+   8931bcacd9f3c5cb3d05869721e7e34f7de7477f59b0aa1896d162a3926ce66c  fbc.gds
+   a7417aa31a1e4b0db2e5a431d3c4150c96b7ce26cd2da724bfde8f795f0144dc  fbc.v
+   0bf803d39acbedd619738d84a32f54a8c48210661b5b9130d70083d7f19b0348  fbc.spef
+   e17ac9a733dbfa686cd55a3082dd175d693026fbf843373fecb0f54a6e379f12  fbc.lef
+   a7cfae00023791fc6f8fb1c294a506d563fdc84192fba1b13624c71cc60a5d06  fbc_slow.lib
+   64f032e0b4814c99be3fe8a424ba29a47e62eeaa1e5b39941f009fb472303319  fbc_fast.lib
+   0ee3e7900307ff4d7940a9a4c40c3d3f00a92739b84d7efa52168d8c158bba5f  fbc_func.sdc
+   706fbe6144f890e4f7bffcc6c00dcdec76866e9c17bf52cddab7a0b89b7fb995  fbc_shift.sdc
+
+Known weaknesses
+----------------
+
+- The release bar on mutants is missed, as above.
+- Several wake terms are not needed by any test, since other terms cover them.
+- Port registers sit up to 17.4 ps from the mean clock arrival at SS (1.0: 3.4 ps), within the 42.1 ps limit.
+- Those of 1.1 stand.

@@ -5,19 +5,19 @@ fbc,bench_cycles,7685
 fbc,bench_idle_end_ns,6069.56
 fbc,bench_idle_start_ns,4385.56
 fbc,bench_pixels_per_cycle,1
-fbc,cell_area_um2,7147.63
+fbc,cell_area_um2,7185.4
 fbc,core_area_um2,20666.2
 fbc,die_area_um2,21959.2
-fbc,excepted_endpoints,3486
+fbc,excepted_endpoints,3525
 fbc,exceptions,12
-fbc,hold_slack_ns,0.006763
+fbc,hold_slack_ns,0.008834
 fbc,max_delays_ns,15.8417
 fbc,period_ns,0.8417
-fbc,power_mw,74.6733
-fbc,setup_slack_ns,0.024787
-fbc,synth_cells,43751
-fbc,timed_endpoints,38205
-fbc,wire_length_um,282393
+fbc,power_mw,74.5959
+fbc,setup_slack_ns,0.025108
+fbc,synth_cells,43083
+fbc,timed_endpoints,38325
+fbc,wire_length_um,282390
 fbc-eco1,bench_busy_end_ns,4029.39
 fbc-eco1,bench_busy_start_ns,150.297
 fbc-eco1,bench_cycles,7685
