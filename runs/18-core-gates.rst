@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 18: first layouts of release 1.2, core gates
-===============================================
+================================================
 
 Release 1.2 stops the clock of the input stage, the decision, the output stage and the stores' control while the core has no work (plan, Core gates). Two full layouts were made from the folded RTL with the 1.0 floorplan, outline, pins and grid, each in about 3.5 minutes of flow (``make layout``), and each was measured with ``make idle-power`` at a limit of 5% and with ``make wake-paths``. The first had the three core gates alone (commit e4a6eb1 without the snapshot gate, development tree), and the second added the count snapshot's gate (commit e4a6eb1).
 

@@ -1,6 +1,6 @@
-=================================================
+=============================================
 Run 19: release 1.2 sign-off on a clean build
-=================================================
+=============================================
 
 Run 19 built release 1.2 from a clean clone of commit fe44f4a, with ``build/`` linked to an empty folder: ``make signoff SIGNOFF_FLAGS=--record``, which builds the layout, writes the views, runs every sign-off check and then the own checks, and then ``make release`` on the same build. The layout and all eight views came out byte-identical to the development build of the same commit.
 
