@@ -12,7 +12,7 @@ Release 1.0 of Uvarovite-FBC is commit 3869ac4: the frame-buffer block compresso
 Verdict
 -------
 
-On a clean build of that commit, ``make signoff`` ended SIGNOFF PASS (29 checks passed, record renewed) with every own check passing, and ``make release`` ended SIGNOFF PASS at the release bars (30 checks passed, the record held). The figures are in ``runs/14-closure-signoff.rst`` and the README.
+On a clean build of that commit, ``make signoff`` ended SIGNOFF PASS (29 checks passed, record renewed) with every own check passing, and ``make release`` ended SIGNOFF PASS at the release bars (30 checks passed, the record held). The figures are in ``runs/14-closure-signoff.rst`` and the README. Run 17 rebuilt it from commit 8cf6fec with ``make release-1.0`` on a clean checkout: SIGNOFF PASS at sign-off and at the release bars, record 21 of 21, and the views below byte for byte.
 
 Views
 -----
@@ -49,7 +49,7 @@ Release 1.1 adds ``CONTROL[1]`` ``FORCE_RAW``, the raw-only mode of the interfac
 Verdict
 -------
 
-On a clean build of commit b60def9 (run 16), ``make eco-signoff`` ended SIGNOFF PASS for ``fbc-eco1`` (31 checks passed, figures recorded), and every own check on the ECO layout passed on the same build (run again with commit 8eb436c, whose recipe no longer rebuilds the 1.0 synthesis from the copy), and ``make eco-release`` ended SIGNOFF PASS at the release bars (32 passed, record 21 of 21). On the same build ``make signoff`` still ended SIGNOFF PASS for 1.0 with run 14's recorded figures, and ``make release`` too.
+On a clean build of commit b60def9 (run 16), ``make eco-signoff`` ended SIGNOFF PASS for ``fbc-eco1`` (31 checks passed, figures recorded), and every own check on the ECO layout passed on the same build (run again with commit 8eb436c, whose recipe no longer rebuilds the 1.0 synthesis from the copy), and ``make eco-release`` ended SIGNOFF PASS at the release bars (32 passed, record 21 of 21). On the same build ``make signoff`` still ended SIGNOFF PASS for 1.0 with run 14's recorded figures, and ``make release`` too. Run 17 rebuilt it from commit 8cf6fec with ``make release-1.1`` on a clean checkout: SIGNOFF PASS at sign-off and at the release bars, record 21 of 21, and the views below byte for byte.
 
 Views
 -----

@@ -19,6 +19,7 @@ Earlier releases from a clean checkout
    SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, antenna, levels, faults   (release bars)
    SIGNOFF PASS fbc-eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS fbc-eco1: 31 passed; not applicable: lock, antenna, levels   (release bars)
 
 1.0's record check held run 14's figures, 21 of 21 (setup +24.787 ps, hold +6.763 ps, power 74.673 mW), and its own checks passed as in run 14 (idle 12.0%, 17 chains, 623 shifts).
 

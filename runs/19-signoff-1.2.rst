@@ -10,7 +10,8 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF PASS fbc: 30 passed; not applicable: frozen, antenna, levels, record
-   FAIL  mutants      1 of 2 items passed                                (release bars)
+   SIGNOFF FAIL fbc (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels   (release bars)
+   FAIL  mutants      1 of 2 items passed
          note: all: 83.3% by the design's own bench alone, which is what binds at a release
 
 Every other check passed at the release bars too. The record was renewed in ``runs/signoff.csv``.
