@@ -12,7 +12,7 @@ Equivalence of the fold
 Earlier releases from a clean checkout
 ======================================
 
-``make releases`` ran on a clean clone of commit 887af5b with ``build/`` linked to an empty folder. It exported commit 8cf6fec to ``build/releases/8cf6fec`` and ran there, in sequence, ``make signoff`` and ``make release`` for 1.0, then ``make eco-signoff`` and ``make eco-release`` for 1.1. The export has no ``../shared``, so the lock check had nothing to compare and reported not applicable; at that commit it passed (run 16).
+``make releases`` ran on a clean clone of commit 887af5b with ``build/`` linked to an empty folder. It exported commit 8cf6fec to ``build/releases/8cf6fec`` and ran there, in sequence, ``make signoff`` and ``make release`` for 1.0, then ``make eco-signoff`` and ``make eco-release`` for 1.1. The export has no locked files beside it, so the lock check had nothing to compare and reported not applicable; at that commit it passed (run 16).
 
 .. code-block:: text
 
