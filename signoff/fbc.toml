@@ -103,19 +103,22 @@ built = "build/views/*.sdc"
 # BENCHES
 # The clock gate checker watches the gate cells and the store macros through
 # probes bound into the design, which the sign-off bench may not do. It runs
-# the sign-off bench's tests once more in a bench of its own.
+# the sign-off bench's tests once more in a bench of its own. The core sleep
+# checker of release 1.2 is bound into the same runs: it holds the core's root
+# gates and the count snapshot's gate to the Power section's rules.
 
 [[extra_bench]]
 top = "fbc_tb_gate_check"
-files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv"]
+files = ["tb/fbc_tb_body.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_gate_check.sv", "tb/fbc_tb_sleep.sv", "tb/fbc_tb_sleep_bind.sv"]
 plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+test=resets", "+test=release", "+test=ring", "+test=stalls +seed=2", "+test=ring +seed=2", "+test=raw_frames", "+test=raw_mode", "+test=raw_mode +seed=2"]
 
 # The clock gating bench of release 1.2 checks at the ports what the core does
 # around its sleep: the hold-off, silence with blocks in flight, long stalls,
-# ring writes and resets while the core sleeps.
+# ring writes and resets while the core sleeps. The core sleep checker is bound
+# into it too.
 [[extra_bench]]
 top = "fbc_tb_wake"
-files = ["tb/fbc_tb_wake.sv"]
+files = ["tb/fbc_tb_wake.sv", "tb/fbc_tb_sleep.sv"]
 plusargs = ["+test=holdoff", "+test=holdoff +seed=2", "+test=silence", "+test=stall", "+test=stall +seed=2", "+test=enable", "+test=ring", "+test=resets", "+test=settings"]
 
 # FAULTS
@@ -171,3 +174,42 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wake/hold_off_short.patch"
 fails = "bench"
+
+# Each keeps the core awake or a gated clock running, which no port shows; the
+# core sleep checker in the clock gating bench must catch it.
+
+[[fault]]
+name = "store_term_stuck"
+patch = "tests/faults/sleep/store_term_stuck.patch"
+command = "make wake-bench"
+says = "core sleep:"
+
+[[fault]]
+name = "count_term_stuck"
+patch = "tests/faults/sleep/count_term_stuck.patch"
+command = "make wake-bench"
+says = "core sleep:"
+
+[[fault]]
+name = "input_gate_open"
+patch = "tests/faults/sleep/input_gate_open.patch"
+command = "make wake-bench"
+says = "core sleep:"
+
+[[fault]]
+name = "decide_gate_open"
+patch = "tests/faults/sleep/decide_gate_open.patch"
+command = "make wake-bench"
+says = "core sleep:"
+
+[[fault]]
+name = "output_gate_open"
+patch = "tests/faults/sleep/output_gate_open.patch"
+command = "make wake-bench"
+says = "core sleep:"
+
+[[fault]]
+name = "snapshot_gate_open"
+patch = "tests/faults/sleep/snapshot_gate_open.patch"
+command = "make wake-bench"
+says = "core sleep:"

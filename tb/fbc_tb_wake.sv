@@ -32,6 +32,9 @@ module fbc_tb_wake;
 
   fbc dut (.*);
 
+  // The core sleep checker watches the core's gates through its own probes.
+  fbc_tb_sleep sleep_check (.*);
+
   // SIZES AND TIMES
 
   localparam int ENTRY_LINES = 64;
