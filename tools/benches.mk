@@ -1,13 +1,16 @@
 # WAKE BENCH
-# The clock gating bench of release 1.2 checks only the ports, so sign-off runs
-# it as a second bench. Here every run goes through the simulator with the
-# macros' models and the kit's cells, and the target fails unless each run
-# exits 0 and ends with BENCH PASS.
+# The clock gating bench of release 1.2 checks the ports, and the core sleep
+# checker bound into it holds the core's gates to the Power section's rules, so
+# sign-off runs both as a second bench. Here every run goes through the
+# simulator with the macros' models and the kit's cells, the checker must find
+# the wake unit and the count transfer (FBC_TB_SLEEP_UNITS), and the target
+# fails unless each run exits 0 and ends with BENCH PASS and the checker's
+# summary, which only this target asks for (FBC_TB_SLEEP_SUMMARY).
 WAKE_BENCH_DIR = build/wake_bench
 WAKE_BENCH_RUNS ?= test=holdoff test=holdoff,seed=2 test=silence test=stall test=stall,seed=2 test=enable \
   test=ring test=resets test=settings
-WAKE_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_wake.sv \
-  --top fbc_tb_wake --seed 1 $(SIM_OPTIONS)
+WAKE_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_wake.sv tb/fbc_tb_sleep.sv \
+  -DFBC_TB_SLEEP_UNITS -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_wake --seed 1 $(SIM_OPTIONS)
 
 .PHONY: wake-bench
 wake-bench: $(CELL_MODELS)
@@ -19,13 +22,61 @@ wake-bench: $(CELL_MODELS)
 	  start=$$(date +%s%N); \
 	  timeout $(CHECK_TIMEOUT) $(WAKE_BENCH_RUN) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log \
-	     || [ "$$(grep -v '^ *Time:' $$log | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	  summary=$$(grep -m 1 '^core sleep: summary: ' $$log); \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ -z "$$summary" ] \
+	     || [ "$$(grep -v '^ *Time:' $$log | grep -v '^core sleep: summary: ' | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
 	    grep -m 3 'BENCH FAIL' $$log; \
 	    printf 'wake-bench: %-22s FAIL (exit %s, %s ms), see %s\n' "$$args" $$status $$ms $$log; \
 	    failed=1; \
 	  else \
-	    printf 'wake-bench: %-22s pass (%s ms)\n' "$$args" $$ms; \
+	    printf 'wake-bench: %-22s pass (%s ms): %s\n' "$$args" $$ms "$${summary#core sleep: summary: }"; \
 	  fi; \
 	done; \
+	exit $$failed
+
+# CORE SLEEP CHECKER ON THE NETLISTS
+# Sign-off repeats only its own bench on the netlists. This runs the clock
+# gating bench's tests and the sign-off bench's tests, each with the core sleep
+# checker (and the latter with the clock gate checker), on the synthesized and
+# the final netlist. A flat netlist has no wake unit, so the checker judges its
+# tvalid and quiet rules there and says so in each log.
+SLEEP_NETLISTS ?= $(SYNTH_NETLIST) build/pnr/final.v
+SLEEP_NETLIST_DIR = build/sleep_netlists
+SLEEP_NETLIST_JOBS ?= 4
+SLEEP_SIGNOFF_RUNS ?= test=workload test=stalls test=frame test=corner test=resets test=release test=ring \
+  test=stalls,seed=2 test=ring,seed=2 test=raw_frames test=raw_mode test=raw_mode,seed=2
+SLEEP_WAKE_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST tb/fbc_tb_wake.sv tb/fbc_tb_sleep.sv \
+  -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_wake -nospecify --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps
+SLEEP_SIGNOFF_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST tb/fbc_tb_body.sv tb/fbc_tb_gates.sv \
+  tb/fbc_tb_gate_check.sv tb/fbc_tb_sleep.sv tb/fbc_tb_sleep_bind.sv -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_gate_check -nospecify --seed 1 --threads 1 --build-threads 1 \
+  --timescale 1ns/1ps
+
+.PHONY: sleep-netlists
+sleep-netlists: $(CELL_MODELS) $(SLEEP_NETLISTS)
+	@rm -rf $(SLEEP_NETLIST_DIR)
+	@mkdir -p $(SLEEP_NETLIST_DIR)
+	@for netlist in $(SLEEP_NETLISTS); do \
+	  tag=$$(basename $$netlist .v); \
+	  for run in $(WAKE_BENCH_RUNS); do echo "wake $$tag $$netlist $$run"; done; \
+	  for run in $(SLEEP_SIGNOFF_RUNS); do echo "signoff $$tag $$netlist $$run"; done; \
+	done > $(SLEEP_NETLIST_DIR)/runs.txt
+	@xargs -P $(SLEEP_NETLIST_JOBS) -L 1 sh -c \
+	  'log=$(SLEEP_NETLIST_DIR)/$$1-$$0-$$(echo $$3 | tr "=," "-_").log; \
+	   case $$0 in wake) command="$(SLEEP_WAKE_RUN)";; *) command="$(SLEEP_SIGNOFF_RUN)";; esac; \
+	   timeout $(CHECK_TIMEOUT) $$(echo $$command | sed "s|NETLIST|$$2|") +$$(echo $$3 | sed "s/,/ +/g") \
+	     +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; echo $$? > $$log.status' < $(SLEEP_NETLIST_DIR)/runs.txt
+	@failed=0; \
+	while read bench tag netlist run; do \
+	  log=$(SLEEP_NETLIST_DIR)/$$tag-$$bench-$$(echo $$run | tr '=,' '-_').log; \
+	  status=$$(cat $$log.status 2> /dev/null || echo none); \
+	  summary=$$(grep -m 1 '^core sleep: summary: ' $$log); \
+	  if [ "$$status" != 0 ] || grep -q 'BENCH FAIL' $$log || [ -z "$$summary" ] \
+	     || [ "$$(grep -v '^ *Time:' $$log | grep -v '^core sleep: summary: ' | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	    grep -m 3 'BENCH FAIL' $$log; \
+	    printf 'sleep-netlists: %-8s %-8s %-20s FAIL (exit %s), see %s\n' $$tag $$bench $$run $$status $$log; \
+	    failed=1; \
+	  else \
+	    printf 'sleep-netlists: %-8s %-8s %-20s pass: %s\n' $$tag $$bench $$run "$${summary#core sleep: summary: }"; \
+	  fi; \
+	done < $(SLEEP_NETLIST_DIR)/runs.txt; \
 	exit $$failed

@@ -99,3 +99,30 @@ lockstep-fault: lockstep-reference $(LOCKSTEP_LIBRARY)
 	  $(MAKE) --no-print-directory lockstep-seeds LOCKSTEP_RTL="$(LOCKSTEP_FAULT_RTL)" LOCKSTEP_OUT=$(LOCKSTEP_FAULT_DIR)/seeds
 	@grep -m 1 'release 1.1' $(LOCKSTEP_FAULT_DIR)/lockstep-fault.log
 	@grep '^LOCKSTEP FAIL:' $(LOCKSTEP_FAULT_DIR)/lockstep-fault.log
+
+# PLANTED SURVIVORS
+# The enable mutants that the sign-off bench cannot catch are planted in turn,
+# and the same seeds must find no difference: each is shown to change no port
+# in any cycle of these runs. The target fails if any seed differs.
+LOCKSTEP_SURVIVORS ?= tests/faults/survivors/engine0_gate_open.patch tests/faults/survivors/engine2_gate_open.patch \
+  tests/faults/survivors/candidate_macro_gate_open.patch tests/faults/sleep/store_term_stuck.patch
+LOCKSTEP_SURVIVOR_DIR = $(LOCKSTEP_DIR)/survivors
+
+.PHONY: lockstep-survivors
+lockstep-survivors: lockstep-reference $(LOCKSTEP_LIBRARY)
+	@rm -rf $(LOCKSTEP_SURVIVOR_DIR)
+	@failed=0; \
+	for patch in $(LOCKSTEP_SURVIVORS); do \
+	  name=$$(basename $$patch .patch); dir=$(LOCKSTEP_SURVIVOR_DIR)/$$name; \
+	  mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && GIT_CEILING_DIRECTORIES=$$(realpath ..) git apply -p1 $(abspath .)/$$patch ) \
+	    || { echo "lockstep-survivors: $$patch does not apply to rtl/"; exit 1; }; \
+	  rtl=$$(echo "$(RTL_FILES)" | sed "s|rtl/|$$dir/rtl/|g"); \
+	  if $(MAKE) --no-print-directory lockstep-seeds LOCKSTEP_RTL="$$rtl" LOCKSTEP_OUT=$$dir/seeds > $$dir/lockstep.log 2>&1; then \
+	    echo "lockstep-survivors: $$name planted: $$(tail -n 1 $$dir/lockstep.log)"; \
+	  else \
+	    grep -m 3 'LOCKSTEP FAIL' $$dir/lockstep.log; \
+	    echo "lockstep-survivors: $$name planted: a port differs, see $$dir/lockstep.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
