@@ -188,3 +188,23 @@ The idle power plan of release 1.2 was reviewed before the work, from the requir
      - high
      - A lockstep check runs the fold commit's RTL and the 1.2 RTL from one random stimulus and compares every output port in every cycle of both clocks.
      - ``make lockstep`` in ``make test``, and ``make lockstep-fault``, which must see it fail on ``capture_term_dropped``.
+
+Findings on release 1.2's sign-off
+==================================
+
+A reading of release 1.2's clean sign-off (run 19) as a hand-off found one gap in its verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A wake term stuck at 1 keeps the core awake for good, and no test fails: sleeping changes no port, so the locked bench, the clock gating bench and the lockstep check all pass, and the clock gate checker watches only the 1.0 gates. The mutant ``u_wake.stores_busy`` stuck at 1 survived every bench in run 19.
+     - high
+     - A core sleep checker (``tb/fbc_tb_sleep.sv``) holds the three core gates and the count snapshot's gate to the Power section's rules through probes on the gate cells, the wake unit and the count transfer: the gates run after every cycle with ``s_axis_tvalid``; with the ports and the work-gated clocks quiet for 64 cycles they stop; where the units are kept, they run exactly when the hold-off rule says, from the wake unit's term inputs, and the snapshot gate exactly at a close or a ring reset. A run that never judged a quiet cycle fails.
+     - The checker is bound into both extra benches of sign-off (the clock gating bench and the clock gate checker's bench, which runs the sign-off bench's tests) and into ``make wake-bench``. The planted faults ``store_term_stuck``, ``count_term_stuck``, ``input_gate_open``, ``decide_gate_open``, ``output_gate_open`` and ``snapshot_gate_open`` (``tests/faults/sleep``) are each caught by it in the ``faults`` check. ``make sleep-netlists`` runs it on both netlists. Run 20.
