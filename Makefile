@@ -185,7 +185,8 @@ release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
 # netlist, the four-state reset check, the engine-count range, the
-# seven-engine bench, the idle power ratio and the committed views.
+# seven-engine bench, the core sleep checker on both netlists, the idle power
+# ratio and the committed views.
 .PHONY: own-checks
 own-checks: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
@@ -193,6 +194,7 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck test-elab test-engines7
+	$(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"
 	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef
 	$(MAKE) views-check
 
