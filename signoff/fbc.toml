@@ -118,7 +118,7 @@ plusargs = ["+test=workload", "+test=stalls", "+test=frame", "+test=corner", "+t
 # into it too.
 [[extra_bench]]
 top = "fbc_tb_wake"
-files = ["tb/fbc_tb_wake.sv", "tb/fbc_tb_sleep.sv"]
+files = ["tb/fbc_tb_wake.sv", "tb/fbc_tb_gates.sv", "tb/fbc_tb_sleep.sv"]
 plusargs = ["+test=holdoff", "+test=holdoff +seed=2", "+test=silence", "+test=stall", "+test=stall +seed=2", "+test=enable", "+test=ring", "+test=resets", "+test=settings"]
 
 # FAULTS

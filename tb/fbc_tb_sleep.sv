@@ -2,9 +2,11 @@
 // Holds the core's root gates of release 1.2 (input stage, decision, output
 // stage) and the count snapshot's gate to the rules of the specification's
 // Power section, in the bench that instantiates it or binds it into its top.
-// It reads no design signal by its path: probes bound to the kit's gate cells
-// and, where the design keeps its units, to the wake unit and the count
-// transfer report to it.
+// It reads no design signal by its path: the clock gate checker's probes on
+// the kit's gate cells (tb/fbc_tb_gates.sv, which every bench with this
+// checker compiles first) give each gate's edges, and probes of its own on the
+// wake unit and the count transfer, where the design keeps them, give their
+// terms.
 //
 // Rules, judged at every rising clk edge n, which ends cycle n - 1:
 // - tvalid: the three core gates pass the edge that ends every cycle with
@@ -32,13 +34,7 @@
 
 package fbc_tb_sleep_probes;
 
-  localparam int MAX_GATES = 64;
   localparam int TERMS = 10;
-
-  int gate_count = 0;
-  string gate_name [MAX_GATES];
-  logic gate_enable [MAX_GATES];
-  longint unsigned gate_edges [MAX_GATES];
 
   int wake_units = 0;
   logic wake_rst;
@@ -49,39 +45,7 @@ package fbc_tb_sleep_probes;
   logic count_close;
   logic count_frames_reset;
 
-  function automatic int add_gate(input string name);
-    if (gate_count == MAX_GATES) return -1;
-    gate_name[gate_count] = name;
-    gate_edges[gate_count] = 0;
-    gate_count++;
-    return gate_count - 1;
-  endfunction
-
 endpackage
-
-module fbc_tb_sleep_gate_probe (
-  input logic CLK,
-  input logic ENA,
-  input logic SE,
-  input logic GCLK
-);
-
-  int id = -1;
-
-  initial begin
-    id = fbc_tb_sleep_probes::add_gate($sformatf("%m"));
-    if (id >= 0) fbc_tb_sleep_probes::gate_enable[id] = ENA;
-  end
-
-  always @(ENA) begin
-    if (id >= 0) fbc_tb_sleep_probes::gate_enable[id] = ENA;
-  end
-
-  always @(posedge GCLK) begin
-    if (id >= 0) fbc_tb_sleep_probes::gate_edges[id]++;
-  end
-
-endmodule
 
 // Terms in the order of the Power section's table.
 module fbc_tb_sleep_wake_probe (
@@ -114,26 +78,9 @@ module fbc_tb_sleep_count_probe (
 
 endmodule
 
-// The layout resizes gates and changes their threshold voltage, so every gate
-// cell of the kit gets a probe. A bind to a cell or unit that the design does
-// not use binds nothing. FBC_TB_SLEEP_FLAT leaves the units unprobed, so that
-// the rules of a flat design can be tried on the RTL.
-`define FBC_TB_SLEEP_PROBES(size) \
-  bind ICG``size``_ASAP7_75t_L fbc_tb_sleep_gate_probe sleep_probe (.*); \
-  bind ICG``size``_ASAP7_75t_R fbc_tb_sleep_gate_probe sleep_probe (.*); \
-  bind ICG``size``_ASAP7_75t_SL fbc_tb_sleep_gate_probe sleep_probe (.*);
-
-`FBC_TB_SLEEP_PROBES(x1)
-`FBC_TB_SLEEP_PROBES(x2)
-`FBC_TB_SLEEP_PROBES(x2p67DC)
-`FBC_TB_SLEEP_PROBES(x3)
-`FBC_TB_SLEEP_PROBES(x4)
-`FBC_TB_SLEEP_PROBES(x4DC)
-`FBC_TB_SLEEP_PROBES(x5)
-`FBC_TB_SLEEP_PROBES(x5p33DC)
-`FBC_TB_SLEEP_PROBES(x6p67DC)
-`FBC_TB_SLEEP_PROBES(x8DC)
-
+// A bind to a unit that the design does not keep binds nothing.
+// FBC_TB_SLEEP_FLAT leaves the units unprobed, so that the rules of a flat
+// design can be tried on the RTL.
 `ifndef FBC_TB_SLEEP_FLAT
 bind fbc_wake fbc_tb_sleep_wake_probe sleep_probe (
   .rst   (rst),
@@ -165,6 +112,8 @@ module fbc_tb_sleep (
 );
 
   import fbc_tb_sleep_probes::*;
+  import fbc_tb_gate_probes::MAX_GATES, fbc_tb_gate_probes::gate_count, fbc_tb_gate_probes::gate_name,
+         fbc_tb_gate_probes::gate_edges;
 
   // The longest wake that follows quiet ports and work-gated clocks is the
   // count transfer of the last frame close: the request crosses to ring_clk
@@ -205,27 +154,16 @@ module fbc_tb_sleep (
   bit found = 1'b0;
   bit units = 1'b0;                             // wake unit and count transfer found
 
-  // Path below the design's top, without the probe's own name, escapes or spaces.
-  function automatic string design_path(input string name);
+  // Whether a gate probe's name is the probe of the gate cell at this path
+  // below the design's top. A netlist escapes the flat names, so backslashes
+  // and spaces are dropped first.
+  function automatic bit probe_at(input string name, input string path);
     string plain;
-    int start;
-    int stop;
+    string tail;
     plain = "";
-    for (int i = 0; i < name.len(); i++) begin
-      if (name[i] != "\\" && name[i] != " ") plain = {plain, string'(name[i])};
-    end
-    start = 0;
-    stop = plain.len();
-    for (int i = 0; i + 4 < plain.len(); i++) begin
-      if (plain.substr(i, i + 4) == ".dut.") start = i + 5;
-    end
-    for (int i = plain.len() - 1; i > start; i--) begin
-      if (plain[i] == ".") begin
-        stop = i;
-        break;
-      end
-    end
-    return plain.substr(start, stop - 1);
+    foreach (name[i]) if (name[i] != "\\" && name[i] != " ") plain = {plain, string'(name[i])};
+    tail = {".dut.", path, ".gate_probe"};
+    return plain.len() >= tail.len() && plain.substr(plain.len() - tail.len(), plain.len() - 1) == tail;
   endfunction
 
   task automatic breach(input string message);
@@ -235,21 +173,19 @@ module fbc_tb_sleep (
   endtask
 
   task automatic find_probes();
-    string path;
     bit known;
     for (int c = 0; c < CORE_GATES; c++) core_gate[c] = -1;
     for (int g = 0; g < gate_count; g++) begin
-      path = design_path(gate_name[g]);
       known = 1'b0;
       for (int c = 0; c < CORE_GATES; c++) begin
-        if (path == CORE_GATE_PATHS[c]) begin
-          if (core_gate[c] >= 0) breach($sformatf("two gate cells at %s", path));
+        if (probe_at(gate_name[g], CORE_GATE_PATHS[c])) begin
+          if (core_gate[c] >= 0) breach($sformatf("two gate cells at %s", CORE_GATE_PATHS[c]));
           core_gate[c] = g;
           known = 1'b1;
         end
       end
-      if (path == SNAPSHOT_GATE_PATH) begin
-        if (snapshot_gate >= 0) breach($sformatf("two gate cells at %s", path));
+      if (probe_at(gate_name[g], SNAPSHOT_GATE_PATH)) begin
+        if (snapshot_gate >= 0) breach($sformatf("two gate cells at %s", SNAPSHOT_GATE_PATH));
         snapshot_gate = g;
         known = 1'b1;
       end
