@@ -8,6 +8,21 @@ SDC_FILES := constraints/fbc.sdc
 UNITS := fbc_input fbc_dpcm fbc_raw_store fbc_engine fbc_candidates fbc_decide fbc_packer fbc_output fbc_ring
 UNIT_ENGINES := 5 6 7
 
+# SPEED GRADES
+# Each grade signs off under a configuration of its own, at its core period in
+# ps. Synthesis and every layout stage close at the period of LAYOUT_GRADE, in
+# a build folder of that grade's own. Release 1.2's grade keeps build/synth and
+# build/pnr.
+GRADES = fbc fbc-1g25
+GRADE_PERIOD_PS.fbc = 841.7
+GRADE_PERIOD_PS.fbc-1g25 = 800.0
+LAYOUT_GRADE ?= fbc
+LAYOUT_PERIOD_PS = $(GRADE_PERIOD_PS.$(LAYOUT_GRADE))
+ifeq ($(LAYOUT_PERIOD_PS),)
+  $(error LAYOUT_GRADE=$(LAYOUT_GRADE) is none of the grades: $(GRADES))
+endif
+GRADE_BUILD_DIR = $(if $(filter fbc,$(LAYOUT_GRADE)),build,build/$(LAYOUT_GRADE))
+
 SIGNOFF_CONFIG := signoff/fbc.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 4

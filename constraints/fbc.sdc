@@ -14,11 +14,23 @@ if {$mode ni {func shift flow}} {
 }
 
 # CLOCKS
+# Each speed grade names its core period in ps in CLK_PERIOD_PS, as a Tcl or
+# environment variable. Without one the period is that of 1.188 GHz.
+if {[info exists ::CLK_PERIOD_PS]} {
+  set grade_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+  set grade_period $::env(CLK_PERIOD_PS)
+} else {
+  set grade_period 841.7
+}
+if {![string is double -strict $grade_period] || $grade_period <= 0} {
+  error "fbc.sdc: CLK_PERIOD_PS is not a period in ps: $grade_period"
+}
 if {$mode eq "shift"} {
   set core_period 10000.0
   set ring_period 10000.0
 } else {
-  set core_period 841.7
+  set core_period $grade_period
   set ring_period 5000.0
 }
 

@@ -1,6 +1,6 @@
 # LAYOUT FLOW
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(GRADE_BUILD_DIR)/pnr
 PNR_REPORTS = $(PNR_DIR)/reports
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(firstword $(SDC_FILES))
@@ -14,8 +14,8 @@ LAYOUT_PICTURE ?= $(PNR_DIR)/placed.png
 LAYOUT_PICTURE_WIDTH ?= 800
 
 # A stage runs again only when the content of its inputs changes. Its key hashes the
-# previous stage's key, the tool's version, its script, the sections of the settings that
-# it reads and its other inputs; a key file is rewritten only when the hash differs.
+# previous stage's key, the tool's version, the core period, its script, the sections of the
+# settings that it reads and its other inputs; a key file is rewritten only when the hash differs.
 define settings_sections
 awk -v want='$(1)' 'BEGIN { split(want, names, " "); for (i in names) keep[names[i]] = 1 } \
   /^# [A-Z ]+$$$$/ { section = substr($$$$0, 3) } section in keep' flow/settings.tcl
@@ -27,6 +27,7 @@ $(PNR_DIR)/$(1).key: FORCE $(if $(2),$(PNR_DIR)/$(2).key) $(5)
 	@mkdir -p $(PNR_DIR)
 	@set -o pipefail; { $(if $(2),cat $(PNR_DIR)/$(2).key;) \
 	   $(PNR) -version 2>&1 | head -n 1; \
+	   echo "period $(LAYOUT_PERIOD_PS)"; \
 	   $(call settings_sections,PLATFORM $(4)); \
 	   sha256sum flow/load.tcl flow/$(3).tcl $(5) | cut -c1-64; } | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -40,7 +41,7 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: $(PNR_DIR)/$(1).key $(if $(2),| $(PNR
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
 	FLOW_IN=$(if $(2),$(PNR_DIR)/$(2).odb) FLOW_OUT=$(PNR_DIR)/$(1) FLOW_NETLIST=$(PNR_NETLIST) \
-	FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_REPORTS) \
+	FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) FLOW_REPORTS=$(PNR_REPORTS) \
 	  $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/$(3).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def; tail -n 20 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/runtimes.txt
@@ -65,7 +66,7 @@ $(eval $(call layout_key,timing,8_placed,timing,TIMING,$(PNR_SDC)))
 $(PLACED_TIMING): $(PNR_DIR)/timing.key | $(PNR_DIR)/8_placed.odb
 	@echo "layout: placed timing"
 	@start=$$(date +%s); \
-	FLOW_IN=$(PNR_DIR)/8_placed.odb FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_REPORTS) \
+	FLOW_IN=$(PNR_DIR)/8_placed.odb FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) FLOW_REPORTS=$(PNR_REPORTS) \
 	  $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/timing.tcl > $(PNR_DIR)/timing.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(PNR_DIR)/timing.log; exit 1; }; \
 	echo "timing $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/runtimes.txt
@@ -127,7 +128,7 @@ CLOCK_STAGE ?= final
 
 $(PNR_REPORTS)/clock_report_%.txt: $(PNR_DIR)/%.odb scripts/clock_report.tcl
 	@echo "layout: clock report of $*"
-	@FLOW_IN=$< FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_REPORTS) CLOCK_REPORT=clock_report_$*.txt \
+	@FLOW_IN=$< FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) FLOW_REPORTS=$(PNR_REPORTS) CLOCK_REPORT=clock_report_$*.txt \
 	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(PNR_DIR)/clock_report_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(PNR_DIR)/clock_report_$*.log; exit 1; }
 	@sed -n '1,/^$$/d; /^Latency/q; p' $@
