@@ -9,18 +9,19 @@ TOOL_THREADS ?= 4
 # SYNTHESIS
 # One run maps the whole design flat at the SS corner and keeps the inner
 # stages that guide the equivalence proof.
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(GRADE_BUILD_DIR)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/fbc.v
 SYNTH_LOG = $(SYNTH_DIR)/synth.log
 
 # Synthesis runs again only when the content of its inputs changes: the key
-# hashes the tool's version, the script, the constraints, the RTL and the
-# engine count, and its file is rewritten only when the hash differs.
+# hashes the tool's version, the script, the constraints, the core period, the
+# RTL and the engine count, and its file is rewritten only when the hash differs.
 SYNTH_KEY = $(SYNTH_DIR)/synth.key
 
 $(SYNTH_KEY): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@set -o pipefail; { $(SYNTH) --version 2>&1 | head -n 1; echo "engines $(or $(NUM_ENGINES),default)"; \
+	   echo "period $(LAYOUT_PERIOD_PS)"; \
 	   sha256sum tools/synth.tcl $(SDC_FILES) $(RTL_FILES) | cut -c1-64; } | sha256sum | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
@@ -28,7 +29,7 @@ $(SYNTH_NETLIST): $(SYNTH_KEY)
 	@echo "synthesis: $(SYNTH_NETLIST)"
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
-	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(or $(NUM_ENGINES),default) $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
+	@CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(or $(NUM_ENGINES),default) $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
 	  || { tail -n 30 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_LOG) || true
 
@@ -40,7 +41,7 @@ synth-units:
 	@for engines in $(UNIT_ENGINES); do \
 	  out=$(SYNTH_DIR)/units_$$engines; \
 	  mkdir -p $$out; \
-	  SYNTH_KEEP="$(UNITS)" $(SYNTH) tools/synth.tcl $$out $$engines $(RTL_FILES) > $$out/synth.log 2>&1 \
+	  SYNTH_KEEP="$(UNITS)" CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(SYNTH) tools/synth.tcl $$out $$engines $(RTL_FILES) > $$out/synth.log 2>&1 \
 	    || { tail -n 30 $$out/synth.log; exit 1; }; \
 	  python3 scripts/cell_report.py $$out/fbc.v $$(cat $$out/liberty.txt) > $$out/cells_by_unit.txt || exit 1; \
 	  echo "NUM_ENGINES=$$engines"; cat $$out/cells_by_unit.txt; \
