@@ -320,41 +320,52 @@ readme-picture: $(FINAL_PICTURE)
 	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
 
 # EARLIER RELEASES
-# Releases 1.0 and 1.1 are built from their release commit, exported under
-# build/ with its own build folder, by that commit's own targets: make signoff
-# and make release for 1.0, make eco-signoff and make eco-release for 1.1 (an
-# ECO on the 1.0 database). The export is no git checkout, so its scripts list
-# files by folder. Each release runs in sequence, since the second reuses the
-# first one's database.
-RELEASE_COMMIT = 8cf6fec8ec89408a188e5505937904d065ee4f72
-RELEASE_EXPORT = build/releases/$(shell echo $(RELEASE_COMMIT) | cut -c1-7)
+# Each release is built from its release commit, exported under build/ with
+# its own build folder, by that commit's own targets: make signoff and make
+# release for 1.0 and 1.2, make eco-signoff and make eco-release for 1.1 (an
+# ECO on the 1.0 database, so 1.0 and 1.1 share one export and run in
+# sequence). An export is no git checkout, so its scripts list files by folder.
+RELEASE_COMMIT.1.0 = 8cf6fec8ec89408a188e5505937904d065ee4f72
+RELEASE_COMMIT.1.1 = 8cf6fec8ec89408a188e5505937904d065ee4f72
+RELEASE_COMMIT.1.2 = c695b2dd781a41426909f434a38a9d0ff2e47865
 RELEASE_JOBS ?= 4
+release_export_dir = build/releases/$(shell echo $(RELEASE_COMMIT.$(1)) | cut -c1-7)
 
-.PHONY: release-export release-1.0 release-1.1 releases
-release-export:
-	@git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "release commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	@if [ -f $(RELEASE_EXPORT)/.commit ] && [ "$$(cat $(RELEASE_EXPORT)/.commit)" = $(RELEASE_COMMIT) ]; then \
-	  echo "releases: $(RELEASE_EXPORT) holds $(RELEASE_COMMIT)"; \
-	else \
-	  rm -rf $(RELEASE_EXPORT) && mkdir -p $(RELEASE_EXPORT) && \
-	  git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_EXPORT) && \
-	  echo $(RELEASE_COMMIT) > $(RELEASE_EXPORT)/.commit && echo "releases: exported $(RELEASE_COMMIT) to $(RELEASE_EXPORT)"; \
-	fi
+define release_export
+@git cat-file -e $(RELEASE_COMMIT.$(1))^{commit} || { echo "release commit $(RELEASE_COMMIT.$(1)) is not in this clone"; exit 1; }
+@dir=$(call release_export_dir,$(1)); \
+if [ -f $$dir/.commit ] && [ "$$(cat $$dir/.commit)" = $(RELEASE_COMMIT.$(1)) ]; then \
+  echo "releases: $$dir holds $(RELEASE_COMMIT.$(1))"; \
+else \
+  rm -rf $$dir && mkdir -p $$dir && \
+  git archive --format=tar $(RELEASE_COMMIT.$(1)) | tar -x -C $$dir && \
+  echo $(RELEASE_COMMIT.$(1)) > $$dir/.commit && echo "releases: exported $(RELEASE_COMMIT.$(1)) to $$dir"; \
+fi
+endef
 
-RELEASE_MAKE = GIT_CEILING_DIRECTORIES=$(abspath $(dir $(RELEASE_EXPORT))) $(MAKE) --no-print-directory -C $(RELEASE_EXPORT) \
-  SIGNOFF_JOBS=$(RELEASE_JOBS)
+release_make = GIT_CEILING_DIRECTORIES=$(abspath build/releases) $(MAKE) --no-print-directory \
+  -C $(call release_export_dir,$(1)) SIGNOFF_JOBS=$(RELEASE_JOBS)
 
-release-1.0: release-export
-	$(RELEASE_MAKE) signoff
-	$(RELEASE_MAKE) release
+.PHONY: release-1.0 release-1.1 release-1.2 releases
+release-1.0:
+	$(call release_export,1.0)
+	$(call release_make,1.0) signoff
+	$(call release_make,1.0) release
 
-release-1.1: release-export
-	$(RELEASE_MAKE) eco-signoff
-	$(RELEASE_MAKE) eco-release
+release-1.1:
+	$(call release_export,1.1)
+	$(call release_make,1.1) eco-signoff
+	$(call release_make,1.1) eco-release
 
-releases: release-export
+release-1.2:
+	$(call release_export,1.2)
+	$(call release_make,1.2) signoff
+	$(call release_make,1.2) release
+
+releases:
 	$(MAKE) --no-print-directory release-1.0
 	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory release-1.2
 
 .PHONY: clean
 clean:
