@@ -184,8 +184,8 @@ early-synth: $(SYNTH_NETLIST)
 # Every check of the sign-off command, from the routed layout, then the
 # checks that the command does not make. The views are written first, so that
 # sign-off compares the committed ones with this layout's.
-FINAL_DEF ?= build/pnr/final.def
-FINAL_GDS ?= build/pnr/final.gds
+FINAL_DEF ?= $(PNR_DIR)/final.def
+FINAL_GDS ?= $(PNR_DIR)/final.gds
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -318,6 +318,43 @@ power-figures:
 .PHONY: readme-picture
 readme-picture: $(FINAL_PICTURE)
 	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
+
+# ENDPOINT CLASSES
+# The worst setup endpoints of a stage at the slow corner and the layout
+# grade's period, sorted into the classes of the speed-grade plan. The placed
+# database is timed with ideal clocks and estimated wires, the final one with
+# its tree and parasitics.
+ENDPOINT_STAGE ?= final
+ENDPOINT_COUNT ?= 400
+ENDPOINT_DIR = $(PNR_DIR)/endpoints
+ENDPOINT_SPEF.8_placed =
+ENDPOINT_SPEF.final = $(PNR_DIR)/final.spef
+
+.PHONY: endpoint-classes
+endpoint-classes: $(PNR_DIR)/$(ENDPOINT_STAGE).odb
+	@test "$(ENDPOINT_STAGE)" = 8_placed -o "$(ENDPOINT_STAGE)" = final || { echo "ENDPOINT_STAGE is 8_placed or final"; exit 1; }
+	@mkdir -p $(ENDPOINT_DIR)
+	@FLOW_IN=$< FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) FLOW_REPORTS=$(ENDPOINT_DIR) \
+	  ENDPOINT_SPEF=$(ENDPOINT_SPEF.$(ENDPOINT_STAGE)) ENDPOINT_COUNT=$(ENDPOINT_COUNT) \
+	  ENDPOINT_OUT=$(ENDPOINT_DIR)/$(ENDPOINT_STAGE).tsv \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/endpoint_report.tcl > $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).log 2>&1 \
+	  || { tail -n 20 $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).log; exit 1; }
+	python3 scripts/endpoint_classes.py $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).tsv | tee $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).txt
+
+# STANDARD-CELL LEAKAGE
+# At the typical and fast corners, from the final layout. The macros have a
+# typical view only and are reported apart.
+LEAKAGE_CORNERS = TT FF
+
+.PHONY: leakage
+leakage: $(FINAL_DEF)
+	@mkdir -p $(PNR_REPORTS)
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_DEF=$(FINAL_DEF) \
+	    $(OPENROAD) -no_init -exit scripts/leakage.tcl > $(PNR_REPORTS)/leakage_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_REPORTS)/leakage_$$corner.log; exit 1; }; \
+	  grep -m 1 '^leakage:' $(PNR_REPORTS)/leakage_$$corner.log || exit 1; \
+	done
 
 # EARLIER RELEASES
 # Each release is built from its release commit, exported under build/ with
