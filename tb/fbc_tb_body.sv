@@ -49,7 +49,7 @@ module fbc_tb_body (
   localparam real LAND_NS = 40.0;          // close to ring registers, 4 ring_clk plus 4 clk with margin
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int RING_RESET_CLK_CYCLES = 24;    // at least RING_RESET_CYCLES of ring_clk
+  localparam real RING_PHASE_NS = 1.7;     // ring_clk's offset, moved at a period where its edges would meet clk's
   localparam int HELD_AT = 24;                  // pixel that carries the held frame start; its padded block is in the table
   localparam int RACE_AT = 1;                   // the same for a frame start whose padding races a FORCE_RAW write
   localparam int FRAME_SLOTS = 256;
@@ -108,8 +108,11 @@ module fbc_tb_body (
   int close_sweep_steps = 24;
   int ring_sweep_steps = 30;
   int both_rounds = 2;
-  int release_phases = 6;                  // clk cycles in a ring_clk period, rounded up
-  int release_holds = 24;                  // clk periods of hold, beyond three ring_clk periods
+  // Counts of clk cycles that stand for ring_clk time are set from the clk period at the start
+  // (set_period_counts); the values in brackets are those at the default period, 0.8417 ns.
+  int release_phases = 6;                  // clk cycles in a ring_clk period, rounded up [6]
+  int release_holds = 24;                  // clk periods of hold, four ring_clk periods rounded up [24], beyond three
+  int ring_reset_clk_cycles = 24;          // ring_rst_n timed in clk cycles, RING_RESET_CYCLES of ring_clk rounded up [24]
   int close_offsets = 5;
   int boundary_leads = 4;
   real boundary_lead [4] = '{0.5, 1.25, 2.0, 3.0};
@@ -117,7 +120,7 @@ module fbc_tb_body (
   string test_name = "";
   string case_folder = "tests/cases/bench/";
   int raw_sweep_steps = 48;
-  int raw_release_phases = 6;
+  int raw_release_phases = 6;              // clk cycles in a ring_clk period, rounded up [6]
   int unsigned seed = 0;
   real clk_period = 0.8417;
   real watchdog_ns = 0.0;
@@ -409,9 +412,12 @@ module fbc_tb_body (
 
   initial begin
     bit high;
+    real period;
     ring_clk = 1'b0;
     high = 1'b0;
-    #1.7;
+    period = clk_period;
+    void'($value$plusargs("period_ns=%f", period));
+    #(ring_phase_ns(period));
     forever begin
       #(RING_PERIOD / 2.0);
       high = !high;
@@ -420,6 +426,118 @@ module fbc_tb_body (
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The simulator puts each half period of clk on the 1 ps grid, h = round(500 * period) ps, so
+  // modulo ring_clk's half period, 2500 ps, every clk edge falls on a multiple of g = gcd(h, 2500).
+  // Where g > 1 an offset of g / 2 from such a multiple keeps every edge of each clock g / 2 ps
+  // from every edge of the other. Where g = 1, as at the default period (h = 421 ps), every
+  // offset meets some clk edge: h is then odd, so an even offset keeps the rising clk edges, all
+  // on odd picoseconds, clear of ring_clk, and the falling ones meet a ring_clk edge once in 2500.
+  // The offset is the one of those in RING_PHASE_NS's own step of g ps (of 2 ps where g = 1), so it
+  // stays RING_PHASE_NS at the default period and is 1.75 ns at 0.8 ns (h = 400 ps, g = 100 ps).
+  function automatic real ring_phase_ns(input real period);
+    longint half_ps;
+    longint a;
+    longint b;
+    longint rest;
+    longint phase_ps;
+    half_ps = longint'(period * 500.0);
+    a = half_ps;
+    b = longint'(RING_PERIOD * 500.0);
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    phase_ps = longint'(RING_PHASE_NS * 1000.0);
+    if (a > 1) phase_ps = phase_ps - phase_ps % a + a / 2;
+    else phase_ps = phase_ps - phase_ps % 2;
+    return real'(phase_ps) / 1000.0;
+  endfunction
+
+  // The smallest whole count of clk periods that spans the given time.
+  function automatic int clk_cycles_spanning(input real span_ns);
+    return int'($ceil(span_ns / clk_period - 1.0e-9));
+  endfunction
+
+  // Counts of clk cycles that stand for ring_clk time, from the clk period: 6, 6, 24 and 24 at the
+  // default period, 7, 7, 25 and 25 at 0.8 ns.
+  task automatic set_period_counts();
+    release_phases = clk_cycles_spanning(RING_PERIOD);
+    raw_release_phases = clk_cycles_spanning(RING_PERIOD);
+    release_holds = clk_cycles_spanning(4.0 * RING_PERIOD);
+    ring_reset_clk_cycles = clk_cycles_spanning(RING_RESET_CYCLES * RING_PERIOD);
+  endtask
+
+  // CLOCK EDGES
+
+  // No rising clk edge may fall in the same picosecond as a ring_clk edge, or the order of the two
+  // domains' events would rest on the simulator's choice. No falling one may either, unless clk's
+  // half period shares no factor with ring_clk's (see ring_phase_ns), where no phase avoids it:
+  // such meetings are counted. The first clk edge, a rising one, gives the half period.
+  longint clk_half_ps = 0;
+  longint clk_edge_ps = -1;
+  longint ring_edge_ps = -1;
+  bit clk_edge_rising = 1'b0;
+  bit ring_edge_rising = 1'b0;
+  longint unsigned clk_edges_judged = 0;
+  longint unsigned ring_edges_judged = 0;
+  int falling_meetings = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic bit every_edge_apart();
+    longint a;
+    longint b;
+    longint rest;
+    a = clk_half_ps;
+    b = longint'(RING_PERIOD * 500.0);
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a > 1;
+  endfunction
+
+  task automatic clock_edges_meet(input longint at_ps);
+    if (clk_edge_rising || every_edge_apart()) begin
+      fail($sformatf("clock edges: clk and ring_clk edges meet at %0d ps (clk %s, ring_clk %s)", at_ps,
+                     clk_edge_rising ? "rising" : "falling", ring_edge_rising ? "rising" : "falling"));
+    end else begin
+      falling_meetings++;
+    end
+  endtask
+
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      clk_edge_ps = now_ps();
+      clk_edge_rising = clk;
+      if (clk_half_ps == 0) clk_half_ps = clk_edge_ps;
+      clk_edges_judged++;
+      if (clk_edge_ps == ring_edge_ps) clock_edges_meet(clk_edge_ps);
+    end
+  end
+
+  always @(ring_clk) begin
+    if ($realtime > 0.0) begin
+      ring_edge_ps = now_ps();
+      ring_edge_rising = ring_clk;
+      ring_edges_judged++;
+      if (ring_edge_ps == clk_edge_ps) clock_edges_meet(ring_edge_ps);
+    end
+  end
+
+  function automatic string clock_edges_text();
+    string text;
+    text = $sformatf("clock edges: %0d clk and %0d ring_clk edges judged, clk half period %0d ps, ring_clk phase %0.3f ns",
+                     clk_edges_judged, ring_edges_judged, clk_half_ps, ring_phase_ns(clk_period));
+    if (falling_meetings == 0) return {text, ", no edges met"};
+    return {text, $sformatf(", %0d falling clk edges met a ring_clk edge (the half periods share no factor, so no phase avoids them)",
+                            falling_meetings)};
+  endfunction
 
   // INPUT TRACKER
 
@@ -1186,6 +1304,71 @@ module fbc_tb_body (
     ring_rst_ring_left = 2;
   end
 
+  // RING RESET LENGTH
+
+  // The minimum length of ring_rst_n is RING_RESET_CYCLES ring_clk cycles. Each ring reset that the
+  // bench drives is judged at its release: ring_clk must have risen RING_RESET_CYCLES times strictly
+  // inside it, and one timed in clk cycles (ring_release), whose ring_clk edges depend on the phase
+  // at which it falls, must also last RING_RESET_CYCLES ring_clk periods, which holds that many
+  // edges at any phase.
+  bit ring_reset_by_clk = 1'b0;            // set by ring_release for the reset that it drives
+  bit ring_reset_timed = 1'b0;
+  longint ring_reset_fall_ps = -1;
+  longint ring_reset_edge_ps = -1;
+  int ring_reset_edges = 0;
+  int ring_resets_judged = 0;
+  int ring_resets_by_clk = 0;
+  longint ring_reset_shortest_ps = 0;
+  int ring_reset_shortest_edges = 0;
+  longint ring_reset_by_clk_shortest_ps = 0;
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fall_ps = now_ps();
+    ring_reset_timed = ring_reset_by_clk;
+    ring_reset_by_clk = 1'b0;
+    ring_reset_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0 && ring_reset_fall_ps >= 0 && now_ps() > ring_reset_fall_ps) begin
+      ring_reset_edges++;
+      ring_reset_edge_ps = now_ps();
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    longint length_ps;
+    int edges;
+    if (ring_reset_fall_ps >= 0) begin
+      length_ps = now_ps() - ring_reset_fall_ps;
+      edges = ring_reset_edges - (ring_reset_edge_ps == now_ps() ? 1 : 0);
+      if (edges < RING_RESET_CYCLES) begin
+        fail($sformatf("ring reset held %0d ps across %0d rising ring_clk edges, fewer than %0d", length_ps, edges,
+                       RING_RESET_CYCLES));
+      end
+      if (ring_reset_timed && length_ps < longint'(RING_RESET_CYCLES * RING_PERIOD * 1000.0)) begin
+        fail($sformatf("ring reset held %0d ps, timed in clk cycles, shorter than %0d ring_clk periods (%0.1f ns)", length_ps,
+                       RING_RESET_CYCLES, RING_RESET_CYCLES * RING_PERIOD));
+      end
+      if (ring_resets_judged == 0 || length_ps < ring_reset_shortest_ps) begin
+        ring_reset_shortest_ps = length_ps;
+        ring_reset_shortest_edges = edges;
+      end
+      if (ring_reset_timed && (ring_resets_by_clk == 0 || length_ps < ring_reset_by_clk_shortest_ps)) begin
+        ring_reset_by_clk_shortest_ps = length_ps;
+      end
+      ring_resets_judged++;
+      if (ring_reset_timed) ring_resets_by_clk++;
+      ring_reset_fall_ps = -1;
+    end
+  end
+
+  function automatic string ring_resets_text();
+    return $sformatf("ring resets: %0d judged, the shortest held %0d ps across %0d rising ring_clk edges; %0d timed in clk cycles (%0d each), the shortest %0d ps",
+                     ring_resets_judged, ring_reset_shortest_ps, ring_reset_shortest_edges, ring_resets_by_clk,
+                     ring_reset_clk_cycles, ring_reset_by_clk_shortest_ps);
+  endfunction
+
   // The slice drops what it holds, so every packet in flight is lost and its requester told.
   task automatic ring_reset_acts();
     while (flight_head != flight_tail) begin
@@ -1788,14 +1971,15 @@ module fbc_tb_body (
   endtask
 
   // ring_rst_n at its minimum length, asserted and released a quarter cycle after clk edges, and
-  // released after the clk edge that makes the length RING_RESET_CLK_CYCLES plus phase.
+  // released after the clk edge that makes the length ring_reset_clk_cycles plus phase.
   task automatic ring_release(input int phase, input int hold);
     @(posedge clk);
     #(clk_period / 4.0);
+    ring_reset_by_clk = 1'b1;
     ring_rst_n = 1'b0;
     ring_reset_acts();
-    ring_release_edge = cycle + RING_RESET_CLK_CYCLES + phase;
-    repeat (RING_RESET_CLK_CYCLES + phase) @(posedge clk);
+    ring_release_edge = cycle + ring_reset_clk_cycles + phase;
+    repeat (ring_reset_clk_cycles + phase) @(posedge clk);
     #(clk_period / 4.0);
     ring_rst_n = 1'b1;
     ring_release_cycle = ring_cycle;
@@ -2334,6 +2518,8 @@ module fbc_tb_body (
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    set_period_counts();
     for (int stream = 0; stream < 4; stream++) prng_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
     for (int stream = 0; stream < 4; stream++) void'(random_next(stream));
 
@@ -2408,6 +2594,8 @@ module fbc_tb_body (
 
     $display("checked %0d blocks (%0d words), %0d frame closes (%0d counted, %0d lost to a reset), %0d ring packets, %0d count reads (%0d after closes), %0d s_axis_tready rises after a core reset",
              checked_blocks, checked_words, checked_closes, closes_counted, closes_dropped, checked_packets, count_reads, reader_checked, ready_rises);
+    $display("%s", ring_resets_text());
+    $display("%s", clock_edges_text());
     if (frames_decided_raw + frames_decided_coded > 0) begin
       note($sformatf("%0d frames started while a FORCE_RAW change was crossing: %0d read the new value, %0d the old one",
                      frames_decided_raw + frames_decided_coded, frames_decided_raw, frames_decided_coded));

@@ -46,9 +46,8 @@ module fbc_tb_wake;
   localparam int MAX_ERRORS = 10;
 
   localparam real RING_PERIOD = 5.0;
-  // At the default clk period the clk edges fall on odd picoseconds and the ring_clk edges on
-  // even ones, so the two never coincide and the bench's edge counts stay exact.
-  localparam real RING_PHASE = 1.7;
+  // ring_clk's offset, moved at a period where its edges would meet clk's (see ring_phase_ns)
+  localparam real RING_PHASE_NS = 1.7;
   localparam real SETTLE_NS = 50.0;        // two transfers to the core back to back
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
@@ -83,6 +82,7 @@ module fbc_tb_wake;
   string test_name = "";
   int unsigned seed = 1;
   real clk_period = 0.8417;
+  int reset_phases = 6;                    // clk cycles in a ring_clk period, rounded up, from the period [6 at 0.8417 ns]
   real watchdog_ns = 0.0;
   int errors = 0;
   bit checking = 1'b0;                     // set once the first reset has acted
@@ -179,8 +179,11 @@ module fbc_tb_wake;
   end
 
   initial begin
+    real period;
     ring_clk = 1'b0;
-    #(RING_PHASE);
+    period = clk_period;
+    void'($value$plusargs("period_ns=%f", period));
+    #(ring_phase_ns(period));
     forever begin
       #(RING_PERIOD / 2.0);
       ring_clk = !ring_clk;
@@ -189,6 +192,104 @@ module fbc_tb_wake;
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // The simulator puts each half period of clk on the 1 ps grid, h = round(500 * period) ps, so
+  // modulo ring_clk's half period, 2500 ps, every clk edge falls on a multiple of g = gcd(h, 2500).
+  // Where g > 1 an offset of g / 2 from such a multiple keeps every edge of each clock g / 2 ps
+  // from every edge of the other. Where g = 1, as at the default period (h = 421 ps), every
+  // offset meets some clk edge: h is then odd, so an even offset keeps the rising clk edges, all
+  // on odd picoseconds, clear of ring_clk, and the falling ones meet a ring_clk edge once in 2500.
+  // The offset is the one of those in RING_PHASE_NS's own step of g ps (of 2 ps where g = 1), so it
+  // stays RING_PHASE_NS at the default period and is 1.75 ns at 0.8 ns (h = 400 ps, g = 100 ps).
+  function automatic real ring_phase_ns(input real period);
+    longint half_ps;
+    longint a;
+    longint b;
+    longint rest;
+    longint phase_ps;
+    half_ps = longint'(period * 500.0);
+    a = half_ps;
+    b = longint'(RING_PERIOD * 500.0);
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    phase_ps = longint'(RING_PHASE_NS * 1000.0);
+    if (a > 1) phase_ps = phase_ps - phase_ps % a + a / 2;
+    else phase_ps = phase_ps - phase_ps % 2;
+    return real'(phase_ps) / 1000.0;
+  endfunction
+
+  // CLOCK EDGES
+
+  // No rising clk edge may fall in the same picosecond as a ring_clk edge, or the order of the two
+  // domains' events would rest on the simulator's choice. No falling one may either, unless clk's
+  // half period shares no factor with ring_clk's (see ring_phase_ns), where no phase avoids it:
+  // such meetings are counted. The first clk edge, a rising one, gives the half period.
+  longint clk_half_ps = 0;
+  longint clk_edge_ps = -1;
+  longint ring_edge_ps = -1;
+  bit clk_edge_rising = 1'b0;
+  bit ring_edge_rising = 1'b0;
+  longint unsigned clk_edges_judged = 0;
+  longint unsigned ring_edges_judged = 0;
+  int falling_meetings = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic bit every_edge_apart();
+    longint a;
+    longint b;
+    longint rest;
+    a = clk_half_ps;
+    b = longint'(RING_PERIOD * 500.0);
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a > 1;
+  endfunction
+
+  task automatic clock_edges_meet(input longint at_ps);
+    if (clk_edge_rising || every_edge_apart()) begin
+      fail($sformatf("clock edges: clk and ring_clk edges meet at %0d ps (clk %s, ring_clk %s)", at_ps,
+                     clk_edge_rising ? "rising" : "falling", ring_edge_rising ? "rising" : "falling"));
+    end else begin
+      falling_meetings++;
+    end
+  endtask
+
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      clk_edge_ps = now_ps();
+      clk_edge_rising = clk;
+      if (clk_half_ps == 0) clk_half_ps = clk_edge_ps;
+      clk_edges_judged++;
+      if (clk_edge_ps == ring_edge_ps) clock_edges_meet(clk_edge_ps);
+    end
+  end
+
+  always @(ring_clk) begin
+    if ($realtime > 0.0) begin
+      ring_edge_ps = now_ps();
+      ring_edge_rising = ring_clk;
+      ring_edges_judged++;
+      if (ring_edge_ps == clk_edge_ps) clock_edges_meet(ring_edge_ps);
+    end
+  end
+
+  function automatic string clock_edges_text();
+    string text;
+    text = $sformatf("clock edges: %0d clk and %0d ring_clk edges judged, clk half period %0d ps, ring_clk phase %0.3f ns",
+                     clk_edges_judged, ring_edges_judged, clk_half_ps, ring_phase_ns(clk_period));
+    if (falling_meetings == 0) return {text, ", no edges met"};
+    return {text, $sformatf(", %0d falling clk edges met a ring_clk edge (the half periods share no factor, so no phase avoids them)",
+                            falling_meetings)};
+  endfunction
 
   // RESETS AS THE DESIGN SEES THEM
 
@@ -1440,7 +1541,8 @@ module fbc_tb_wake;
 
   // Ring reset alone while asleep, with a read offered from the release. The input closes, the
   // registers read 0, and the frame count starts again. Each step starts three ring_clk cycles
-  // later than the one before, which moves the reset by about a fifth of a clk period.
+  // later than the one before, which moves the reset by 15 ns modulo the clk period: about a fifth
+  // of a period at the default period, a quarter at 0.8 ns.
   task automatic ring_reset_asleep(input int phase);
     int seq;
     logic [31:0] data;
@@ -1478,10 +1580,10 @@ module fbc_tb_wake;
   task automatic test_resets();
     configure(3, 2, ENABLE);
     push_frame(6, 0);
-    for (int phase = 0; phase < 6; phase++) core_reset_asleep(phase);
-    if (ready_rises < 6) fail($sformatf("%0d of 6 core resets checked the rise of s_axis_tready", ready_rises));
+    for (int phase = 0; phase < reset_phases; phase++) core_reset_asleep(phase);
+    if (ready_rises < reset_phases) fail($sformatf("%0d of %0d core resets checked the rise of s_axis_tready", ready_rises, reset_phases));
     check_frames_closed(frames_counted, "core resets");
-    for (int phase = 0; phase < 6; phase++) ring_reset_asleep(phase);
+    for (int phase = 0; phase < reset_phases; phase++) ring_reset_asleep(phase);
   endtask
 
   // SETTINGS RUN
@@ -1592,6 +1694,7 @@ module fbc_tb_wake;
     if (!$value$plusargs("test=%s", test_name)) test_name = "holdoff";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("period_ns=%f", clk_period));
+    reset_phases = int'($ceil(RING_PERIOD / clk_period - 1.0e-9));
     prng_state = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15;
     void'(random_next());
 
@@ -1658,6 +1761,7 @@ module fbc_tb_wake;
     if (expect_entry.size() > 0) fail($sformatf("%0d blocks never left", expect_entry.size()));
     $display("checked %0d blocks (%0d words), %0d frames started, %0d closes seen, %0d counted, %0d ring packets, %0d beats discarded",
              checked_blocks, checked_words, frames_started, closes_seen, closes_counted, checked_packets, discarded_beats);
+    $display("%s", clock_edges_text());
     finish_run();
   end
 
