@@ -80,3 +80,53 @@ sleep-netlists: $(CELL_MODELS) $(SLEEP_NETLISTS)
 	  fi; \
 	done < $(SLEEP_NETLIST_DIR)/runs.txt; \
 	exit $$failed
+
+# BENCH CHECKS ON OLD PERIOD VALUES
+# The design bench's ring reset length check and both benches' clock edge checks must each fail
+# a short run at 0.8 ns with its own message, on a copy of tb/ under build/ into which one old
+# value is put back (tests/faults/bench_period/): the 24 clk cycles of a ring reset timed in clk
+# cycles, or ring_clk's fixed 1.7 ns offset. A run is judged as sign-off judges the bench: it
+# passes with exit 0, no BENCH FAIL and BENCH PASS as its last line, and a case fails if its run
+# passes or fails without the check's message.
+BENCH_PERIOD_FAULT_DIR = build/bench_period_faults
+BENCH_PERIOD_FAULT_NS ?= 0.8
+BENCH_PERIOD_PATCHES = tests/faults/bench_period
+BENCH_PERIOD_CASES = ring-reset-clk-cycles design-ring-phase wake-ring-phase
+
+# $(call bench_period_copy,CASE,PATCH): tb/ copied into the case's folder, with the patch applied
+bench_period_copy = rm -rf $(BENCH_PERIOD_FAULT_DIR)/$(1) && mkdir -p $(BENCH_PERIOD_FAULT_DIR)/$(1) \
+  && cp -r tb $(BENCH_PERIOD_FAULT_DIR)/$(1)/tb \
+  && ( cd $(BENCH_PERIOD_FAULT_DIR)/$(1) && GIT_CEILING_DIRECTORIES=$$(realpath ..) git apply -p1 $(abspath $(BENCH_PERIOD_PATCHES)/$(2)) ) \
+  || { echo "bench-period-fault-$(1): $(BENCH_PERIOD_PATCHES)/$(2) does not apply to tb/"; exit 1; }
+
+# $(call bench_period_run,CASE,TOP,FILES,ARGUMENTS): one run of the copy's FILES with the
+# defines and plusargs in ARGUMENTS, its log in the case's folder and on the output, exiting 1
+# unless it passes
+bench_period_run = sh -c '"$$@" > "$$0" 2>&1; status=$$?; cat "$$0"; [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" "$$0" \
+  && [ "$$(grep -v -e "^ *Time:" -e "^core sleep: summary: " "$$0" | grep "[^[:space:]]" | tail -n 1)" = "BENCH PASS" ]' \
+  $(BENCH_PERIOD_FAULT_DIR)/$(1)/run.log $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+  $(addprefix $(BENCH_PERIOD_FAULT_DIR)/$(1)/,$(3)) --top $(2) --seed 1 $(SIM_OPTIONS) $(4) +period_ns=$(BENCH_PERIOD_FAULT_NS)
+
+BENCH_PERIOD_DESIGN_FILES = tb/fbc_tb_body.sv tb/fbc_tb.sv
+BENCH_PERIOD_WAKE_FILES = tb/fbc_tb_wake.sv tb/fbc_tb_gates.sv tb/fbc_tb_sleep.sv
+
+.PHONY: bench-period-faults $(addprefix bench-period-fault-,$(BENCH_PERIOD_CASES))
+bench-period-faults: $(addprefix bench-period-fault-,$(BENCH_PERIOD_CASES))
+
+bench-period-fault-ring-reset-clk-cycles: $(CELL_MODELS)
+	@$(call bench_period_copy,ring-reset-clk-cycles,ring_reset_clk_cycles.patch)
+	@$(EXPECT_FAILURE) $(BENCH_PERIOD_FAULT_DIR)/$@.log 'timed in clk cycles, shorter than 4 ring_clk periods' \
+	  $(BENCH_PERIOD_FAULT_DIR)/ring-reset-clk-cycles/run.log -- \
+	  $(call bench_period_run,ring-reset-clk-cycles,fbc_tb,$(BENCH_PERIOD_DESIGN_FILES),+test=release)
+
+bench-period-fault-design-ring-phase: $(CELL_MODELS)
+	@$(call bench_period_copy,design-ring-phase,design_ring_phase.patch)
+	@$(EXPECT_FAILURE) $(BENCH_PERIOD_FAULT_DIR)/$@.log 'clock edges: clk and ring_clk edges meet' \
+	  $(BENCH_PERIOD_FAULT_DIR)/design-ring-phase/run.log -- \
+	  $(call bench_period_run,design-ring-phase,fbc_tb,$(BENCH_PERIOD_DESIGN_FILES),+test=corner)
+
+bench-period-fault-wake-ring-phase: $(CELL_MODELS)
+	@$(call bench_period_copy,wake-ring-phase,wake_ring_phase.patch)
+	@$(EXPECT_FAILURE) $(BENCH_PERIOD_FAULT_DIR)/$@.log 'clock edges: clk and ring_clk edges meet' \
+	  $(BENCH_PERIOD_FAULT_DIR)/wake-ring-phase/run.log -- \
+	  $(call bench_period_run,wake-ring-phase,fbc_tb_wake,$(BENCH_PERIOD_WAKE_FILES),-DFBC_TB_SLEEP_UNITS -DFBC_TB_SLEEP_SUMMARY +test=enable)
