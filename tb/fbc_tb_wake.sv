@@ -193,21 +193,39 @@ module fbc_tb_wake;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
-  // The simulator puts each half period of clk on the 1 ps grid, h = round(500 * period) ps, so
-  // modulo ring_clk's half period, 2500 ps, every clk edge falls on a multiple of g = gcd(h, 2500).
-  // Where g > 1 an offset of g / 2 from such a multiple keeps every edge of each clock g / 2 ps
-  // from every edge of the other. Where g = 1, as at the default period (h = 421 ps), every
-  // offset meets some clk edge: h is then odd, so an even offset keeps the rising clk edges, all
-  // on odd picoseconds, clear of ring_clk, and the falling ones meet a ring_clk edge once in 2500.
-  // The offset is the one of those in RING_PHASE_NS's own step of g ps (of 2 ps where g = 1), so it
-  // stays RING_PHASE_NS at the default period and is 1.75 ns at 0.8 ns (h = 400 ps, g = 100 ps).
+  // The simulator puts each half period of clk on the 1 ps grid, h = round(500 * period) ps, and
+  // each quarter period, q = round(250 * period) ps. Modulo ring_clk's half period, 2500 ps, every
+  // clk edge falls on a multiple of g = gcd(h, 2500), and the bench's events placed a quarter clk
+  // period or a quarter ring_clk period (1250 ps) after a clk edge fall on those multiples plus q,
+  // 1250 or q + 1250. The ring_clk edges fall on the offset, and the events a quarter ring_clk
+  // period after them on the offset plus 1250. Where g > 1 the offset is taken as far, modulo g, as
+  // it can be from every residue at which the two sets would meet, so that neither the clock edges
+  // nor those events meet. Where g = 1, as at the default period (h = 421 ps), no offset keeps
+  // every clk edge clear: h is odd, the rising clk edges fall on odd picoseconds and so do the
+  // events after them (q and 1250 being even), and an even offset keeps all of those clear of
+  // ring_clk's edges and events, while the falling clk edges meet a ring_clk edge once in 2500.
+  // Of the offsets that do best the one nearest RING_PHASE_NS is taken: RING_PHASE_NS itself at
+  // the default period, 1.725 ns at 0.8 ns (h = 400 ps, g = 100 ps, residues 0 and 50 to avoid).
   function automatic real ring_phase_ns(input real period);
     longint half_ps;
+    longint quarter_ps;
+    longint ring_quarter_ps;
     longint a;
     longint b;
     longint rest;
+    longint modulus;
+    longint base;
+    longint start_ps;
     longint phase_ps;
+    longint best_ps;
+    longint best_gap;
+    longint gap;
+    longint residue;
+    longint clk_offsets [4];
+    longint ring_offsets [2];
     half_ps = longint'(period * 500.0);
+    quarter_ps = longint'(period * 250.0);
+    ring_quarter_ps = longint'(RING_PERIOD * 250.0);
     a = half_ps;
     b = longint'(RING_PERIOD * 500.0);
     while (b != 0) begin
@@ -215,10 +233,31 @@ module fbc_tb_wake;
       a = b;
       b = rest;
     end
-    phase_ps = longint'(RING_PHASE_NS * 1000.0);
-    if (a > 1) phase_ps = phase_ps - phase_ps % a + a / 2;
-    else phase_ps = phase_ps - phase_ps % 2;
-    return real'(phase_ps) / 1000.0;
+    // modulo g the clk edges sit at 0; modulo 2, where g = 1, the rising ones sit at h
+    modulus = a > 1 ? a : 2;
+    base = a > 1 ? 0 : half_ps % 2;
+    clk_offsets = '{0, quarter_ps, ring_quarter_ps, quarter_ps + ring_quarter_ps};
+    ring_offsets = '{0, ring_quarter_ps};
+    start_ps = longint'(RING_PHASE_NS * 1000.0);
+    best_ps = start_ps;
+    best_gap = -1;
+    for (longint step = 0; step <= 2 * modulus; step++) begin
+      phase_ps = start_ps + (step % 2 == 0 ? -(step / 2) : (step + 1) / 2);
+      gap = modulus;
+      foreach (clk_offsets[c]) begin
+        foreach (ring_offsets[r]) begin
+          residue = (phase_ps + ring_offsets[r] - base - clk_offsets[c]) % modulus;
+          if (residue < 0) residue += modulus;
+          if (residue < gap) gap = residue;
+          if (modulus - residue < gap) gap = modulus - residue;
+        end
+      end
+      if (gap > best_gap) begin
+        best_gap = gap;
+        best_ps = phase_ps;
+      end
+    end
+    return real'(best_ps) / 1000.0;
   endfunction
 
   // CLOCK EDGES
@@ -236,8 +275,17 @@ module fbc_tb_wake;
   longint unsigned ring_edges_judged = 0;
   int falling_meetings = 0;
 
+  // The time goes through a variable: Verilator 5.046 multiplies $realtime as whole time units.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic string edge_name(input bit rising);
+    string name;
+    name = rising ? "rising" : "falling";
+    return name;
   endfunction
 
   function automatic bit every_edge_apart();
@@ -257,7 +305,7 @@ module fbc_tb_wake;
   task automatic clock_edges_meet(input longint at_ps);
     if (clk_edge_rising || every_edge_apart()) begin
       fail($sformatf("clock edges: clk and ring_clk edges meet at %0d ps (clk %s, ring_clk %s)", at_ps,
-                     clk_edge_rising ? "rising" : "falling", ring_edge_rising ? "rising" : "falling"));
+                     edge_name(clk_edge_rising), edge_name(ring_edge_rising)));
     end else begin
       falling_meetings++;
     end
