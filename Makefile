@@ -319,6 +319,14 @@ power-figures:
 readme-picture: $(FINAL_PICTURE)
 	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
 
+# LAYOUT TIMING
+# Sign-off's timing checks on the layout grade's own build, under that grade's
+# configuration, as used for a trial layout.
+.PHONY: layout-timing
+layout-timing: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(LAYOUT_GRADE).toml -D build=$(GRADE_BUILD_DIR) \
+	  --only slack,clocks,electrical --out $(SIGNOFF_DIR)/timing-$(LAYOUT_GRADE)
+
 # ENDPOINT CLASSES
 # The worst setup endpoints of a stage at the slow corner and the layout
 # grade's period, sorted into the classes of the speed-grade plan. The placed

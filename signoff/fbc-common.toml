@@ -1,9 +1,12 @@
 # SETTINGS SHARED BY BOTH SPEED GRADES
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/fbc.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/fbc.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
 
 # MACROS
 # The kit's models of both SRAMs have other ports or none, so our own
