@@ -23,6 +23,24 @@ ifeq ($(LAYOUT_PERIOD_PS),)
 endif
 GRADE_BUILD_DIR = $(if $(filter fbc,$(LAYOUT_GRADE)),build,build/$(LAYOUT_GRADE))
 
+# The steps after layout that time or simulate at the core period (views'
+# constraints, views check, wake paths, power, benches, sign-off) run at the
+# period of GRADE, by default the layout's grade, with the grade's design file
+# and sign-off configuration. Targets that cover every grade run them once for
+# each grade in GRADES, and GRADES=... on the command line narrows them. The
+# outputs of the fbc grade keep their places; another grade's have its name as
+# a suffix (GRADE_SUFFIX), such as build/views_check-fbc-1g25.
+GRADE_DESIGN.fbc = design.json
+GRADE_DESIGN.fbc-1g25 = design-1g25.json
+GRADE ?= $(LAYOUT_GRADE)
+GRADE_PERIOD_PS = $(GRADE_PERIOD_PS.$(GRADE))
+GRADE_DESIGN = $(GRADE_DESIGN.$(GRADE))
+GRADE_CONFIG = signoff/$(GRADE).toml
+GRADE_SUFFIX = $(if $(filter fbc,$(GRADE)),,-$(GRADE))
+ifeq ($(and $(GRADE_PERIOD_PS),$(GRADE_DESIGN)),)
+  $(error GRADE=$(GRADE) is none of the grades: $(GRADES))
+endif
+
 SIGNOFF_CONFIG := signoff/fbc.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 4
@@ -244,20 +262,29 @@ VIEW_DIR ?= build/views
 # Another release's layout: VIEW_PNR_DIR and VIEW_GDS name its database and GDS.
 VIEW_PNR_DIR ?= $(PNR_DIR)
 VIEW_GDS ?= $(FINAL_GDS)
-VIEW_SESSIONS = slow fast func shift
+# The func constraints name the core period, so each grade has its own,
+# GRADE_func.sdc, written at the grade's period. The timing models, the
+# abstract and the shift constraints do not depend on it and are written at the
+# fbc grade's. Each session: name, period in ps, constraints file, log.
+view_session = $(1):$(GRADE_PERIOD_PS.$(2)):$(3):$(1)$(if $(filter fbc,$(2)),,-$(2))
+VIEW_SESSIONS = $(call view_session,slow,fbc,) $(call view_session,fast,fbc,) \
+  $(foreach grade,$(GRADES),$(call view_session,func,$(grade),$(grade)_func.sdc)) \
+  $(call view_session,shift,fbc,fbc_shift.sdc)
 COMMITTED_VIEW_DIR ?= views
-COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib fbc_func.sdc fbc_shift.sdc
+COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib $(foreach grade,$(GRADES),$(grade)_func.sdc) fbc_shift.sdc
 
 .PHONY: views
 views: $(VIEW_GDS) $(VIEW_PNR_DIR)/final.odb
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	@for session in $(VIEW_SESSIONS); do \
-	  echo "views: $$session"; \
-	  VIEW_SESSION=$$session FLOW_IN=$(VIEW_PNR_DIR)/final.odb VIEW_SPEF=$(VIEW_PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
+	@for run in $(VIEW_SESSIONS); do \
+	  IFS=: read session period sdc log <<< "$$run"; \
+	  echo "views: $$session at $$period ps$${sdc:+, $$sdc}"; \
+	  VIEW_SESSION=$$session VIEW_SDC=$$sdc CLK_PERIOD_PS=$$period \
+	  FLOW_IN=$(VIEW_PNR_DIR)/final.odb VIEW_SPEF=$(VIEW_PNR_DIR)/final.spef VIEW_DIR=$(VIEW_DIR) \
 	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_DIR) \
-	    $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/views.tcl > $(VIEW_DIR)/$$session.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/$$session.log; exit 1; }; \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) flow/views.tcl > $(VIEW_DIR)/$$log.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$$log.log; exit 1; }; \
 	done
 	cp $(VIEW_GDS) $(VIEW_DIR)/fbc.gds
 	cp $(VIEW_PNR_DIR)/final.spef $(VIEW_DIR)/fbc.spef

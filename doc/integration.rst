@@ -36,6 +36,8 @@ Views
      - Extracted parasitics
    * - ``fbc_func.sdc``, ``fbc_shift.sdc``
      - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival
+   * - ``fbc-1g25_func.sdc``
+     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades
 
 Figures that rest on the SRAM views are estimates, because the kit ships only a typical Liberty view for both macros, which the block times with a 10% derate.
 

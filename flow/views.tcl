@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. scripts grade_period.tcl]
 
 # SESSION
 
@@ -15,6 +16,18 @@ if {$session eq "fast"} {
 }
 set views $::env(VIEW_DIR)
 file mkdir $views
+
+# Every session reads the constraints at the core period of a grade. The
+# timing models, the abstract and the shift constraints do not depend on it,
+# and make writes them at the fbc grade's. The func constraints are written
+# once for each grade, into the file that VIEW_SDC names.
+set period [grade_period_ps views.tcl]
+if {$session in {func shift}} {
+  if {![info exists ::env(VIEW_SDC)] || $::env(VIEW_SDC) eq ""} {
+    error "views.tcl: VIEW_SDC names no file for the $session constraints"
+  }
+  set sdc_file $::env(VIEW_SDC)
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -86,6 +99,7 @@ if {$session in {slow fast}} {
   set ::env(SIGNOFF_MODE) func
   set ::env(FBC_NO_DRIVERS) 1
   read_tree_constraints
+  check_grade_period views.tcl $period
 
   write_timing_model -library_name fbc_$session -cell_name fbc $views/fbc_$session.lib
   mark_generated $views/fbc_$session.lib "/*" " */"
@@ -109,7 +123,10 @@ if {$session eq "slow"} {
 if {$session in {func shift}} {
   set ::env(SIGNOFF_MODE) $session
   read_tree_constraints
+  if {$session eq "func"} {
+    check_grade_period views.tcl $period
+  }
 
-  write_sdc -no_timestamp $views/fbc_$session.sdc
-  mark_generated $views/fbc_$session.sdc "#" ""
+  write_sdc -no_timestamp $views/$sdc_file
+  mark_generated $views/$sdc_file "#" ""
 }
