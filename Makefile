@@ -299,32 +299,42 @@ views-commit: views
 # VIEWS CHECK
 # The committed abstract against the final layout, and the committed timing
 # models in an SoC top with two planes against the block's flat timing on its
-# final parasitics, one corner a session.
+# final parasitics, one corner a session. Both sides are timed at one grade's
+# period, the block reading its constraints and the top its clock table at
+# CLK_PERIOD_PS: make views-check checks each grade in GRADES in a folder of
+# its own, views-check-grade only GRADE.
 CHECKED_VIEW_DIR ?= $(COMMITTED_VIEW_DIR)
 VIEW_CHECK_DIR ?= build/views_check
+VIEW_CHECK_GRADE_DIR = $(VIEW_CHECK_DIR)$(GRADE_SUFFIX)
 VIEW_CHECK_TOP = tests/cases/views/soc_top.v
 VIEW_TOLERANCE = 2.0
 
-.PHONY: views-check
-views-check: $(VIEW_PNR_DIR)/final.odb
-	rm -rf $(VIEW_CHECK_DIR)
-	mkdir -p $(VIEW_CHECK_DIR)
+.PHONY: views-check views-check-grade
+views-check:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory views-check-grade GRADE=$$grade || exit 1; done
+
+views-check-grade: $(VIEW_PNR_DIR)/final.odb
+	@echo "views check of grade $(GRADE) at $(GRADE_PERIOD_PS) ps in $(VIEW_CHECK_GRADE_DIR)"
+	rm -rf $(VIEW_CHECK_GRADE_DIR)
+	mkdir -p $(VIEW_CHECK_GRADE_DIR)
 	python3 scripts/check_lef.py $(CHECKED_VIEW_DIR)/fbc.lef $(VIEW_PNR_DIR)/final.def --settings flow/settings.tcl
-	python3 scripts/soc_top.py $(CHECKED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_DIR)/soc_top.v
-	@diff -q $(VIEW_CHECK_TOP) $(VIEW_CHECK_DIR)/soc_top.v \
+	python3 scripts/soc_top.py $(CHECKED_VIEW_DIR)/fbc.lef -o $(VIEW_CHECK_GRADE_DIR)/soc_top.v
+	@diff -q $(VIEW_CHECK_TOP) $(VIEW_CHECK_GRADE_DIR)/soc_top.v \
 	  || { echo "$(VIEW_CHECK_TOP) is stale: make views-soc-top"; exit 1; }
 	@status=0; \
 	for corner in slow fast; do \
 	  PORT_DESIGN=block PORT_CORNER=$$corner FLOW_IN=$(VIEW_PNR_DIR)/final.odb PORT_SPEF=$(VIEW_PNR_DIR)/final.spef \
-	  FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(VIEW_CHECK_DIR) PORT_OUT=$(VIEW_CHECK_DIR)/block_$$corner.txt \
-	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/block_$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEW_CHECK_DIR)/block_$$corner.log; exit 1; }; \
+	  FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_REPORTS=$(VIEW_CHECK_GRADE_DIR) \
+	  PORT_OUT=$(VIEW_CHECK_GRADE_DIR)/block_$$corner.txt \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_GRADE_DIR)/block_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_CHECK_GRADE_DIR)/block_$$corner.log; exit 1; }; \
 	  PORT_DESIGN=soc PORT_CORNER=$$corner PORT_VIEWS=$(CHECKED_VIEW_DIR) PORT_TOP=$(VIEW_CHECK_TOP) \
-	  FLOW_REPORTS=$(VIEW_CHECK_DIR) PORT_OUT=$(VIEW_CHECK_DIR)/soc_$$corner.txt \
-	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/soc_$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEW_CHECK_DIR)/soc_$$corner.log; exit 1; }; \
-	  python3 scripts/compare_port_timing.py $(VIEW_CHECK_DIR)/block_$$corner.txt $(VIEW_CHECK_DIR)/soc_$$corner.txt \
-	    --corner $$corner --tolerance $(VIEW_TOLERANCE) --summary $(VIEW_CHECK_DIR)/summary_$$corner.txt || status=1; \
+	  CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_REPORTS=$(VIEW_CHECK_GRADE_DIR) PORT_OUT=$(VIEW_CHECK_GRADE_DIR)/soc_$$corner.txt \
+	    $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/port_timing.tcl > $(VIEW_CHECK_GRADE_DIR)/soc_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_CHECK_GRADE_DIR)/soc_$$corner.log; exit 1; }; \
+	  python3 scripts/compare_port_timing.py $(VIEW_CHECK_GRADE_DIR)/block_$$corner.txt \
+	    $(VIEW_CHECK_GRADE_DIR)/soc_$$corner.txt --corner $$corner --tolerance $(VIEW_TOLERANCE) \
+	    --summary $(VIEW_CHECK_GRADE_DIR)/summary_$$corner.txt || status=1; \
 	done; \
 	exit $$status
 

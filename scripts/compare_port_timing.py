@@ -12,8 +12,17 @@ class Unreadable(Exception):
 
 
 def read_ports(path):
+    """The ports' figures, and the period in ps at which each clock was timed."""
     rows = {}
+    periods = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("# period "):
+            words = line.split()
+            try:
+                periods[words[2]] = float(words[3])
+            except (IndexError, ValueError):
+                raise Unreadable(f"{path}:{number}: unreadable period in '{line}'") from None
+            continue
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
@@ -27,7 +36,9 @@ def read_ports(path):
         rows[(design, port)] = {"direction": direction, "clock": clock, **dict(zip(FIGURES, values))}
     if not rows:
         raise Unreadable(f"{path} lists no port")
-    return rows
+    if not periods:
+        raise Unreadable(f"{path} states no clock period")
+    return rows, periods
 
 
 def group_of(port, direction):
@@ -92,14 +103,16 @@ def clock_window(rows, design):
     return windows
 
 
-def summary(groups, corner, block, soc):
+def summary(groups, corner, periods, block, soc):
     names = {
         ("input", "late"): "setup time",
         ("input", "early"): "hold time",
         ("output", "late"): "clock-to-output, latest",
         ("output", "early"): "clock-to-output, earliest",
     }
-    lines = [f"corner {corner}, in ps: the binding port of each group, and the largest difference in the group",
+    clocks = ", ".join(f"{clock} {period:g}" for clock, period in sorted(periods.items()))
+    lines = [f"corner {corner}, periods {clocks}, in ps: the binding port of each group, and the largest difference "
+             f"in the group",
              f"{'ports':<18} {'figure':<26} {'port':<18} {'flat':>9} {'model':>9} {'difference':>11}  at"]
     for name, group in sorted(groups.items()):
         if not group["ports"]:
@@ -128,13 +141,19 @@ def main():
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     try:
-        block = read_ports(args.block)
-        soc = read_ports(args.soc)
+        block, block_periods = read_ports(args.block)
+        soc, soc_periods = read_ports(args.soc)
     except (Unreadable, OSError) as error:
         print(f"PORT TIMING FAIL: cannot compare: {error}")
         return 1
+    # Flat timing and the models are compared at one period of each clock, or the
+    # difference in period shows up in every setup figure.
+    if block_periods != soc_periods:
+        print(f"PORT TIMING FAIL at {args.corner}: the block is timed at periods {block_periods} ps, "
+              f"the SoC top at {soc_periods} ps")
+        return 1
     faults, groups = compare(block, soc, args.tolerance)
-    text = summary(groups, args.corner, block, soc)
+    text = summary(groups, args.corner, block_periods, block, soc)
     Path(args.summary).write_text(text + "\n")
     print(text)
     timed = sum(len(group["ports"]) for group in groups.values())
@@ -146,7 +165,9 @@ def main():
     if timed == 0:
         print(f"PORT TIMING FAIL at {args.corner}: no port is timed")
         return 1
-    print(f"PORT TIMING PASS at {args.corner}: {timed} timed ports of both planes within {args.tolerance} ps")
+    largest = max(abs(difference) for group in groups.values() for difference, _ in group["differences"].values())
+    print(f"PORT TIMING PASS at {args.corner} with clk at {block_periods.get('clk', 0):g} ps: {timed} timed ports "
+          f"of both planes within {args.tolerance} ps (largest difference {largest:.2f} ps)")
     return 0
 
 

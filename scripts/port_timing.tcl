@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] grade_period.tcl]
 
 # SESSION
 
@@ -14,13 +15,15 @@ if {$corner eq "slow"} {
 }
 
 # CLOCKS AND PORT BUDGETS
-# Period and setup and hold uncertainty of each clock in ps. Outside delays of the
-# neighbours count from the clock edge at the block's clock pin: ports, clock,
-# budget in ps, direction, load in fF.
-set clock_table {
-  clk {841.7 25 8}
-  ring_clk {5000 25 8}
-}
+# Period and setup and hold uncertainty of each clock in ps, clk at the period of
+# the grade under check, which the block's constraints read as well. Outside
+# delays of the neighbours count from the clock edge at the block's clock pin:
+# ports, clock, budget in ps, direction, load in fF.
+set period [grade_period_ps port_timing.tcl]
+set clock_table [list \
+  clk [list $period 25 8] \
+  ring_clk {5000 25 8} \
+]
 set port_budgets {
   {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]} clk 320 input {}
   {s_axis_tready} clk 320 output 3
@@ -60,6 +63,7 @@ if {$design eq "block"} {
   set ::env(SIGNOFF_MODE) func
   set ::env(FBC_NO_DRIVERS) 1
   read_tree_constraints
+  check_grade_period port_timing.tcl $period
   set planes {block {}}
   foreach {patterns clock budget direction load} $port_budgets {
     set ports [budget_ports {} $patterns]
@@ -148,6 +152,10 @@ proc number {value} {
 }
 
 set out [open $::env(PORT_OUT) w]
+# Each side states the periods at which it was timed, which the comparison holds equal.
+foreach clock [dict keys $clock_table] {
+  puts $out "# period $clock [get_property [get_clocks $clock] period]"
+}
 puts $out "# design port direction clock setup_slack hold_slack late early"
 foreach {instance prefix} $planes {
   foreach {patterns clock budget direction load} $port_budgets {
