@@ -239,13 +239,21 @@ model-test:
 
 # WAKE ENABLE PATHS
 # The worst paths into the enables of the core's root gates at both corners,
-# from s_axis_tvalid and from any start, on the final layout.
-.PHONY: wake-paths
-wake-paths: $(PNR_DIR)/final.odb
-	@FLOW_IN=$(PNR_DIR)/final.odb WAKE_SPEF=$(PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
-	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/wake_paths.tcl > $(PNR_DIR)/wake_paths.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/wake_paths.log; exit 1; }
-	@grep '^wake:' $(PNR_DIR)/wake_paths.log
+# from s_axis_tvalid and from any start, on the final layout, at each grade's
+# period (wake-paths-grade: at GRADE's alone).
+WAKE_PATHS = wake_paths$(GRADE_SUFFIX)
+
+.PHONY: wake-paths wake-paths-grade
+wake-paths:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory wake-paths-grade GRADE=$$grade || exit 1; done
+
+wake-paths-grade: $(PNR_DIR)/final.odb
+	@FLOW_IN=$(PNR_DIR)/final.odb WAKE_SPEF=$(PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	  FLOW_REPORTS=$(PNR_DIR)/reports WAKE_REPORT=$(WAKE_PATHS).rpt \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/wake_paths.tcl > $(PNR_DIR)/$(WAKE_PATHS).log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/$(WAKE_PATHS).log; exit 1; }
+	@echo "wake paths of grade $(GRADE) at $(GRADE_PERIOD_PS) ps: $(PNR_DIR)/$(WAKE_PATHS).log"
+	@grep '^wake:' $(PNR_DIR)/$(WAKE_PATHS).log
 
 # PIN TABLE
 # The integration notes include the pin table of the final layout.

@@ -1,7 +1,12 @@
 source flow/load.tcl
+source scripts/grade_period.tcl
 
+# The grade's core period, which the constraints read from CLK_PERIOD_PS too.
+set period [grade_period_ps wake_paths.tcl]
 read_corner_stage
 read_tree_constraints
+check_grade_period wake_paths.tcl $period
+puts [format "wake: clk at %.1f ps" $period]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(WAKE_SPEF)
 }
@@ -17,7 +22,7 @@ foreach gate $gates {
   }
   lappend enables $pin
 }
-set report [report_file wake_paths.rpt]
+set report [report_file $::env(WAKE_REPORT)]
 report_checks -path_delay max -corner slow -from [get_ports s_axis_tvalid] -to $enables -digits 1 > $report
 report_checks -path_delay min -corner fast -to $enables -digits 1 >> $report
 foreach gate $gates pin $enables {
