@@ -76,7 +76,7 @@ $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test bench wake-bench bench-period-faults lockstep lockstep-fault place equiv early floorplan-check slvt-check test-checks
+test: model-test grade-designs bench wake-bench bench-period-faults lockstep lockstep-fault place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
@@ -91,6 +91,13 @@ equiv: $(PLACED_NETLIST)
 .PHONY: early
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+# Each grade's design file equals design.json but for the period of clk, which
+# is the grade's, and the grade's configuration names it and sets that period.
+.PHONY: grade-designs
+grade-designs:
+	@$(foreach grade,$(GRADES),python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN.$(grade)) \
+	  --period-ps $(GRADE_PERIOD_PS.$(grade)) --config signoff/$(grade).toml &&) true
 
 .PHONY: floorplan-check
 floorplan-check: $(PLACED_DEF)
@@ -112,7 +119,7 @@ SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
 IDLE_POWER_CASE ?= test-check-idle-power
 
 CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift scan-gates xcheck \
-  xcheck-awake clock-skew clock-unclocked
+  xcheck-awake clock-skew clock-unclocked grade-design
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
 test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
@@ -143,6 +150,17 @@ $(BROKEN_DIR)/no_awake_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
 
 $(BROKEN_DIR)/no_awake_reset_placed.v: $(PLACED_NETLIST) tests/break_inputs.py
 	$(BREAK) drop-reset $< $@ --register '^u_wake\.awake\$$'
+
+# The 1.25 GHz grade's design file with the last bench run dropped, as when
+# design.json gains a change that the copy misses.
+$(BROKEN_DIR)/design-1g25.json: design-1g25.json
+	@mkdir -p $(BROKEN_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"].pop(); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+test-check-grade-design: $(BROKEN_DIR)/design-1g25.json
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'differs from design.json beyond the clk period' -- \
+	  python3 scripts/check_grade_design.py design.json $< --period-ps $(GRADE_PERIOD_PS.fbc-1g25)
 
 test-check-floorplan-pin-edge: $(BROKEN_DIR)/pin_edge.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] on the east edge, planned west' -- \
