@@ -28,7 +28,14 @@ endmodule
 module xcheck_tb;
 
   // TIMING
-  localparam realtime CORE_PERIOD = 0.8417;
+  // The core period is the speed grade's, from +period_ns, and that of 1.188 GHz
+  // without it. It is set before any process starts.
+  function automatic realtime core_period_arg();
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) return period;
+    return 0.8417;
+  endfunction
+  realtime CORE_PERIOD = core_period_arg();
   localparam realtime RING_PERIOD = 5.0;
   localparam int CORE_RESET_CYCLES = 16;      // minimum lengths of rst_n and ring_rst_n
   localparam int RING_RESET_CYCLES = 4;
@@ -102,6 +109,7 @@ module xcheck_tb;
 
   initial begin
     clk = 1'b0;
+    $display("clk period %0.4f ns", CORE_PERIOD);
     forever #(CORE_PERIOD / 2) clk = ~clk;
   end
 
