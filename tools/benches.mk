@@ -5,8 +5,10 @@
 # simulator with the macros' models and the kit's cells, the checker must find
 # the wake unit and the count transfer (FBC_TB_SLEEP_UNITS), and the target
 # fails unless each run exits 0 and ends with BENCH PASS and the checker's
-# summary, which only this target asks for (FBC_TB_SLEEP_SUMMARY).
-WAKE_BENCH_DIR = build/wake_bench
+# summary, which only this target asks for (FBC_TB_SLEEP_SUMMARY). Like every
+# bench of the own checks, it runs clk at the period of GRADE's design file
+# (CORE_PERIOD_NS), in a folder of the grade's own.
+WAKE_BENCH_DIR = build/wake_bench$(GRADE_SUFFIX)
 WAKE_BENCH_RUNS ?= test=holdoff test=holdoff,seed=2 test=silence test=stall test=stall,seed=2 test=enable \
   test=ring test=resets test=settings
 WAKE_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_wake.sv tb/fbc_tb_gates.sv tb/fbc_tb_sleep.sv \
@@ -39,9 +41,10 @@ wake-bench: $(CELL_MODELS)
 # gating bench's tests and the sign-off bench's tests, each with the core sleep
 # checker (and the latter with the clock gate checker), on the synthesized and
 # the final netlist. A flat netlist has no wake unit, so the checker judges its
-# tvalid and quiet rules there and says so in each log.
-SLEEP_NETLISTS ?= $(SYNTH_NETLIST) build/pnr/final.v
-SLEEP_NETLIST_DIR = build/sleep_netlists
+# tvalid and quiet rules there and says so in each log. By default the
+# netlists are the layout grade's, and the runs take GRADE's period.
+SLEEP_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
+SLEEP_NETLIST_DIR = build/sleep_netlists$(GRADE_SUFFIX)
 SLEEP_NETLIST_JOBS ?= 4
 SLEEP_SIGNOFF_RUNS ?= test=workload test=stalls test=frame test=corner test=resets test=release test=ring \
   test=stalls,seed=2 test=ring,seed=2 test=raw_frames test=raw_mode test=raw_mode,seed=2

@@ -51,7 +51,7 @@ endef
 # already go unknown on an unknown clock edge.
 XCHECK_SEED ?= 1
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_DIR = $(CHECKS_DIR)/xcheck$(GRADE_SUFFIX)
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 xcheck: xcheck-rtl xcheck-netlist
@@ -62,14 +62,15 @@ xcheck-rtl: $(CELL_MODELS)
 	mkdir -p $(XCHECK_DIR)
 	$(call checked_run,$(XCHECK_DIR)/rtl.log,XCHECK PASS, \
 	  $(SIM) sim $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv -f $(CELL_LIBRARY) -DXCHECK_RTL \
-	  $(if $(NUM_ENGINES),-DXCHECK_ENGINES=$(NUM_ENGINES)) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_OPTIONS))
+	  $(if $(NUM_ENGINES),-DXCHECK_ENGINES=$(NUM_ENGINES)) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_OPTIONS) \
+	  +period_ns=$(CORE_PERIOD_NS))
 
 xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_DIR)
 	python3 scripts/wake_probes.py $(XCHECK_NETLIST) -o $(XCHECK_DIR)/wake_probes.svh
 	$(call checked_run,$(XCHECK_DIR)/netlist.log,XCHECK PASS, \
 	  $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv +incdir+$(XCHECK_DIR) \
-	  --top xcheck_tb -nospecify --seed $(XCHECK_SEED) $(SIM_OPTIONS))
+	  --top xcheck_tb -nospecify --seed $(XCHECK_SEED) $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS))
 
 # ENGINE COUNT RANGE
 # Lint and the synthesis front end must both take 5 to 7 engines and refuse 4
@@ -112,19 +113,30 @@ scan-shift: $(CELL_MODELS)
 # run of each window is the reference: every net that it knows throughout must
 # have the same record from every start state. The router reads the activity
 # with the routed layout and reports power, and the worst start state decides.
-POWER_NETLIST ?= $(or $(FINAL_NETLIST),build/pnr/final.v)
-POWER_DEF ?= build/pnr/final.def
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_DEF ?= $(PNR_DIR)/final.def
 POWER_SPEF ?=
-# Release 1.2 holds idle power to 5% of the sustained figure, and the sustained
-# figure to 1% above release 1.1's 21.779 mW (run 16).
+# Each grade's power is measured at its period: the bench runs clk at the
+# period of the grade's design file, and the power analysis reads the
+# constraints at the same period. Release 1.2 holds idle power to 5% of the
+# sustained figure at every grade, and the sustained figure at the fbc grade
+# (1.188 GHz) to 1% above release 1.1's 21.779 mW (run 16). Other grades have
+# no sustained bound.
 POWER_LIMIT_PCT ?= 5
-POWER_SUSTAINED_MAX_MW ?= 21.997
+POWER_SUSTAINED_MAX_MW.fbc = 21.997
+POWER_SUSTAINED_MAX_MW ?= $(POWER_SUSTAINED_MAX_MW.$(GRADE))
 POWER_SEEDS ?= 1 2 3
-POWER_DIR = $(CHECKS_DIR)/power
+POWER_DIR = $(CHECKS_DIR)/power$(GRADE_SUFFIX)
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# Every bench of the own checks runs clk at the period of GRADE's design file,
+# which equals design.json in all else (make grade-designs).
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(*(clock["period_ns"] for clock in \
+  json.load(open("$(GRADE_DESIGN)"))["clocks"] if clock["port"] == "clk"))')
+ifneq ($(words $(CORE_PERIOD_NS)),1)
+  $(error $(GRADE_DESIGN) gives no single clk period: '$(CORE_PERIOD_NS)')
+endif
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 POWER_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) \
   $(addprefix +incdir+,$(BENCH_INCLUDE)) --top $(BENCH_TOP) -nospecify --seed 1 $(SIM_OPTIONS) \
@@ -148,7 +160,8 @@ idle-power: $(CELL_MODELS)
 	  --window "$(POWER_RUN) $(POWER_START) $(POWER_RECORD)" \
 	  --reference "$(POWER_RUN) $(POWER_RECORD)" \
 	  --power "env POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY={activity} \
-	    POWER_SCOPE=$(BENCH_TOP)/dut $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/idle_power.tcl"
+	    POWER_SCOPE=$(BENCH_TOP)/dut CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/idle_power.tcl"
 
 # The check must refuse a window with unknown nets. Recorded files stand in
 # for the simulator here: a passing workload log, a clean sustained window and
@@ -195,7 +208,7 @@ test-check-idle-power-groups:
 # The design's own count is five, which the sign-off bench runs. The same
 # bench body runs here against the largest accepted count, since a sign-off
 # bench may not override a parameter.
-VARIANT_DIR = $(CHECKS_DIR)/engines7
+VARIANT_DIR = $(CHECKS_DIR)/engines7$(GRADE_SUFFIX)
 VARIANT_TESTS ?= workload stalls frame corner resets release ring
 VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_engines7.sv \
   --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
@@ -216,7 +229,8 @@ test-engines7: $(CELL_MODELS)
 # One register of the tree stage is moved onto the clock port's own net, or off every
 # net, and the report must refuse the copy.
 CLOCK_CASE_STAGE = $(PNR_DIR)/9_cts.odb
-CLOCK_CASE_RUN = FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(BROKEN_DIR) $(PNR) -no_init -exit -threads $(CHECK_THREADS)
+CLOCK_CASE_RUN = FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_REPORTS=$(BROKEN_DIR) \
+  $(PNR) -no_init -exit -threads $(CHECK_THREADS)
 
 $(BROKEN_DIR)/clock_skew.odb: CLOCK_BREAK = BREAK_REGISTER='u_output.m_axis_tvalid$$*' BREAK_CLOCK=clk
 $(BROKEN_DIR)/clock_unclocked.odb: CLOCK_BREAK = BREAK_REGISTER='u_ring.control_enable$$*' BREAK_CLOCK=
@@ -240,7 +254,7 @@ test-check-clock-unclocked: $(BROKEN_DIR)/clock_unclocked.odb
 # the bench's clock gate checker must fail every one of these runs. The row
 # buffer and assembly gates are left out: their enable port is the design's
 # own pixel_valid or result_valid net, which a force on the port also holds.
-GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault
+GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault$(GRADE_SUFFIX)
 GATE_FAULTS ?= g_engine[1].u_gate u_dpcm_gate u_packer_gate u_raw_store.u_sram.u_gate u_candidates.u_sram.u_gate
 GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_gate_check.sv \
   --top fbc_tb_gate_check --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
