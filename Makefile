@@ -41,7 +41,7 @@ ifeq ($(and $(GRADE_PERIOD_PS),$(GRADE_DESIGN)),)
   $(error GRADE=$(GRADE) is none of the grades: $(GRADES))
 endif
 
-SIGNOFF_CONFIG := signoff/fbc.toml
+SIGNOFF_CONFIG = $(GRADE_CONFIG)
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -80,7 +80,7 @@ test: model-test grade-designs bench wake-bench bench-period-faults lockstep loc
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench$(GRADE_SUFFIX)
 
 # The last netlist of the flow has stitched chains, so its scan outputs are
 # left out of the comparison.
@@ -90,7 +90,7 @@ equiv: $(PLACED_NETLIST)
 
 .PHONY: early
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early$(GRADE_SUFFIX)
 
 # Each grade's design file equals design.json but for the period of clk, which
 # is the grade's, and the grade's configuration names it and sets that period.
@@ -214,39 +214,42 @@ equiv-synth: $(SYNTH_NETLIST)
 
 .PHONY: early-synth
 early-synth: $(SYNTH_NETLIST)
-	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early-synth
+	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early-synth$(GRADE_SUFFIX)
 
 # SIGN-OFF
 # Every check of the sign-off command, from the routed layout, then the
 # checks that the command does not make. The views are written first, so that
 # sign-off compares the committed ones with this layout's.
 FINAL_DEF ?= $(PNR_DIR)/final.def
-FINAL_GDS ?= $(PNR_DIR)/final.gds
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/fbc
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(GRADE)
 	$(MAKE) own-checks
 
 # The release bars on the same build, in a folder of its own.
 .PHONY: release
 release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release$(GRADE_SUFFIX)
 
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
-# netlist, the four-state reset check, the engine-count range, the
-# seven-engine bench, the core sleep checker on both netlists, the idle power
-# ratio and the committed views.
+# netlist, the engine-count range, and for each grade at its period the
+# four-state reset check, the seven-engine bench, the core sleep checker on
+# both netlists, the idle power ratio and the committed views.
 .PHONY: own-checks
 own-checks: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
 	$(MAKE) layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) xcheck test-elab test-engines7
-	$(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"
-	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef
+	$(MAKE) test-elab
+	@for grade in $(GRADES); do \
+	  echo "own-checks: grade $$grade"; \
+	  $(MAKE) xcheck test-engines7 GRADE=$$grade || exit 1; \
+	  $(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)" GRADE=$$grade || exit 1; \
+	  $(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef GRADE=$$grade || exit 1; \
+	done
 	$(MAKE) views-check
 
 # MODEL
@@ -370,10 +373,18 @@ views-soc-top:
 
 # HAND-OFF POWER FIGURES
 # The idle power check on the final layout and its parasitics, then its
-# tables for the run record. The tables are printed whatever the verdict.
-.PHONY: power-figures
+# tables for the run record, for each grade in GRADES at its period
+# (power-figures-grade: GRADE alone). The tables are printed whatever the
+# verdict, and the target fails if any grade fails.
+.PHONY: power-figures power-figures-grade
 power-figures:
-	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef CHECK_THREADS=4; status=$$?; \
+	@status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory power-figures-grade GRADE=$$grade || status=1; done; \
+	exit $$status
+
+power-figures-grade:
+	@echo "power figures of grade $(GRADE) at $(GRADE_PERIOD_PS) ps, clk of $(GRADE_DESIGN) at $(CORE_PERIOD_NS) ns"
+	$(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef CHECK_THREADS=4 GRADE=$(GRADE); status=$$?; \
 	  cat $(POWER_DIR)/figures.rst && exit $$status
 
 # README PICTURE

@@ -345,14 +345,17 @@ def main():
     write_figures(figures, windows, power, breakdown, args.seeds, worst, args.limit)
     print(f'figures: {figures}')
     verdict = 'PASS' if ratios[worst] <= args.limit else 'FAIL'
+    highest = max(args.seeds, key=lambda seed: cell_power(power[seed]['busy']))
+    sustained = cell_power(power[highest]['busy']) * 1e3
     if args.sustained_max is not None:
-        highest = max(args.seeds, key=lambda seed: cell_power(power[seed]['busy']))
-        sustained = cell_power(power[highest]['busy']) * 1e3
         bound = 'PASS' if sustained <= args.sustained_max else 'FAIL'
         print(f'SUSTAINED POWER {bound}: {sustained:.3f} mW at start state {highest}, the highest of '
               f'{len(args.seeds)}, bound {args.sustained_max:g} mW')
         if bound == 'FAIL':
             verdict = 'FAIL'
+    else:
+        print(f'SUSTAINED POWER: {sustained:.3f} mW at start state {highest}, the highest of '
+              f'{len(args.seeds)}, no bound')
     print(f'IDLE POWER {verdict}: {ratios[worst]:.1f}% of the sustained figure at start state {worst}, '
           f'the worst of {len(args.seeds)}, limit {args.limit:g}%')
     sys.exit(0 if verdict == 'PASS' else 1)

@@ -25,8 +25,14 @@ if {[info exists ::env(POWER_DEF)] && $::env(POWER_DEF) ne ""} {
   set placed 0
 }
 
+# The clock tree's power follows the period of clk, which must be the grade's
+# at which the bench ran.
+source scripts/grade_period.tcl
+set period [grade_period_ps idle_power.tcl]
 set ::env(SIGNOFF_MODE) func
 read_sdc constraints/fbc.sdc
+check_grade_period idle_power.tcl $period
+puts "idle_power.tcl: clk at $period ps"
 
 # PARASITICS
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
