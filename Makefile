@@ -236,7 +236,8 @@ release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 # clock skew and insertion delay, scan shift through every chain on the final
 # netlist, the engine-count range, and for each grade at its period the
 # four-state reset check, the seven-engine bench, the core sleep checker on
-# both netlists, the idle power ratio and the committed views.
+# both netlists, the idle power ratio and the committed views. Each grade's
+# checks all run, and the target fails at the end, naming those that failed.
 .PHONY: own-checks
 own-checks: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
@@ -244,13 +245,18 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) test-elab
-	@for grade in $(GRADES); do \
+	@failed=; \
+	for grade in $(GRADES); do \
 	  echo "own-checks: grade $$grade"; \
-	  $(MAKE) xcheck test-engines7 GRADE=$$grade || exit 1; \
-	  $(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)" GRADE=$$grade || exit 1; \
-	  $(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef GRADE=$$grade || exit 1; \
-	done
-	$(MAKE) views-check
+	  $(MAKE) xcheck GRADE=$$grade || failed="$$failed xcheck@$$grade"; \
+	  $(MAKE) test-engines7 GRADE=$$grade || failed="$$failed test-engines7@$$grade"; \
+	  $(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)" GRADE=$$grade \
+	    || failed="$$failed sleep-netlists@$$grade"; \
+	  $(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef GRADE=$$grade || failed="$$failed idle-power@$$grade"; \
+	  $(MAKE) views-check-grade GRADE=$$grade || failed="$$failed views-check@$$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: every grade passed ($(GRADES))"
 
 # MODEL
 
