@@ -26,8 +26,10 @@ GRADE_BUILD_DIR = $(if $(filter fbc,$(LAYOUT_GRADE)),build,build/$(LAYOUT_GRADE)
 # The steps after layout that time or simulate at the core period (views'
 # constraints, views check, wake paths, power, benches, sign-off) run at the
 # period of GRADE, by default the layout's grade, with the grade's design file
-# and sign-off configuration. Targets that cover every grade run them once for
-# each grade in GRADES, and GRADES=... on the command line narrows them. The
+# and sign-off configuration. Targets that check every grade run them once for
+# each grade in CHECK_GRADES, all of GRADES unless narrowed on the command line
+# (CHECK_GRADES=fbc). make views always writes every grade's views, since
+# sign-off compares all committed ones. The
 # outputs of the fbc grade keep their places; another grade's have its name as
 # a suffix (GRADE_SUFFIX), such as build/views_check-fbc-1g25.
 GRADE_DESIGN.fbc = design.json
@@ -37,6 +39,7 @@ GRADE_PERIOD_PS = $(GRADE_PERIOD_PS.$(GRADE))
 GRADE_DESIGN = $(GRADE_DESIGN.$(GRADE))
 GRADE_CONFIG = signoff/$(GRADE).toml
 GRADE_SUFFIX = $(if $(filter fbc,$(GRADE)),,-$(GRADE))
+CHECK_GRADES ?= $(GRADES)
 ifeq ($(and $(GRADE_PERIOD_PS),$(GRADE_DESIGN)),)
   $(error GRADE=$(GRADE) is none of the grades: $(GRADES))
 endif
@@ -246,7 +249,7 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) test-elab
 	@failed=; \
-	for grade in $(GRADES); do \
+	for grade in $(CHECK_GRADES); do \
 	  echo "own-checks: grade $$grade"; \
 	  $(MAKE) xcheck GRADE=$$grade || failed="$$failed xcheck@$$grade"; \
 	  $(MAKE) test-engines7 GRADE=$$grade || failed="$$failed test-engines7@$$grade"; \
@@ -256,7 +259,7 @@ own-checks: $(FINAL_DEF)
 	  $(MAKE) views-check-grade GRADE=$$grade || failed="$$failed views-check@$$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: every grade passed ($(GRADES))"
+	echo "own-checks: every grade passed ($(CHECK_GRADES))"
 
 # MODEL
 
@@ -272,7 +275,7 @@ WAKE_PATHS = wake_paths$(GRADE_SUFFIX)
 
 .PHONY: wake-paths wake-paths-grade
 wake-paths:
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory wake-paths-grade GRADE=$$grade || exit 1; done
+	@for grade in $(CHECK_GRADES); do $(MAKE) --no-print-directory wake-paths-grade GRADE=$$grade || exit 1; done
 
 wake-paths-grade: $(PNR_DIR)/final.odb
 	@FLOW_IN=$(PNR_DIR)/final.odb WAKE_SPEF=$(PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
@@ -336,8 +339,8 @@ views-commit: views
 # models in an SoC top with two planes against the block's flat timing on its
 # final parasitics, one corner a session. Both sides are timed at one grade's
 # period, the block reading its constraints and the top its clock table at
-# CLK_PERIOD_PS: make views-check checks each grade in GRADES in a folder of
-# its own, views-check-grade only GRADE.
+# CLK_PERIOD_PS: make views-check checks each grade in CHECK_GRADES in a
+# folder of its own, views-check-grade only GRADE.
 CHECKED_VIEW_DIR ?= $(COMMITTED_VIEW_DIR)
 VIEW_CHECK_DIR ?= build/views_check
 VIEW_CHECK_GRADE_DIR = $(VIEW_CHECK_DIR)$(GRADE_SUFFIX)
@@ -346,7 +349,7 @@ VIEW_TOLERANCE = 2.0
 
 .PHONY: views-check views-check-grade
 views-check:
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory views-check-grade GRADE=$$grade || exit 1; done
+	@for grade in $(CHECK_GRADES); do $(MAKE) --no-print-directory views-check-grade GRADE=$$grade || exit 1; done
 
 views-check-grade: $(VIEW_PNR_DIR)/final.odb
 	@echo "views check of grade $(GRADE) at $(GRADE_PERIOD_PS) ps in $(VIEW_CHECK_GRADE_DIR)"
@@ -379,13 +382,13 @@ views-soc-top:
 
 # HAND-OFF POWER FIGURES
 # The idle power check on the final layout and its parasitics, then its
-# tables for the run record, for each grade in GRADES at its period
+# tables for the run record, for each grade in CHECK_GRADES at its period
 # (power-figures-grade: GRADE alone). The tables are printed whatever the
 # verdict, and the target fails if any grade fails.
 .PHONY: power-figures power-figures-grade
 power-figures:
 	@status=0; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory power-figures-grade GRADE=$$grade || status=1; done; \
+	for grade in $(CHECK_GRADES); do $(MAKE) --no-print-directory power-figures-grade GRADE=$$grade || status=1; done; \
 	exit $$status
 
 power-figures-grade:
