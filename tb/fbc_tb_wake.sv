@@ -193,6 +193,21 @@ module fbc_tb_wake;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // Greatest common divisor of a half clk period and ring_clk's half period, in ps.
+  function automatic longint half_periods_gcd(input longint half_ps);
+    longint a;
+    longint b;
+    longint rest;
+    a = half_ps;
+    b = longint'(RING_PERIOD * 500.0);
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
   // The simulator puts each half period of clk on the 1 ps grid, h = round(500 * period) ps, and
   // each quarter period, q = round(250 * period) ps. Modulo ring_clk's half period, 2500 ps, every
   // clk edge falls on a multiple of g = gcd(h, 2500), and the bench's events placed a quarter clk
@@ -211,8 +226,6 @@ module fbc_tb_wake;
     longint quarter_ps;
     longint ring_quarter_ps;
     longint a;
-    longint b;
-    longint rest;
     longint modulus;
     longint base;
     longint start_ps;
@@ -226,13 +239,7 @@ module fbc_tb_wake;
     half_ps = longint'(period * 500.0);
     quarter_ps = longint'(period * 250.0);
     ring_quarter_ps = longint'(RING_PERIOD * 250.0);
-    a = half_ps;
-    b = longint'(RING_PERIOD * 500.0);
-    while (b != 0) begin
-      rest = a % b;
-      a = b;
-      b = rest;
-    end
+    a = half_periods_gcd(half_ps);
     // modulo g the clk edges sit at 0; modulo 2, where g = 1, the rising ones sit at h
     modulus = a > 1 ? a : 2;
     base = a > 1 ? 0 : half_ps % 2;
@@ -289,17 +296,7 @@ module fbc_tb_wake;
   endfunction
 
   function automatic bit every_edge_apart();
-    longint a;
-    longint b;
-    longint rest;
-    a = clk_half_ps;
-    b = longint'(RING_PERIOD * 500.0);
-    while (b != 0) begin
-      rest = a % b;
-      a = b;
-      b = rest;
-    end
-    return a > 1;
+    return half_periods_gcd(clk_half_ps) > 1;
   endfunction
 
   task automatic clock_edges_meet(input longint at_ps);
