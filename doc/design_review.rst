@@ -208,3 +208,43 @@ A reading of release 1.2's clean sign-off (run 19) as a hand-off found one gap i
      - high
      - A core sleep checker (``tb/fbc_tb_sleep.sv``) holds the three core gates and the count snapshot's gate to the Power section's rules through probes on the gate cells, the wake unit and the count transfer: the gates run after every cycle with ``s_axis_tvalid``; with the ports and the work-gated clocks quiet for 64 cycles they stop; where the units are kept, they run exactly when the hold-off rule says, from the wake unit's term inputs, and the snapshot gate exactly at a close or a ring reset. A run that never judged a quiet cycle fails.
      - The checker is bound into both extra benches of sign-off (the clock gating bench and the clock gate checker's bench, which runs the sign-off bench's tests) and into ``make wake-bench``. The planted faults ``store_term_stuck``, ``count_term_stuck``, ``input_gate_open``, ``decide_gate_open``, ``output_gate_open`` and ``snapshot_gate_open`` (``tests/faults/sleep``) are each caught by it in the ``faults`` check. ``make sleep-netlists`` runs it on both netlists. Run 20.
+
+Findings on the release 1.3 plan
+================================
+
+The 1.25 GHz speed grade of release 1.3 was reviewed before the work, from the requirements, the plan, both locked limits files and the 1.2 design as built. The crossings' bounds, the ``s_axis_tvalid`` path to the core gates, port skew, IR drop and the timing models' arcs were found sound at 800 ps. Five findings concern the period, the benches, the power bound and the floorplan. Run 21 answers V3 in full and V1 and V2 in part; V4 and V5 are answered at closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Only the configuration's ``func`` mode would set the 800 ps period. Synthesis, every layout stage and the wake path report would read the constraints' default, the views, port timing and idle power scripts would time ``func`` without it, and the views check's clock table held 841.7 ps. The layout would never close at 800 ps, one ``func`` SDC would be handed off, and the views check would compare the models 41.7 ps from flat timing.
+     - high
+     - The constraints take the period from ``CLK_PERIOD_PS``. Synthesis and layout close at the period of ``LAYOUT_GRADE`` in a build folder of its own. The views (a ``func`` SDC for each grade), the views check, the wake path report and the power runs are made once per grade, and each script stops without a period or where the constraints' ``clk`` differs from it. Both record rows are renewed on the final build.
+     - Run 21: the trial layout at 800 ps from the period variable; at the default grade a byte-identical rebuild of release 1.2; the views check passing for both grades on it, and failing where the two sides are timed at different periods. Both record rows on a clean build remain for closure.
+   * - V2
+     - ``fbc-1g25`` naming ``design.json`` would run every bench, gate-level and power run at 841.7 ps, and the own targets took the period from the same file. Its power and idle figures would come from 1.188 GHz activity, and the 6.25 to 1 ratio of ``clk`` to ``ring_clk`` would never run.
+     - high
+     - ``fbc-1g25`` names ``design-1g25.json``, whose ``clk`` is 0.800 ns, held equal to ``design.json`` otherwise by ``make grade-designs``. The own bench and power targets run once per grade at its period.
+     - Run 21: ``fbc-1g25``'s design, bench and coverage checks pass at 0.800 ns, and so do the design bench, the clock gating bench and the clock gate checker's bench with the core sleep checker at RTL, and the four-state check, the seven-engine bench and the core sleep checker's 42 runs on release 1.2's netlists. Power and idle at both grades on release 1.2's layout and on the trial. On the final netlists at closure.
+   * - V3
+     - The design bench held ``ring_rst_n`` for 24 ``clk`` cycles, 19.2 ns at 0.8 ns and below the four ``ring_clk`` cycles of the specification. Its release sweeps ran 6 phases where a 5 ns period holds 6.25 ``clk`` cycles, and the benches placed the two clocks' edges apart only at the default period, so at 0.8 ns they met every 20 ns.
+     - high
+     - The benches derive these counts and the ``ring_clk`` offset from the period, with the stimulus at 841.7 ps unchanged. The whole testbench is locked after this change, before closure.
+     - Run 21: the 33 runs of the three benches equal at 841.7 ps before and after but for two added summary lines; all pass at 0.800 ns. The ring reset length check and the clock edge checks fail at 0.8 ns with the old count or offset (``make bench-period-faults``).
+   * - V4
+     - The plan allowed 22.27 mW of sustained standard-cell power at 1.188 GHz, where the own check holds 21.997 mW (1.1 plus 1%), so a layout of 22.1 mW met the plan and failed the own checks.
+     - medium
+     - At 1.188 GHz the sustained power keeps the bound of 21.997 mW, measured with the bench and the constraints both at 841.7 ps. Idle stays at most 5% of sustained at both grades.
+     - ``make power-figures`` at both grades on the final layout, at closure. Run 21 measured the trial at 21.753 mW at 1.188 GHz.
+   * - V5
+     - The west band and the north half of the third column keep engines out, so that each engine keeps at least 70% of its registers in its own column. With them open, one engine kept 47% and another 69%. Moving engine registers there to shorten crossings would fail the same rule.
+     - medium
+     - The engines keep their keep-outs. Those areas can take logic outside the engines, such as the input stage and the DPCM coder, through regions of their own.
+     - The floorplan check's engine shares on the trial placement (98, 96, 95, 85 and 73%) and on the final layout at closure.

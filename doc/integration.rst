@@ -37,7 +37,7 @@ Views
    * - ``fbc_func.sdc``, ``fbc_shift.sdc``
      - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival
    * - ``fbc-1g25_func.sdc``
-     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades
+     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades. The grade is in work for release 1.3, and release 1.2's layout does not meet it (run 21), so these constraints are not for hand-off yet.
 
 Figures that rest on the SRAM views are estimates, because the kit ships only a typical Liberty view for both macros, which the block times with a 10% derate.
 

@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Main holds release 1.2. Releases 1.0 and 1.1 are built from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy: ``make release-1.0`` and ``make release-1.1`` export that commit under ``build/releases/8cf6fec`` and run its own targets there (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1). The export is no git checkout and has no locked files beside it, so its lock check has nothing to compare and is not applicable. ``make releases`` runs both, 1.0 first, since 1.1 is an ECO on the 1.0 database. Release 1.1 also needs ``patch``.
+Main holds release 1.2, and a 1.25 GHz speed grade, release 1.3, is in work. Release 1.2 is also built from its release commit c695b2d by ``make release-1.2``, which exports that commit under ``build/releases/c695b2d`` and runs its ``make signoff`` and ``make release`` there. Releases 1.0 and 1.1 are built from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy: ``make release-1.0`` and ``make release-1.1`` export that commit under ``build/releases/8cf6fec`` and run its own targets there (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1). The export is no git checkout and has no locked files beside it, so its lock check has nothing to compare and is not applicable. ``make releases`` runs all three, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Release 1.1 also needs ``patch``.
 
 Release 1.0
 ===========

@@ -167,4 +167,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0 judged
      - 21,959
 
-The records of runs 01 to 05 and 07 to 20 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 19 for release 1.2 (name ``fbc``), which run 20 held 21 of 21 on a byte-identical layout, and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
+   * - 21
+     - trial of the whole flow at 800 ps on the 1.2 floorplan (release 1.3, first step)
+     - final; sign-off's slack, clocks and electrical pass under ``fbc-1g25``
+     - +17.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 21,959
+
+The records of runs 01 to 05 and 07 to 21 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 19 for release 1.2 (name ``fbc``), which run 20 held 21 of 21 on a byte-identical layout, and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 21's trial layout is not signed off, and main still builds run 20's layout. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
