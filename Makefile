@@ -10,22 +10,18 @@ UNIT_ENGINES := 5 6 7
 
 # SPEED GRADES
 # Each grade signs off under a configuration of its own, at its core period in
-# ps. Synthesis and every layout stage close at the period of LAYOUT_GRADE, in
-# a build folder of that grade's own. Release 1.2's grade keeps build/synth and
-# build/pnr.
+# ps. Both sign off one layout: synthesis and every layout stage close at the
+# period of the fastest grade, LAYOUT_GRADE, in build/.
 GRADES = fbc fbc-1g25
 GRADE_PERIOD_PS.fbc = 841.7
 GRADE_PERIOD_PS.fbc-1g25 = 800.0
-LAYOUT_GRADE ?= fbc
+LAYOUT_GRADE = fbc-1g25
 LAYOUT_PERIOD_PS = $(GRADE_PERIOD_PS.$(LAYOUT_GRADE))
-ifeq ($(LAYOUT_PERIOD_PS),)
-  $(error LAYOUT_GRADE=$(LAYOUT_GRADE) is none of the grades: $(GRADES))
-endif
-GRADE_BUILD_DIR = $(if $(filter fbc,$(LAYOUT_GRADE)),build,build/$(LAYOUT_GRADE))
+GRADE_BUILD_DIR = build
 
 # The steps after layout that time or simulate at the core period (views'
 # constraints, views check, wake paths, power, benches, sign-off) run at the
-# period of GRADE, by default the layout's grade, with the grade's design file
+# period of GRADE, by default fbc, with the grade's design file
 # and sign-off configuration. Targets that check every grade run them once for
 # each grade in CHECK_GRADES, all of GRADES unless narrowed on the command line
 # (CHECK_GRADES=fbc). make views always writes every grade's views, since
@@ -34,7 +30,7 @@ GRADE_BUILD_DIR = $(if $(filter fbc,$(LAYOUT_GRADE)),build,build/$(LAYOUT_GRADE)
 # a suffix (GRADE_SUFFIX), such as build/views_check-fbc-1g25.
 GRADE_DESIGN.fbc = design.json
 GRADE_DESIGN.fbc-1g25 = design-1g25.json
-GRADE ?= $(LAYOUT_GRADE)
+GRADE ?= fbc
 GRADE_PERIOD_PS = $(GRADE_PERIOD_PS.$(GRADE))
 GRADE_DESIGN = $(GRADE_DESIGN.$(GRADE))
 GRADE_CONFIG = signoff/$(GRADE).toml
@@ -220,20 +216,36 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early-synth$(GRADE_SUFFIX)
 
 # SIGN-OFF
-# Every check of the sign-off command, from the routed layout, then the
-# checks that the command does not make. The views are written first, so that
-# sign-off compares the committed ones with this layout's.
+# Every check of the sign-off command, from the routed layout, under each
+# grade's configuration in CHECK_GRADES, then the checks that the command does
+# not make. The views are written first, so that sign-off compares the
+# committed ones with this layout's. Every grade runs, and the target fails at
+# the end, naming the grades whose sign-off failed.
 FINAL_DEF ?= $(PNR_DIR)/final.def
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(GRADE)
-	$(MAKE) own-checks
+	@failed=; \
+	for grade in $(CHECK_GRADES); do \
+	  echo "signoff: grade $$grade"; \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$grade.toml --out $(SIGNOFF_DIR)/$$grade \
+	    || failed="$$failed $$grade"; \
+	done; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: every grade passed ($(CHECK_GRADES)) and the own checks passed"
 
-# The release bars on the same build, in a folder of its own.
+# The release bars on the same build, for each grade in a folder of its own.
 .PHONY: release
 release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release$(GRADE_SUFFIX)
+	@failed=; \
+	for grade in $(CHECK_GRADES); do \
+	  echo "release: grade $$grade"; \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/$$grade.toml --release --out $(SIGNOFF_DIR)/release-$$grade \
+	    || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL:$$failed"; exit 1; fi; \
+	echo "release: every grade passed ($(CHECK_GRADES))"
 
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
@@ -403,12 +415,11 @@ readme-picture: $(FINAL_PICTURE)
 	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:doc/images/layout.png
 
 # LAYOUT TIMING
-# Sign-off's timing checks on the layout grade's own build, under that grade's
-# configuration, as used for a trial layout.
+# Sign-off's timing checks on the layout, under GRADE's configuration, while
+# working on closure.
 .PHONY: layout-timing
 layout-timing: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(LAYOUT_GRADE).toml -D build=$(GRADE_BUILD_DIR) \
-	  --only slack,clocks,electrical --out $(SIGNOFF_DIR)/timing-$(LAYOUT_GRADE)
+	signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG) --only slack,clocks,electrical --out $(SIGNOFF_DIR)/timing$(GRADE_SUFFIX)
 
 # ENDPOINT CLASSES
 # The worst setup endpoints of a stage at the slow corner and the layout

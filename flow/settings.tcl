@@ -34,6 +34,36 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 
+# CLOSURE
+# No stage reads this section: it gives the reasons for the settings that the
+# closing layout at 800.0 ps (the fastest grade's period) keeps, from the trial
+# layout's reports (flow timing by stage, sign-off's slack, the endpoint
+# classes), which this layout repeats byte for byte.
+# - repair(setup_margin) 5 ps: the flow's final setup (+15.1 ps at SS) read
+#   2.5 ps below sign-off's (+17.6 ps), so the flow is the stricter of the two
+#   and a margin of 5 ps covers the gap with room.
+# - repair(hold_margin) 10 ps: the flow's final hold at FF (+9.7 ps) read
+#   0.6 ps above sign-off's (+9.1 ps); 10 ps keeps sign-off above its 8 ps of
+#   hold uncertainty with that gap and the flat-timing allowance below.
+# - eco margins 2 and 5 ps: the scripted ECO stage on the routed database
+#   repairs what still misses on extracted wires; at 800 ps it found nothing
+#   over those margins.
+# - SLVT: not restricted to cones. Synthesis and the repair choose each cell's
+#   threshold by slack, so SLVT lands on the engines' distance, argmin and
+#   divider cones and on the packer's a_data to b_data cone; the share is
+#   9.9% of cell area, against a cap of 25%.
+# - place(density) 0.65: kept; every engine keeps 70% or more of its
+#   registers in its column (98, 96, 95, 85 and 73%). Engine 4 spills 27% of
+#   its named cells into the east band (sum, count and the divider's partial
+#   registers, drawn toward the stores and the decision); its own half column
+#   is no denser than the others (59 to 61%), so density is not the cause.
+# - Regions: none. The candidate store's read data into u_packer.b_data is
+#   sign-off's worst path (+17.6 ps at 800 ps); a region for those registers at
+#   the store's pin edge was planned but not tried.
+# - Route adjustments: kept; global routing ends with no overflow.
+# - Clock tree: kept; the spread is 19.4 ps against the 30 ps limit, and no
+#   useful skew is used.
+
 # FLOORPLAN
 
 # Core area = (cell area x (1 + scan) + macro area) / utilization, at width = 1.6 x height.

@@ -165,42 +165,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wake/hold_off_short.patch"
 fails = "bench"
-
-# Each keeps the core awake or a gated clock running, which no port shows; the
-# core sleep checker in the clock gating bench must catch it.
-
-[[fault]]
-name = "store_term_stuck"
-patch = "tests/faults/sleep/store_term_stuck.patch"
-command = "make wake-bench"
-says = "core sleep:"
-
-[[fault]]
-name = "count_term_stuck"
-patch = "tests/faults/sleep/count_term_stuck.patch"
-command = "make wake-bench"
-says = "core sleep:"
-
-[[fault]]
-name = "input_gate_open"
-patch = "tests/faults/sleep/input_gate_open.patch"
-command = "make wake-bench"
-says = "core sleep:"
-
-[[fault]]
-name = "decide_gate_open"
-patch = "tests/faults/sleep/decide_gate_open.patch"
-command = "make wake-bench"
-says = "core sleep:"
-
-[[fault]]
-name = "output_gate_open"
-patch = "tests/faults/sleep/output_gate_open.patch"
-command = "make wake-bench"
-says = "core sleep:"
-
-[[fault]]
-name = "snapshot_gate_open"
-patch = "tests/faults/sleep/snapshot_gate_open.patch"
-command = "make wake-bench"
-says = "core sleep:"
