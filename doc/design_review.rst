@@ -212,7 +212,7 @@ A reading of release 1.2's clean sign-off (run 19) as a hand-off found one gap i
 Findings on the release 1.3 plan
 ================================
 
-The 1.25 GHz speed grade of release 1.3 was reviewed before the work, from the requirements, the plan, both locked limits files and the 1.2 design as built. The crossings' bounds, the ``s_axis_tvalid`` path to the core gates, port skew, IR drop and the timing models' arcs were found sound at 800 ps. Five findings concern the period, the benches, the power bound and the floorplan. Run 21 answers V3 in full and V1 and V2 in part; V4 and V5 are answered at closure.
+The 1.25 GHz speed grade of release 1.3 was reviewed before the work, from the requirements, the plan, both locked limits files and the 1.2 design as built. The crossings' bounds, the ``s_axis_tvalid`` path to the core gates, port skew, IR drop and the timing models' arcs were found sound at 800 ps. Five findings concern the period, the benches, the power bound and the floorplan. Run 21 answers V3 in full and V1 and V2 in part; run 22 answers V4 and V5 on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +242,9 @@ The 1.25 GHz speed grade of release 1.3 was reviewed before the work, from the r
      - The plan allowed 22.27 mW of sustained standard-cell power at 1.188 GHz, where the own check holds 21.997 mW (1.1 plus 1%), so a layout of 22.1 mW met the plan and failed the own checks.
      - medium
      - At 1.188 GHz the sustained power keeps the bound of 21.997 mW, measured with the bench and the constraints both at 841.7 ps. Idle stays at most 5% of sustained at both grades.
-     - ``make power-figures`` at both grades on the final layout, at closure. Run 21 measured the trial at 21.753 mW at 1.188 GHz.
+     - Run 22: the own checks' idle power check at both grades on the final layout, sustained 21.753 mW at 1.188 GHz against the bound of 21.997 mW, idle 2.2% of sustained at both grades (22.887 mW sustained at 1.25 GHz). Run 21 measured the same layout (the trial) at 21.753 mW.
    * - V5
      - The west band and the north half of the third column keep engines out, so that each engine keeps at least 70% of its registers in its own column. With them open, one engine kept 47% and another 69%. Moving engine registers there to shorten crossings would fail the same rule.
      - medium
      - The engines keep their keep-outs. Those areas can take logic outside the engines, such as the input stage and the DPCM coder, through regions of their own.
-     - The floorplan check's engine shares on the trial placement (98, 96, 95, 85 and 73%) and on the final layout at closure.
+     - Run 22: the keep-outs are unchanged, and the floorplan check passes on the final layout with engine shares of 98, 96, 95, 85 and 73%. Engine 4's 27% outside its column lies in the east band beside it (accumulators and divider), none in the kept-out north half (``scripts/engine_spill.py``).

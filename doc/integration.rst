@@ -37,7 +37,7 @@ Views
    * - ``fbc_func.sdc``, ``fbc_shift.sdc``
      - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival
    * - ``fbc-1g25_func.sdc``
-     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades. The grade is in work for release 1.3, and release 1.2's layout does not meet it (run 21), so these constraints are not for hand-off yet.
+     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades. Release 1.3's one layout signs off at both grades (run 22): an SoC that runs the macro at 1.25 GHz uses ``fbc-1g25_func.sdc``, one at 1.188 GHz ``fbc_func.sdc``, with the same LEF, Liberty and shift SDC.
 
 Figures that rest on the SRAM views are estimates, because the kit ships only a typical Liberty view for both macros, which the block times with a 10% derate.
 
@@ -183,3 +183,48 @@ Estimates and gaps
 - The SRAMs have no layout in the kit and stay empty cells in the GDS, to be replaced by the SoC's memories. LVS traces the metal to their LEF pins.
 - The two-instance check (run 09) used the timing models and the LEF only. No SoC clock tree was built, so the clock windows above are a requirement on that tree.
 - The block holds seven SRAM macros (five engine regfiles and two stores), because five engines are the count nearest the cell estimate (run 01). The plan's eight assumed six engines.
+
+Release 1.3
+===========
+
+Release 1.3 is one layout at 800.0 ps, signed off at two speed grades (run 22). The LEF is 1.0's, byte for byte; the pins, outline and supply straps are unchanged. The timing models (``fbc_slow.lib``, ``fbc_fast.lib``) and the ``shift`` SDC serve both grades. The ``func`` SDC names the grade's period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``fbc``, 1.188 GHz
+     - ``fbc-1g25``, 1.25 GHz
+   * - ``func`` constraints
+     - ``views/fbc_func.sdc`` (841.7 ps)
+     - ``views/fbc-1g25_func.sdc`` (800.0 ps)
+   * - Setup slack at SS, sign-off
+     - +59.3 ps
+     - +17.6 ps
+   * - Hold slack at FF / SS, sign-off
+     - +9.1 / +25.8 ps
+     - +9.1 / +25.8 ps
+   * - ``clk`` insertion delay, mean at the registers
+     - 192.3 ps SS, 143.4 ps TT, 115.9 ps FF
+     - the same
+   * - ``ring_clk`` insertion delay
+     - 64.2 ps SS, 47.9 ps TT, 38.8 ps FF
+     - the same
+   * - Port registers from the mean arrival, SS
+     - 8.9 ps (limit 42.1 ps)
+     - 8.9 ps
+   * - Sustained standard-cell power, TT
+     - 21.753 mW (bound 21.997 mW)
+     - 22.887 mW
+   * - Idle, share of sustained
+     - 2.2%
+     - 2.2%
+   * - Standard-cell leakage
+     - 48.3 uW TT, 30.3 uW FF (1.2: 51.0, 32.1)
+     - the same
+   * - SLVT share of cells
+     - 9.9% (1.2: 10.1%)
+     - the same
+
+The insertion delays come from sign-off's ``clocks`` check on the final layout (run 22), and the SoC's tree should clock the neighbours at about the block's mean insertion delay, as for 1.2. The port budgets are absolute (320, 420 and 2,250 ps) and hold at both grades; they were not changed. Power is the own idle power check at each grade's period, worst of three start states; leakage is ``make leakage``.

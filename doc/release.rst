@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Main holds release 1.2, and a 1.25 GHz speed grade, release 1.3, is in work. Release 1.2 is also built from its release commit c695b2d by ``make release-1.2``, which exports that commit under ``build/releases/c695b2d`` and runs its ``make signoff`` and ``make release`` there. Releases 1.0 and 1.1 are built from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy: ``make release-1.0`` and ``make release-1.1`` export that commit under ``build/releases/8cf6fec`` and run its own targets there (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1). The export is no git checkout and has no locked files beside it, so its lock check has nothing to compare and is not applicable. ``make releases`` runs all three, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Release 1.1 also needs ``patch``.
+Main holds release 1.3, one layout at 800.0 ps signed off as two speed grades. Release 1.2 is built from its release commit c695b2d by ``make release-1.2``, which exports that commit under ``build/releases/c695b2d`` and runs its ``make signoff`` and ``make release`` there. Releases 1.0 and 1.1 are built from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy: ``make release-1.0`` and ``make release-1.1`` export that commit under ``build/releases/8cf6fec`` and run its own targets there (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1). The export is no git checkout and has no locked files beside it, so its lock check has nothing to compare and is not applicable. ``make releases`` runs all three, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Release 1.1 also needs ``patch``.
 
 Release 1.0
 ===========
@@ -112,3 +112,39 @@ Known weaknesses
 - Several wake terms are not needed by any test, since other terms cover them.
 - Port registers sit up to 17.4 ps from the mean clock arrival at SS (1.0: 3.4 ps), within the 42.1 ps limit.
 - Those of 1.1 stand.
+
+Release 1.3
+===========
+
+Release 1.3 is main from the commit that records run 22. It is release 1.2's design, unchanged in RTL, ports and function, laid out at 800.0 ps: one layout, one netlist, DEF and GDS, that signs off as two speed grades, ``fbc`` at 1.188 GHz (841.7 ps) and ``fbc-1g25`` at 1.25 GHz (800.0 ps). The outline, pins and LEF are 1.0's; the LEF file is byte for byte 1.0's. The timing models and every SDC are new, since the layout is new. No second layout is kept for the 1.188 GHz grade: release 1.2 is built from its commit by ``make release-1.2``.
+
+Verdict
+-------
+
+Release 1.3 is signed off at both grades, with the mutants item of 1.2 open at the release bars.
+
+On a clean clone of commit 5486dcd with an empty build folder (run 22), the sign-off command ended SIGNOFF PASS fbc (30 passed) and SIGNOFF PASS fbc-1g25 (30 passed), each renewing its record row, with gate-level runs, coverage, mutants (29 of 30 and 20 of 20), power and the 18 faults at the grade's own period. ``make own-checks`` passed for both grades on the development build, byte for byte the same layout: idle 2.2% of sustained at each grade, sustained 21.753 mW at 1.188 GHz (bound 21.997 mW) and 22.887 mW at 1.25 GHz. The release bars were started under both configurations on that build and had not ended when the release commit was written.
+
+Views
+-----
+
+``make views`` writes these files from the one layout (run 22); a development build and the clean build of run 22 gave the same sums. The LEF, both Liberty files, both grades' ``func`` SDCs and the ``shift`` SDC are committed in ``views/``, and both configurations hold them to the build (``rebuilt``). An SoC uses ``fbc_func.sdc`` at 1.188 GHz and ``fbc-1g25_func.sdc`` at 1.25 GHz, with the same LEF, Liberty and shift SDC.
+
+.. code-block:: text
+
+   117e434efbfc81e3fe242e87619081ee4f33830e818edaaccb0a7cefc1585048  fbc.gds
+   59e787e571ed70de7cbb4811a70fcbf531ee21fcba76c4b42bc512a63e86e840  fbc.v
+   3ba0623eb801d6e52ef91b1694113c85f2a9df58cbc93348b9f5e6be3c7f06db  fbc.spef
+   e17ac9a733dbfa686cd55a3082dd175d693026fbf843373fecb0f54a6e379f12  fbc.lef
+   b7b96afb132a97af2cf381dbc392d4943b406a49e5feb90c15087889e7ce49d9  fbc_slow.lib
+   2be72a2501ef3db1b1bb484af6488edd1e001f2f27e8f56ea8c7aaaf2c59a4a8  fbc_fast.lib
+   63a0cb123dd42c072d875e12e663eb5fa7e15380c9219572542d71c0d81d9855  fbc_func.sdc
+   88035f31c28323b3891bdf924bc81bb32ff7313334d272eef2f06ed86c6afadf  fbc-1g25_func.sdc
+   8b054da4cc273bb3a20da631f3627940e39fdbc402bf15de47d5f6b2c65242d6  fbc_shift.sdc
+
+Known weaknesses
+----------------
+
+- The candidate store's read data into the packer's ``b_data`` registers is the worst setup path at 800 ps (+17.6 ps at SS); the region planned for it was not tried.
+- Engine 4 keeps 73% of its registers in its column, three points above the floorplan rule.
+- Those of 1.2 stand, but port skew: the port registers now sit within 8.9 ps of the mean at SS (1.2: 17.4 ps).

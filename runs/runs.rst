@@ -177,4 +177,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0 (router)
      - 21,959
 
-The records of runs 01 to 05 and 07 to 21 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 19 for release 1.2 (name ``fbc``), which run 20 held 21 of 21 on a byte-identical layout, and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 21's trial layout is not signed off, and main still builds run 20's layout. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
+   * - 22
+     - release 1.3: the 800 ps layout (run 21's trial, byte for byte) as main's one layout, signed off under ``fbc`` and ``fbc-1g25``
+     - final; sign-off under both configurations
+     - +59.3 (fbc), +17.6 (fbc-1g25)
+     - 0
+     - +9.1 (FF, both)
+     - 0
+     - 0 (router)
+     - 21,959
+
+The records of runs 01 to 05 and 07 to 21 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 22 for release 1.3 under both configurations (names ``fbc`` and ``fbc-1g25``), renewed on the clean build of that run, and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 21's trial layout is the layout of run 22, which main builds; release 1.2's layout (run 19) is built from its commit. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
