@@ -123,7 +123,7 @@ Verdict
 
 Release 1.3 is signed off at both grades, with the mutants item of 1.2 open at the release bars.
 
-On a clean clone of commit 5486dcd with an empty build folder (run 22), the sign-off command ended SIGNOFF PASS fbc (30 passed) and SIGNOFF PASS fbc-1g25 (30 passed), each renewing its record row, with gate-level runs, coverage, mutants (29 of 30 and 20 of 20), power and the 18 faults at the grade's own period. ``make own-checks`` passed for both grades on the development build, byte for byte the same layout: idle 2.2% of sustained at each grade, sustained 21.753 mW at 1.188 GHz (bound 21.997 mW) and 22.887 mW at 1.25 GHz. The release bars were started under both configurations on that build and had not ended when the release commit was written.
+On a clean clone of commit 5486dcd with an empty build folder (run 22), the sign-off command ended SIGNOFF PASS fbc (30 passed) and SIGNOFF PASS fbc-1g25 (30 passed), each renewing its record row, with gate-level runs, coverage, mutants (29 of 30 and 20 of 20), power and the 18 faults at the grade's own period. ``make own-checks`` on the same clean build passed for both grades: idle 2.2% of sustained at each grade, sustained 21.753 mW at 1.188 GHz (bound 21.997 mW) and 22.887 mW at 1.25 GHz. At the release bars the mutants item failed under both configurations alone among the checks that had ended, with the same survivors as 1.2 (run 22); it is open under a ``tool:`` row for each configuration.
 
 Views
 -----

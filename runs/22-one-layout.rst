@@ -106,12 +106,12 @@ Checks under ``fbc-1g25`` (the list under ``fbc`` is the same, every check passi
 
 Figures of the two reports (``report.json``), ``fbc`` / ``fbc-1g25``: setup +59.3 / +17.6 ps at SS, hold +9.1 ps at FF and +25.8 ps at SS at both, mutants 29 of 30 and 20 of 20 at both, coverage 100% lines and branches by the design's own bench, sign-off power 74.71 / 78.62 mW at TT, static drop 1.72% (12.0 mV) / 1.81% (12.6 mV) with each grade's macro power, clock skew 19.5 ps, port skew 8.9 ps, clock slew 28.2 ps, 43,651 synthesized cells. The faults check ran the six core sleep faults with ``make wake-bench GRADE=fbc`` and ``GRADE=fbc-1g25``, each caught (18 of 18 under each).
 
-``make own-checks`` on the development build (the same layout byte for byte; the clean clone's own run had not ended when this record was written) passed for both grades: floorplan check (utilization 56.0%, engine shares 98, 96, 95, 85, 73%, column density 59 to 61%), SLVT 9.9% of 48,744 cells, clock spread 19.4 ps, scan shift through 17 chains (16 of 559 or 560 flops, one of 237) in 624 shifts on the final netlist, the four-state reset check on the RTL and the synthesized netlist at each period, the seven-engine bench, the core sleep checker's 42 runs on both netlists at each period (84 pass), idle power 2.2% at both grades, sustained 21.753 mW at 1.188 GHz (bound 21.997 mW) and 22.887 mW at 1.25 GHz, and the views check against flat timing within 0.74 ps at SS and 0.30 ps at FF at both periods. ``make wake-paths``: ``s_axis_tvalid`` to the core gates' enables +170.2 ps at 841.7 ps and +128.5 ps at 800 ps, at SS.
+``make own-checks`` passed for both grades on the clean clone (``own-checks: every grade passed (fbc fbc-1g25)``) and on the development build, the same layout byte for byte; the figures are the development build's: floorplan check (utilization 56.0%, engine shares 98, 96, 95, 85, 73%, column density 59 to 61%), SLVT 9.9% of 48,744 cells, clock spread 19.4 ps, scan shift through 17 chains (16 of 559 or 560 flops, one of 237) in 624 shifts on the final netlist, the four-state reset check on the RTL and the synthesized netlist at each period, the seven-engine bench, the core sleep checker's 42 runs on both netlists at each period (84 pass), idle power 2.2% at both grades, sustained 21.753 mW at 1.188 GHz (bound 21.997 mW) and 22.887 mW at 1.25 GHz, and the views check against flat timing within 0.74 ps at SS and 0.30 ps at FF at both periods. ``make wake-paths``: ``s_axis_tvalid`` to the core gates' enables +170.2 ps at 841.7 ps and +128.5 ps at 800 ps, at SS.
 
 Release bars
 ------------
 
-``signoff run ... --release`` under both configurations (``-j 2`` each, own ``--out``) was started on the development build; neither had ended when this record was written, so the mutants bar of 1.3 and the comparison of ``fbc-1g25``'s survivors with the ``fbc`` row's are open. The row ``fbc:mutants:all`` in ``signoff/pending`` is unchanged.
+``signoff run ... --release`` under both configurations (``-j 2`` each, own ``--out``) on the development build. The mutants bar failed under each, 25 of 30 caught by the design's own bench (1 other proved equivalent), where 26 are needed; every other check passed as far as the runs had gone when this record was written (faults, goals and record were still running). Survivors, read from each configuration's ``mutants.csv`` and proof logs: 11 (``g_engine[0].u_gate.enable`` stuck at 1), 15 (``u_raw_store.row_buffer`` bit 19 inverted), 16 (``u_wake.stores_busy`` stuck at 1), 17 (``g_engine[2].u_gate.enable`` stuck at 1), 19 (``u_candidates.u_sram.u_gate.enable`` stuck at 1), and in control 100 and 109, each 'survived' with an empty ``proofN.log`` under ``prlimit --cpu=20``, the same under both configurations and the same as runs 19 and 20. The two ``mutants.csv`` files differ only in which run caught mutants 4 and 97. Under ``fbc`` the failure was printed with the row's ``[open: tool: ...]``; under ``fbc-1g25`` it was not, since the row names ``fbc`` alone, so a row ``fbc-1g25:mutants:all`` with the same reason was added to ``signoff/pending`` after the run. The new version of the command (1.6d) was tried on this row again and gave the same verdicts.
 
 CI
 --
