@@ -461,12 +461,14 @@ leakage: $(FINAL_DEF)
 # EARLIER RELEASES
 # Each release is built from its release commit, exported under build/ with
 # its own build folder, by that commit's own targets: make signoff and make
-# release for 1.0 and 1.2, make eco-signoff and make eco-release for 1.1 (an
-# ECO on the 1.0 database, so 1.0 and 1.1 share one export and run in
-# sequence). An export is no git checkout, so its scripts list files by folder.
+# release for 1.0, 1.2 and 1.3 (for 1.3 both grades' sign-off, own checks and
+# release bars), make eco-signoff and make eco-release for 1.1 (an ECO on the
+# 1.0 database, so 1.0 and 1.1 share one export and run in sequence). An
+# export is no git checkout, so its scripts list files by folder.
 RELEASE_COMMIT.1.0 = 8cf6fec8ec89408a188e5505937904d065ee4f72
 RELEASE_COMMIT.1.1 = 8cf6fec8ec89408a188e5505937904d065ee4f72
 RELEASE_COMMIT.1.2 = c695b2dd781a41426909f434a38a9d0ff2e47865
+RELEASE_COMMIT.1.3 = c107e486c9fe44ed22bbda4a488a0cf1818bb682
 RELEASE_JOBS ?= 4
 release_export_dir = build/releases/$(shell echo $(RELEASE_COMMIT.$(1)) | cut -c1-7)
 
@@ -485,7 +487,7 @@ endef
 release_make = GIT_CEILING_DIRECTORIES=$(abspath build/releases) $(MAKE) --no-print-directory \
   -C $(call release_export_dir,$(1)) SIGNOFF_JOBS=$(RELEASE_JOBS)
 
-.PHONY: release-1.0 release-1.1 release-1.2 releases
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 releases
 release-1.0:
 	$(call release_export,1.0)
 	$(call release_make,1.0) signoff
@@ -501,10 +503,16 @@ release-1.2:
 	$(call release_make,1.2) signoff
 	$(call release_make,1.2) release
 
+release-1.3:
+	$(call release_export,1.3)
+	$(call release_make,1.3) signoff
+	$(call release_make,1.3) release
+
 releases:
 	$(MAKE) --no-print-directory release-1.0
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory release-1.2
+	$(MAKE) --no-print-directory release-1.3
 
 .PHONY: clean
 clean:
