@@ -11,7 +11,7 @@
 WAKE_BENCH_DIR = build/wake_bench$(GRADE_SUFFIX)
 WAKE_BENCH_RUNS ?= test=holdoff test=holdoff,seed=2 test=silence test=stall test=stall,seed=2 test=enable \
   test=ring test=resets test=settings
-WAKE_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_wake.sv tb/fbc_tb_gates.sv tb/fbc_tb_sleep.sv \
+WAKE_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/fbc_tb_wake.sv $(TB_DIR)/fbc_tb_gates.sv $(TB_DIR)/fbc_tb_sleep.sv \
   -DFBC_TB_SLEEP_UNITS -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_wake --seed 1 $(SIM_OPTIONS)
 
 .PHONY: wake-bench
@@ -48,10 +48,10 @@ SLEEP_NETLIST_DIR = build/sleep_netlists$(GRADE_SUFFIX)
 SLEEP_NETLIST_JOBS ?= 4
 SLEEP_SIGNOFF_RUNS ?= test=workload test=stalls test=frame test=corner test=resets test=release test=ring \
   test=stalls,seed=2 test=ring,seed=2 test=raw_frames test=raw_mode test=raw_mode,seed=2
-SLEEP_WAKE_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST tb/fbc_tb_wake.sv tb/fbc_tb_gates.sv tb/fbc_tb_sleep.sv \
+SLEEP_WAKE_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST $(TB_DIR)/fbc_tb_wake.sv $(TB_DIR)/fbc_tb_gates.sv $(TB_DIR)/fbc_tb_sleep.sv \
   -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_wake -nospecify --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps
-SLEEP_SIGNOFF_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST tb/fbc_tb_body.sv tb/fbc_tb_gates.sv \
-  tb/fbc_tb_gate_check.sv tb/fbc_tb_sleep.sv tb/fbc_tb_sleep_bind.sv -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_gate_check -nospecify --seed 1 --threads 1 --build-threads 1 \
+SLEEP_SIGNOFF_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) NETLIST $(TB_DIR)/fbc_tb_body.sv $(TB_DIR)/fbc_tb_gates.sv \
+  $(TB_DIR)/fbc_tb_gate_check.sv $(TB_DIR)/fbc_tb_sleep.sv $(TB_DIR)/fbc_tb_sleep_bind.sv -DFBC_TB_SLEEP_SUMMARY --top fbc_tb_gate_check -nospecify --seed 1 --threads 1 --build-threads 1 \
   --timescale 1ns/1ps
 
 .PHONY: sleep-netlists

@@ -1,6 +1,8 @@
 # SETTINGS
 
 CHECKS_DIR ?= build/checks
+# The testbench folder; a patched copy's for an ECO.
+TB_DIR ?= tb
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 SIM_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps
@@ -210,7 +212,7 @@ test-check-idle-power-groups:
 # bench may not override a parameter.
 VARIANT_DIR = $(CHECKS_DIR)/engines7$(GRADE_SUFFIX)
 VARIANT_TESTS ?= workload stalls frame corner resets release ring
-VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_engines7.sv \
+VARIANT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/fbc_tb_body.sv $(TB_DIR)/fbc_tb_gates.sv $(TB_DIR)/fbc_tb_engines7.sv \
   --top fbc_tb_engines7 --seed 1 $(SIM_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: test-engines7
@@ -256,7 +258,7 @@ test-check-clock-unclocked: $(BROKEN_DIR)/clock_unclocked.odb
 # own pixel_valid or result_valid net, which a force on the port also holds.
 GATE_FAULT_DIR = $(CHECKS_DIR)/gate_fault$(GRADE_SUFFIX)
 GATE_FAULTS ?= g_engine[1].u_gate u_dpcm_gate u_packer_gate u_raw_store.u_sram.u_gate u_candidates.u_sram.u_gate
-GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/fbc_tb_body.sv tb/fbc_tb_gates.sv tb/fbc_tb_gate_check.sv \
+GATE_FAULT_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/fbc_tb_body.sv $(TB_DIR)/fbc_tb_gates.sv $(TB_DIR)/fbc_tb_gate_check.sv \
   --top fbc_tb_gate_check --seed 1 $(SIM_OPTIONS) +test=workload +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: gate-fault

@@ -15,6 +15,7 @@ LOCKSTEP_TIMEOUT ?= 600
 LOCKSTEP_RTL ?= $(RTL_FILES)
 LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/seeds
 LOCKSTEP_BENCH = tests/lockstep/fbc_lockstep_tb.sv
+LOCKSTEP_PLUSARGS ?=
 LOCKSTEP_MODELS = $(wildcard sim/*.sv)
 
 # REFERENCE EXPORT
@@ -45,7 +46,8 @@ $(LOCKSTEP_LIBRARY):
 # Seeds run side by side, one simulator thread each. A seed passes on exit 0
 # with its pass line, and the set passes when every seed does.
 LOCKSTEP_SIM = $(SIM) sim -f $(LOCKSTEP_DIR)/reference/files.f $(LOCKSTEP_RTL) $(LOCKSTEP_MODELS) -f $(LOCKSTEP_LIBRARY) \
-  $(LOCKSTEP_BENCH) --top fbc_lockstep_tb --timescale 1ns/1ps --threads 1 --build-threads 1 +cycles=$(LOCKSTEP_CYCLES)
+  $(LOCKSTEP_BENCH) --top fbc_lockstep_tb --timescale 1ns/1ps --threads 1 --build-threads 1 +cycles=$(LOCKSTEP_CYCLES) \
+  $(LOCKSTEP_PLUSARGS)
 LOCKSTEP_SEED_LIST = $(shell seq $(LOCKSTEP_FIRST_SEED) $$(( $(LOCKSTEP_FIRST_SEED) + $(LOCKSTEP_SEEDS) - 1 )))
 
 .PHONY: lockstep lockstep-seeds
@@ -126,3 +128,36 @@ lockstep-survivors: lockstep-reference $(LOCKSTEP_LIBRARY)
 	  fi; \
 	done; \
 	exit $$failed
+
+# RELEASE 1.4 ECO AGAINST RELEASE 1.3
+# Release 1.3's RTL runs beside the patched copy of the ECO, with bit 2 of every
+# CONTROL write cleared, since STOP_ON_ERROR is the only function that the
+# patch adds. ECO_RTL lists the patched files in their design file's order,
+# and by default it is read from the copy in LOCKSTEP_ECO_SOURCE.
+LOCKSTEP_ECO_REFERENCE ?= c107e486c9fe44ed22bbda4a488a0cf1818bb682
+LOCKSTEP_ECO_DIR ?= build/lockstep-eco
+LOCKSTEP_ECO_SOURCE ?= build/eco2/src
+ECO_RTL ?= $(if $(wildcard $(LOCKSTEP_ECO_SOURCE)/design.json),$(addprefix $(LOCKSTEP_ECO_SOURCE)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_ECO_SOURCE)/design.json)))
+LOCKSTEP_ECO_MAKE = $(MAKE) --no-print-directory LOCKSTEP_REFERENCE=$(LOCKSTEP_ECO_REFERENCE) LOCKSTEP_RTL="$(ECO_RTL)"
+
+.PHONY: lockstep-eco-files lockstep-eco
+lockstep-eco-files:
+	@test -n "$(strip $(ECO_RTL))" || { echo "lockstep-eco: ECO_RTL is empty and $(LOCKSTEP_ECO_SOURCE)/design.json does not exist"; exit 1; }
+	@for file in $(ECO_RTL); do test -f $$file || { echo "lockstep-eco: $$file does not exist"; exit 1; }; done
+
+lockstep-eco: lockstep-eco-files
+	@$(LOCKSTEP_ECO_MAKE) lockstep LOCKSTEP_DIR=$(LOCKSTEP_ECO_DIR) LOCKSTEP_PLUSARGS="+no_stop_on_error +reference=1.3"
+
+# Without the cleared bit, the random CONTROL writes set STOP_ON_ERROR and the
+# same seeds must find a difference.
+LOCKSTEP_ECO_FAULT_SEEDS ?= 3
+LOCKSTEP_ECO_FAULT_DIR = $(LOCKSTEP_ECO_DIR)/stop_bit_written
+
+.PHONY: lockstep-eco-fault
+lockstep-eco-fault: lockstep-eco-files
+	@$(EXPECT_FAILURE) $(LOCKSTEP_ECO_FAULT_DIR)/lockstep-eco-fault.log 'LOCKSTEP FAIL' -- \
+	  $(LOCKSTEP_ECO_MAKE) lockstep LOCKSTEP_DIR=$(LOCKSTEP_ECO_DIR) LOCKSTEP_OUT=$(LOCKSTEP_ECO_FAULT_DIR)/seeds \
+	  LOCKSTEP_SEEDS=$(LOCKSTEP_ECO_FAULT_SEEDS) LOCKSTEP_PLUSARGS="+reference=1.3"
+	@grep -m 1 'release 1.3' $(LOCKSTEP_ECO_FAULT_DIR)/lockstep-eco-fault.log
+	@grep '^LOCKSTEP FAIL:' $(LOCKSTEP_ECO_FAULT_DIR)/lockstep-eco-fault.log
