@@ -53,7 +53,8 @@ $(eval $(call layout_stage,3_pins,2_macros,pins,MACROS PINS SCAN GRID))
 $(eval $(call layout_stage,4_grid,3_pins,grid,MACROS GRID))
 $(eval $(call layout_stage,5_scan,4_grid,scan,SCAN))
 $(eval $(call layout_stage,6_place,5_scan,place,SCAN PLACEMENT,$(PNR_SDC)))
-$(eval $(call layout_stage,7_stitch,6_place,stitch,SCAN))
+$(eval $(call layout_stage,6_spares,6_place,spares,MACROS SCAN SPARES))
+$(eval $(call layout_stage,7_stitch,6_spares,stitch,SCAN))
 $(eval $(call layout_stage,8_placed,7_stitch,placed,GRID PLACEMENT,$(PNR_SDC)))
 
 $(PLACED_NETLIST): $(PNR_DIR)/8_placed.odb
@@ -83,7 +84,7 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/picture.key | $(PLACED_DEF)
 
 # TARGETS
 
-.PHONY: FORCE layout-floorplan layout-macros layout-pins layout-grid layout-scan layout-global-place \
+.PHONY: FORCE layout-floorplan layout-macros layout-pins layout-grid layout-scan layout-global-place layout-spares \
   layout-stitch layout-placed place place-timing layout-picture
 FORCE:
 
@@ -93,6 +94,7 @@ layout-pins: $(PNR_DIR)/3_pins.odb
 layout-grid: $(PNR_DIR)/4_grid.odb
 layout-scan: $(PNR_DIR)/5_scan.odb
 layout-global-place: $(PNR_DIR)/6_place.odb
+layout-spares: $(PNR_DIR)/6_spares.odb
 layout-stitch: $(PNR_DIR)/7_stitch.odb
 layout-placed: $(PNR_DIR)/8_placed.odb
 place-timing: $(PLACED_TIMING)

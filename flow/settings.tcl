@@ -189,6 +189,31 @@ set scan(leaf_buffer) BUFx4f_ASAP7_75t_L
 set scan(trunk_buffer) BUFx12f_ASAP7_75t_L
 set scan(port_buffer) BUFx2_ASAP7_75t_L
 
+# SPARES
+
+# Clusters of spare gates for metal-only changes, added after global placement. Every
+# cluster holds the same LVT gates, whose inputs one tie cell of the cluster holds low;
+# the AND-OR gate with an inverter serves as a two-input multiplexer. The cluster count
+# makes the gates about 2% of the cell area, which puts every register well within
+# 20 um of a cluster.
+set spares(gates) {
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+}
+set spares(tie) TIELOx1_ASAP7_75t_L
+set spares(area_share) 0.02
+
+# Spare flops, of the design's scan flop type, only beside control logic, since each
+# one draws clock power while its unit's gate is open. In the core a flop takes its
+# unit's gated clock; beside the ring slice, ring_clk.
+set spares(flop) SDFHx1_ASAP7_75t_R
+set spares(flop_units) {u_input u_decide u_output u_raw_store u_candidates u_ring}
+set spares(flops) 36
+set spares(ring_unit) u_ring
+set spares(ring_clock) ring_clk
+set spares(ring_flops) 2
+
 # PLACEMENT
 
 set place(signal_layers) M2-M7
@@ -210,6 +235,11 @@ set check(utilization_tolerance) 0.05
 set check(engine_share_min) 0.70
 set check(column_density_max) 0.70
 
+# Spares: every register within this distance, along x and y, of a cluster's centre,
+# and the number of spare flops in this range.
+set check(spare_reach) 20.0
+set check(spare_flops) {30 40}
+
 # CORNERS
 
 set fast_libs [lmap lib $slow_libs {string map {_SS_nldm_ _FF_nldm_} $lib}]
@@ -223,7 +253,7 @@ set cts(port_buffer) BUFx2_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(buffers) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(max_skew) 30.0 ;# ps
+set cts(max_skew) 25.0 ;# ps
 
 # Gates that stop a whole engine, the packer, the DPCM coder or the core's input stage,
 # decision and output stage sit beside the pin of the core clock, from this row of the

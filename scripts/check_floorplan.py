@@ -30,7 +30,7 @@ def read_settings(path):
         words = tcl.splitlist(tcl.eval(f"array get {name}"))
         return {words[i]: words[i + 1] for i in range(0, len(words), 2)}
 
-    settings = {name: array(name) for name in ("floorplan", "macros", "pins", "grid", "scan", "place", "check")}
+    settings = {name: array(name) for name in ("floorplan", "macros", "pins", "grid", "scan", "place", "check", "spares")}
     for name in ("tech_lef", "regfile_master", "store_master", "site", "tap_master"):
         settings[name] = tcl.getvar(name)
     settings["lefs"] = [settings["tech_lef"]] + list(tcl.splitlist(tcl.getvar("cell_lefs"))) + list(
@@ -653,6 +653,132 @@ def check_scan(design, masters, settings, results):
     results.check("scan", port is not None and not unreached and fanout <= 16,
                   f"{scan['enable']} drives {fanout} loads at the port and reaches {len(registers) - len(unreached)} "
                   f"scan registers through {levels - 1} levels of buffers")
+    return clock_of, in_chain
+
+
+# SPARES
+
+SPARE_NAME = re.compile(r"^spare_(c\d+)_(\w+)$")
+
+
+def check_spares(design, masters, settings, results, clock_of, in_chain):
+    spares = settings["spares"]
+    split = settings["split"]
+    components = design["components"]
+    nets = design["nets"]
+    net_of = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+
+    clusters = defaultdict(list)
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match[1]].append(name)
+    if not clusters:
+        results.check("spares", False, "no spare cells")
+        return
+
+    # Mix: the same gates and one tie in every cluster, flops only of the spare type.
+    gates = sorted(split(spares["gates"]))
+    wrong_mix, flops = [], []
+    for cluster, names in sorted(clusters.items()):
+        masters_here = sorted(components[name]["master"] for name in names
+                              if components[name]["master"] not in (spares["tie"], spares["flop"]))
+        ties = [name for name in names if components[name]["master"] == spares["tie"]]
+        flops += [name for name in names if components[name]["master"] == spares["flop"]]
+        if masters_here != gates or len(ties) != 1:
+            missing = sorted(set(gates) - set(masters_here))
+            wrong_mix.append(f"{cluster} ({len(masters_here)} gates, {len(ties)} ties"
+                             + (f", lacks {', '.join(missing)}" if missing else "") + ")")
+    results.check("spares", not wrong_mix, f"{len(clusters)} clusters of {len(gates)} gates and a tie each"
+                  + (f"; not: {', '.join(wrong_mix[:3])}" if wrong_mix else ""))
+
+    # Area: the gates against the other standard cells, taps and fill left out.
+    def area(name):
+        master = masters[components[name]["master"]]
+        return master["width"] * master["height"]
+    spare_area = sum(area(name) for names in clusters.values() for name in names
+                     if components[name]["master"] in gates)
+    cell_area = sum(area(name) for name, component in components.items()
+                    if not SPARE_NAME.match(name) and masters[component["master"]]["class"] == "CORE")
+    share = 100 * spare_area / cell_area
+    target = 100 * float(spares["area_share"])
+    results.check("spares", 0.8 * target <= share <= 1.25 * target,
+                  f"spare gates {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of other cells "
+                  f"(about {target:.0f}%)")
+
+    # Ties: an unused spare has every input on its own cluster's tie; a spare whose output
+    # has loads has been taken by a change.
+    def loaded(name):
+        for pin, info in masters[components[name]["master"]]["pins"].items():
+            if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL" and pin != "QN":
+                net = net_of.get((name, pin))
+                if net and len(nets[net]) > 1:
+                    return True
+        return False
+    untied, used = [], []
+    for cluster, names in sorted(clusters.items()):
+        tie_net = f"spare_{cluster}_low"
+        for name in names:
+            master = masters[components[name]["master"]]
+            if components[name]["master"] == spares["tie"]:
+                continue
+            if components[name]["master"] == spares["flop"]:
+                inputs = ["D"]
+            else:
+                inputs = [pin for pin, info in master["pins"].items()
+                          if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+            if loaded(name) or (components[name]["master"] == spares["flop"] and net_of.get((name, "D")) != tie_net):
+                used.append(name)
+                continue
+            if any(net_of.get((name, pin)) != tie_net for pin in inputs):
+                untied.append(name)
+    results.check("spares", not untied, f"unused spares tied by their cluster's tie cell"
+                  + (f"; not: {untied[:3]}" if untied else ""))
+    if used:
+        results.note("spares", f"{len(used)} spares taken by a change: {', '.join(sorted(used))}")
+
+    # Flops by clock: gated core clocks or ring_clk, never the free-running core tree,
+    # and in the chains.
+    by_clock = defaultdict(int)
+    free, unchained = [], []
+    for name in flops:
+        source, gated = clock_of(name)
+        kind = f"{source}, gated" if gated else str(source)
+        by_clock[kind] += 1
+        if source != spares["ring_clock"] and not gated:
+            free.append(name)
+        if name not in in_chain:
+            unchained.append(name)
+    low, high = (int(value) for value in split(settings["check"]["spare_flops"]))
+    ring = by_clock.get(spares["ring_clock"], 0)
+    results.check("spares", low <= len(flops) <= high and ring >= int(spares["ring_flops"]) and not free,
+                  f"{len(flops)} spare flops ({', '.join(f'{count} on {kind}' for kind, count in sorted(by_clock.items()))}),"
+                  f" {low} to {high} wanted, at least {spares['ring_flops']} on {spares['ring_clock']}"
+                  + (f"; on the free-running tree: {free[:3]}" if free else ""))
+    results.check("spares", not unchained, f"spare flops in the scan chains"
+                  + (f"; not: {unchained[:3]}" if unchained else ""))
+
+    # Reach: the largest distance, along x and y, from a register to a cluster's centre.
+    centres = []
+    for names in clusters.values():
+        points = [(components[n]["x"] + masters[components[n]["master"]]["width"] / 2,
+                   components[n]["y"] + masters[components[n]["master"]]["height"] / 2) for n in names]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    worst, where = 0.0, None
+    for name, component in components.items():
+        if SPARE_NAME.match(name) or not re.match(r"(SDF|DFF)", component["master"]):
+            continue
+        x = component["x"] + masters[component["master"]]["width"] / 2
+        y = component["y"] + masters[component["master"]]["height"] / 2
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if nearest > worst:
+            worst, where = nearest, name
+    reach = float(settings["check"]["spare_reach"])
+    results.check("spares", worst <= reach, f"every register within {worst:.1f} um of a cluster (at most {reach:.0f})"
+                  + (f"; farthest: {where}" if worst > reach else ""))
 
 
 def main():
@@ -679,7 +805,8 @@ def main():
         check_macros(design, masters, settings, results)
         check_pins(design, masters, settings, results, limits)
         check_layers(design, settings, results, limits)
-        check_scan(design, masters, settings, results)
+        clock_of, in_chain = check_scan(design, masters, settings, results)
+        check_spares(design, masters, settings, results, clock_of, in_chain)
     except Unreadable as error:
         print(f"FAIL  input      cannot read: {error}")
         return 2

@@ -86,6 +86,33 @@ def slvt_cells(text, arguments):
 
 # NETLIST
 
+def drop_components(text, arguments):
+    """Take out the components whose names match, as if they had never been placed."""
+    section = def_section(text, "COMPONENTS")
+    pattern = re.compile(arguments.components)
+    kept, dropped = [], 0
+    for entry in re.split(r"(?<=;\n)", section[0]):
+        name = re.match(r"\s+- (\S+) ", entry)
+        if name and pattern.search(name[1]):
+            dropped += 1
+        else:
+            kept.append(entry)
+    if not dropped:
+        raise Unusable(f"no component matches {arguments.components}")
+    return text[:section.start()] + "".join(kept) + text[section.end():]
+
+
+def drop_strap(text, arguments):
+    """Take one supply strap, a wire with two points on the given layer, out of the special nets."""
+    section = def_section(text, "SPECIALNETS")
+    strap = re.search(rf"^\s+NEW {re.escape(arguments.layer)} \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) \( [-\d* ]+ \)\n",
+                      section[0], re.M)
+    if not strap:
+        raise Unusable(f"no strap on {arguments.layer}")
+    body = section[0][:strap.start()] + section[0][strap.end():]
+    return text[:section.start()] + body + text[section.end():]
+
+
 def instance(text, pattern):
     """Span and text of the one cell instance whose name matches the pattern."""
     found = [match for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
@@ -139,6 +166,8 @@ FAULTS = {
     "cut-chain": (cut_chain, "//"),
     "scan-enable": (scan_enable, "//"),
     "drop-reset": (drop_reset, "//"),
+    "drop-components": (drop_components, "#"),
+    "drop-strap": (drop_strap, "#"),
 }
 
 
@@ -151,6 +180,8 @@ def main():
     parser.add_argument("--inset", type=float, default=10.0, help="distance into the core in um")
     parser.add_argument("--macro", default=r"g_engine\[0\].u_engine.u_regfile.u_macro")
     parser.add_argument("--share", type=float, default=30.0, help="SLVT share in percent")
+    parser.add_argument("--layer", default="M5", help="layer of the strap to drop")
+    parser.add_argument("--components", default=r"^spare_c000_xor2x1_1$", help="regular expression")
     parser.add_argument("--register", default=r"^u_output\.m_axis_tvalid\$", help="regular expression")
     arguments = parser.parse_args()
 
