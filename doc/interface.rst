@@ -2,7 +2,7 @@
 Uvarovite-FBC interface specification
 =====================================
 
-Uvarovite-FBC takes XRGB8888 pixels in 8x4 tile order on a 32-bit AXI4-Stream and sends each tile, coded losslessly as raw, DPCM or palette, on a 64-bit AXI4-Stream. A register ring slice holds the enable, the raw-only mode, the frame size and the per-frame mode counts. This document gives everything that can be seen at the ports and in the registers. The reference model (``model/``) implements it bit for bit and is the tie-breaker where this text is unclear.
+Uvarovite-FBC takes XRGB8888 pixels in 8x4 tile order on a 32-bit AXI4-Stream and sends each tile, coded losslessly as raw, DPCM or palette, on a 64-bit AXI4-Stream. A register ring slice holds the enable, the raw-only mode, the stop-on-error bit, the frame size and the per-frame mode counts. This document gives everything that can be seen at the ports and in the registers. The reference model (``model/``) implements it bit for bit and is the tie-breaker where this text is unclear.
 
 Ports
 =====
@@ -312,7 +312,7 @@ Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore wri
    * - 0x00
      - ``CONTROL``
      - RW
-     - [0] ``ENABLE``, [1] ``FORCE_RAW``
+     - [0] ``ENABLE``, [1] ``FORCE_RAW``, [2] ``STOP_ON_ERROR``
    * - 0x01
      - ``FRAME_SIZE``
      - RW
@@ -341,6 +341,8 @@ Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore wri
 Writing 1 to a ``STATUS`` bit clears it. Where a write that clears a bit meets an update that sets it, the bit ends set.
 
 ``FORCE_RAW`` is new in release 1.1. In a release 1.0 macro, ``CONTROL[1]`` reads 0 and ignores writes.
+
+``STOP_ON_ERROR`` is new in release 1.4, where it is added by the ECO on the base layout. In releases 1.0 to 1.3 and in the base layout of 1.4, ``CONTROL[2]`` reads 0 and ignores writes. The reference model has the bit as an option that is off by default.
 
 Enable, raw-only mode and frame size
 ------------------------------------
@@ -390,6 +392,23 @@ Status bits
      - a frame starts with a dimension of ``FRAME_SIZE`` below 2
    * - ``COUNT_OVERRUN``
      - a frame closes while the previous close is still crossing to the ring
+
+Stop on error
+-------------
+
+``STOP_ON_ERROR`` lets software stop the input after a stream fault without polling ``STATUS``. It is held in the ring slice and is not sent to the core.
+
+While ``STOP_ON_ERROR`` is set, a count transfer that brings any of the four status bits clears ``ENABLE`` at the ``ring_clk`` edge at which it updates the read-only registers and ``STATUS``. The bit must have been set before that edge. The cleared ``ENABLE`` reaches the core by the control transfer, as a software clear does, so the input closes at the next block boundary after it arrives and the open frame stays open. A transfer without status bits leaves ``ENABLE`` as it is.
+
+A status bit is sent with the first close counted after it is raised, which can be the close of an earlier frame whose last block is still leaving. The edges from that close to the closed input are those of the count transfer (see Frame counts and status), then those of the control transfer (see Enable, raw-only mode and frame size), then the rest of the block in progress. At one pixel per clock the input can take several more blocks in that time, and they are coded, sent and counted as usual.
+
+Software restarts the input by writing ``CONTROL`` with ``ENABLE`` set. As after a software clear, the input then waits for a frame start, and the frame left open is closed when the new frame's first block leaves.
+
+Special cases:
+
+- Bits already in ``STATUS`` never stop the block, whether they were there when ``STOP_ON_ERROR`` was set or a later transfer carries none. A transfer that brings a bit that ``STATUS`` already holds does stop it.
+- A close that finds the previous transfer pending sends nothing. Its ``COUNT_OVERRUN`` is carried by the next transfer, which then stops the block.
+- A ring reset clears ``STOP_ON_ERROR`` with the other registers. A core reset leaves it as it is, and a count transfer that the core reset abandons stops nothing.
 
 Resets
 ======
@@ -490,3 +509,9 @@ Order where requests meet
      - It applies from the next frame start. Blocks of the open frame keep their coding.
    * - Two writes to one register before a transfer to the core ends
      - Only the last word is sure to reach the core. The core never sees a value that was not written.
+   * - A ``CONTROL`` write at the ``ring_clk`` edge at which ``STOP_ON_ERROR`` clears ``ENABLE``
+     - ``ENABLE`` ends clear. ``FORCE_RAW`` and ``STOP_ON_ERROR`` take the written values.
+   * - A ``CONTROL`` write that sets a clear ``STOP_ON_ERROR`` at the edge at which a transfer brings a status bit
+     - The write is taken whole and nothing stops. The bit acts from the next transfer.
+   * - ``STOP_ON_ERROR`` set while ``STATUS`` holds bits
+     - Nothing stops. Only a later transfer that brings a bit stops the block.

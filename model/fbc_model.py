@@ -275,9 +275,25 @@ class Stream:
     as soon as its last pixel or padding is taken, so a close carries the
     status bits raised up to its block. In the hardware a close comes about
     190 cycles later and can also carry bits raised by the beats in between.
+
+    With stop_on_error_bit, as in a 1.4 ECO macro, CONTROL[2] is
+    STOP_ON_ERROR. Without it, as in 1.0 to 1.3 and the 1.4 base, the bit is
+    ignored. The count transfer's update of the ring registers is taken at the
+    close here, so a stop clears ENABLE there and the input closes at the end
+    of the block whose close carried the bit, or at the next block boundary
+    after a frame start in mid-block. In the hardware the update comes after
+    the close and the cleared ENABLE then crosses to the core, so the input
+    can take several more blocks before it closes. A CONTROL write that meets
+    the update is passed with at_update and is taken at the next close that
+    sends a transfer.
+
+    ring_reset() is taken at once on both sides, with no count transfer in
+    flight. The read-only count registers are not kept, so closes[-1] still
+    holds the last close after it. CONTROL and FRAME_SIZE are not modelled for
+    reading.
     """
 
-    def __init__(self):
+    def __init__(self, stop_on_error_bit=False):
         self.blocks = []
         self.closes = []
         self.status = 0                # STATUS as read on the ring
@@ -287,6 +303,9 @@ class Stream:
         self._enable = False
         self._force_raw = False        # off unless the run sets it, as in a 1.0 macro
         self._frame_force_raw = False
+        self._stop_on_error_bit = bool(stop_on_error_bit)
+        self._stop_on_error = False
+        self._control_at_update = None
         self._accepting = False
         self._across = 0
         self._down = 0
@@ -309,10 +328,23 @@ class Stream:
     def set_force_raw(self, force_raw):
         self._force_raw = bool(force_raw)
 
-    def set_control(self, value):
-        """A CONTROL write, whose ENABLE and FORCE_RAW reach the core together."""
-        self.set_force_raw(value & 2)
+    def set_control(self, value, at_update=False):
+        """A CONTROL write, whose ENABLE and FORCE_RAW reach the core together.
+
+        With at_update, the write is held and taken at the ring_clk edge of the
+        next count transfer update.
+        """
+        if at_update:
+            self._control_at_update = value
+            return
+        self._write_control(value)
         self.set_enable(value & 1)
+
+    def _write_control(self, value):
+        self.set_force_raw(value & 2)
+        if self._stop_on_error_bit:
+            self._stop_on_error = bool(value & 4)
+        self._enable = bool(value & 1)
 
     def set_frame_size(self, across, down):
         self._across = across & FRAME_SIZE_MASK
@@ -320,6 +352,17 @@ class Stream:
 
     def clear_status(self, mask):
         self.status &= ~mask
+
+    def ring_reset(self):
+        """Every ring register returns to 0, and so do the core's copies and unsent status bits."""
+        self.status = 0
+        self.core_status = 0
+        self.frames_closed = 0
+        self._stop_on_error = False
+        self._control_at_update = None
+        self.set_frame_size(0, 0)
+        self.set_force_raw(False)
+        self.set_enable(False)
 
     @property
     def accepting(self):
@@ -437,5 +480,16 @@ class Stream:
             return
         sent = self.core_status
         self.core_status = 0
-        self.status |= sent
+        self._update_registers(sent)
         self.closes.append(Close(raw, dpcm_count, palette_count, self.frames_closed, sent))
+
+    def _update_registers(self, sent):
+        # ENABLE is left for the caller to apply at the block boundary, since a
+        # frame start in mid-block has already taken its beat as the new pixel 0.
+        stop = self._stop_on_error and sent != 0
+        self.status |= sent
+        if self._control_at_update is not None:
+            self._write_control(self._control_at_update)
+            self._control_at_update = None
+        if stop:
+            self._enable = False

@@ -652,3 +652,233 @@ def test_padded_blocks_follow_their_frame():
     assert stream.blocks[3].pixels == [0x202020] * 9 + [0] * 23
     assert stream.blocks[4].mode == fbc.DPCM and stream.blocks[4].sof
     assert counts(stream.closes[1]) == (2, 0, 0)
+
+
+# STOP ON ERROR
+
+ENABLE = 1
+FORCE_RAW = 2
+STOP_ON_ERROR = 4
+
+
+def stopping(control=ENABLE | STOP_ON_ERROR):
+    stream = fbc.Stream(stop_on_error_bit=True)
+    stream.set_frame_size(2, 2)
+    stream.set_control(control)
+    return stream
+
+
+def send_frame(stream, value=1):
+    for index in range(4):
+        send(stream, flat(value + index), sof=index == 0)
+
+
+def assert_stopped(stream):
+    assert not stream.accepting
+    with pytest.raises(fbc.StreamError):
+        stream.beat(0, False, 1)
+
+
+def raise_tlast_error(stream):
+    send(stream, flat(1), sof=True)
+    for index in range(6):
+        stream.beat(0x010203, index == 5, 0)
+
+
+def raise_sof_error(stream):
+    send(stream, flat(1), sof=True)
+    for index in range(10):
+        stream.beat(0x202020, False, 0)
+    stream.beat(0x777777, False, 1)
+    assert stream.accepting
+    for index in range(1, 32):
+        stream.beat(0x777777, index == 31, 0)
+
+
+def raise_size_error(stream):
+    stream.set_frame_size(1, 2)
+    send_frame(stream)
+    stream.set_frame_size(2, 2)
+
+
+def test_stop_on_error_is_off_by_default():
+    for control in (ENABLE | FORCE_RAW, ENABLE | FORCE_RAW | STOP_ON_ERROR):
+        stream = fbc.Stream()
+        stream.set_frame_size(2, 2)
+        stream.set_control(control)
+        raise_tlast_error(stream)
+        assert stream.closes[-1].status == fbc.TLAST_ERROR
+        assert stream.accepting
+        send_frame(stream)
+        assert [close.status for close in stream.closes] == [fbc.TLAST_ERROR, 0]
+        assert all(block.forced for block in stream.blocks)
+
+    # the same write with the option stops the block
+    stream = stopping(ENABLE | FORCE_RAW | STOP_ON_ERROR)
+    raise_tlast_error(stream)
+    assert_stopped(stream)
+
+
+@pytest.mark.parametrize("raise_error, bit", [
+    (raise_tlast_error, fbc.TLAST_ERROR),
+    (raise_sof_error, fbc.SOF_ERROR),
+    (raise_size_error, fbc.SIZE_ERROR),
+])
+def test_stop_on_each_framing_error(raise_error, bit):
+    stream = stopping()
+    raise_error(stream)
+    assert stream.closes[-1].status == bit
+    assert stream.status == bit
+    assert_stopped(stream)
+
+    # a new write opens the input, which waits for a frame start
+    taken = len(stream.blocks)
+    stream.set_control(ENABLE | STOP_ON_ERROR)
+    send(stream, flat(5))
+    assert len(stream.blocks) == taken
+    send_frame(stream, 6)
+    assert len(stream.blocks) == taken + 4
+    assert stream.accepting
+
+
+def test_stop_after_frame_start_in_mid_block_leaves_new_frame_open():
+    stream = stopping()
+    raise_sof_error(stream)
+
+    # the block that the frame start opened was taken whole before the input closed
+    assert len(stream.blocks) == 3
+    assert stream.blocks[2].pixels == flat(0x777777)
+    assert stream.blocks[2].sof and not stream.blocks[2].eof
+    assert_stopped(stream)
+
+    stream.set_control(ENABLE | STOP_ON_ERROR)
+    send_frame(stream, 6)
+    assert stream.blocks[3].closes_previous
+    assert counts(stream.closes[1]) == (0, 1, 0)
+    assert stream.closes[1].status == 0
+    assert stream.accepting
+
+
+def test_stop_on_count_overrun():
+    stream = stopping()
+
+    # a frame cut by ENABLE, then a one-block frame that closes both at one word
+    send(stream, flat(1), sof=True)
+    stream.set_control(STOP_ON_ERROR)
+    stream.set_control(ENABLE | STOP_ON_ERROR)
+    stream.beat(0x0A0B0C, True, 1)
+    assert [close.sent for close in stream.closes] == [True, False]
+    assert stream.closes[0].status == fbc.TLAST_ERROR
+    assert stream.core_status == fbc.COUNT_OVERRUN
+    assert_stopped(stream)
+
+    stream.set_control(ENABLE | STOP_ON_ERROR)
+    send_frame(stream)
+    assert stream.closes[-1].status == fbc.COUNT_OVERRUN
+    assert_stopped(stream)
+
+
+def test_no_stop_without_status_bit():
+    stream = stopping()
+    for value in range(3):
+        send_frame(stream, value)
+    assert [close.status for close in stream.closes] == [0, 0, 0]
+    assert stream.status == 0
+    assert stream.accepting
+
+
+def test_no_stop_on_bits_already_in_status():
+    stream = stopping(ENABLE)
+    raise_size_error(stream)
+    assert stream.status == fbc.SIZE_ERROR
+    assert stream.accepting
+
+    # setting the bit with STATUS already set does not stop, nor does a close without bits
+    stream.set_control(ENABLE | STOP_ON_ERROR)
+    assert stream.accepting
+    send_frame(stream)
+    assert stream.closes[-1].status == 0
+    assert stream.status == fbc.SIZE_ERROR
+    assert stream.accepting
+
+    # a transfer that brings a bit stops, even one that STATUS already holds
+    raise_size_error(stream)
+    assert stream.closes[-1].status == fbc.SIZE_ERROR
+    assert_stopped(stream)
+
+
+def test_no_stop_when_the_bit_is_set_at_the_update():
+    stream = stopping(ENABLE)
+    stream.set_control(ENABLE | STOP_ON_ERROR, at_update=True)
+    raise_tlast_error(stream)
+    assert stream.accepting
+
+    raise_tlast_error(stream)
+    assert_stopped(stream)
+
+
+def test_write_meeting_the_clear_loses_enable_and_keeps_the_rest():
+    stream = stopping()
+    stream.set_control(ENABLE | FORCE_RAW | STOP_ON_ERROR, at_update=True)
+    raise_tlast_error(stream)
+    assert_stopped(stream)
+
+    # FORCE_RAW and STOP_ON_ERROR were taken, as the next frame and error show
+    stream.set_enable(True)
+    send_frame(stream)
+    assert all(block.forced for block in stream.blocks[2:])
+    raise_tlast_error(stream)
+    assert_stopped(stream)
+
+
+def test_write_meeting_the_clear_can_clear_the_bit():
+    stream = stopping()
+    stream.set_control(ENABLE, at_update=True)
+    raise_size_error(stream)
+    assert_stopped(stream)
+
+    stream.set_enable(True)
+    raise_tlast_error(stream)
+    assert stream.accepting
+
+
+def test_write_at_the_update_is_taken_whole_without_the_option():
+    stream = fbc.Stream()
+    stream.set_frame_size(2, 2)
+    stream.set_control(ENABLE)
+    stream.set_control(ENABLE | FORCE_RAW | STOP_ON_ERROR, at_update=True)
+    raise_tlast_error(stream)
+    assert stream.accepting
+    send_frame(stream)
+    assert all(block.forced for block in stream.blocks[2:])
+
+
+def test_ring_reset_clears_stop_on_error():
+    stream = stopping(ENABLE | FORCE_RAW | STOP_ON_ERROR)
+    raise_size_error(stream)
+    assert_stopped(stream)
+    assert (stream.status, stream.frames_closed) == (fbc.SIZE_ERROR, 1)
+
+    stream.set_enable(True)
+    stream.ring_reset()
+    assert_stopped(stream)
+    assert (stream.status, stream.frames_closed) == (0, 0)
+
+    # ENABLE alone reaches the core again, and an error no longer stops the block
+    stream.set_frame_size(2, 2)
+    stream.set_enable(True)
+    raise_tlast_error(stream)
+    assert stream.accepting
+    assert stream.closes[-1].frames_closed == 1
+    assert not any(block.forced for block in stream.blocks[4:])
+
+
+def test_ring_reset_mid_block_closes_input_at_the_boundary():
+    stream = stopping()
+    for index in range(10):
+        stream.beat(0x111111, False, index == 0)
+    stream.ring_reset()
+    for index in range(10, 32):
+        stream.beat(0x111111, index == 31, 0)
+    assert len(stream.blocks) == 1
+    assert_stopped(stream)

@@ -124,6 +124,8 @@ module fbc_lockstep_tb;
 
   int unsigned seed = 1;
   longint unsigned run_cycles = 100000;
+  string reference_name = "1.1";
+  bit no_stop_on_error = 1'b0;                 // CONTROL[2] forced to 0 in every CONTROL write
   longint unsigned stream_state [STREAMS];
   longint unsigned ring_phase_fs = 0;
 
@@ -165,6 +167,8 @@ module fbc_lockstep_tb;
   int word_changes = 0;
   int word_changes_in_quiet = 0;
   logic [25:0] ring_word = '0;                 // ENABLE, FORCE_RAW and FRAME_SIZE as the ring holds them
+  int control_writes = 0;
+  int stop_bits_cleared = 0;                   // CONTROL writes whose bit 2 the mask cleared
 
   // frame size most recently written on the ring, which the pixel source follows
   int size_across = 2;
@@ -235,7 +239,7 @@ module fbc_lockstep_tb;
 
   task automatic compare(input string port, input logic [63:0] earlier, input logic [63:0] later);
     if (earlier !== later) begin
-      $display("lockstep: %.4f ns, %s: release 1.1 %0h, new %0h", $realtime, port, earlier, later);
+      $display("lockstep: %.4f ns, %s: release %s %0h, new %0h", $realtime, port, reference_name, earlier, later);
       $display("LOCKSTEP FAIL");
       $fatal(1, "lockstep: seed %0d differs at %s", seed, port);
     end
@@ -546,8 +550,18 @@ module fbc_lockstep_tb;
 
   // RING MASTER
 
+  // Against an earlier release, a release 1.4 ECO design must never see
+  // STOP_ON_ERROR (CONTROL[2]) set. The bit is cleared after the draws, so
+  // every other pin is driven as without the mask.
   function automatic logic [43:0] packet(input bit response, input bit write, input int hop, input int address,
                                          input logic [31:0] data);
+    if (!response && write && address == CONTROL) begin
+      control_writes++;
+      if (no_stop_on_error && data[2]) begin
+        data[2] = 1'b0;
+        stop_bits_cleared++;
+      end
+    end
     return {response, write, 4'(hop), 6'(address), data};
   endfunction
 
@@ -762,6 +776,8 @@ module fbc_lockstep_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 100000;
+    if (!$value$plusargs("reference=%s", reference_name)) reference_name = "1.1";
+    no_stop_on_error = $test$plusargs("no_stop_on_error");
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_state[stream] = mix(mix(64'(seed)) + 64'(stream));
       if (stream_state[stream] == 0) stream_state[stream] = 1;
@@ -817,6 +833,9 @@ module fbc_lockstep_tb;
              core_resets, ring_resets, both_resets, resets_in_quiet, long_stalls);
     $display("lockstep: %0d quiet stretches of %0d cycles or more, longest idle %0d cycles", quiet_stretches, QUIET,
              longest_idle);
+    if (no_stop_on_error) begin
+      $display("lockstep: %0d CONTROL writes offered, bit 2 cleared in %0d of them", control_writes, stop_bits_cleared);
+    end
     if (beats == 0 || words == 0 || responses == 0 || quiet_stretches == 0) begin
       $display("LOCKSTEP FAIL");
       $fatal(1, "lockstep: the stimulus reached too little (beats %0d, words %0d, responses %0d, quiet stretches %0d)",
