@@ -61,8 +61,15 @@ set rc_script $platform_dir/setRC.tcl
 #   sign-off's worst path (+17.6 ps at 800 ps); a region for those registers at
 #   the store's pin edge was planned but not tried.
 # - Route adjustments: kept; global routing ends with no overflow.
-# - Clock tree: kept; the spread is 19.4 ps against the 30 ps limit, and no
-#   useful skew is used.
+# - Clock tree: no useful skew. Release 1.3 gave the tree builder a bound of
+#   30 ps and its final spread was 19.4 ps. With the spares of release 1.4, 37
+#   more sinks on gated branches, the tree stage spread 31.2 ps at that bound,
+#   over the specification's 30 ps, so the builder's bound is 25 ps
+#   (cts(max_skew)) while the clock report holds the specification's 30 ps
+#   (check(clock_spread_max)).
+# - Spares (release 1.4): added after global placement and held FIRM, so the
+#   layout is no longer release 1.3's byte for byte; setup, hold and the
+#   margins above were read again on it.
 
 # FLOORPLAN
 
@@ -205,10 +212,22 @@ set spares(tie) TIELOx1_ASAP7_75t_L
 set spares(area_share) 0.02
 
 # Spare flops, of the design's scan flop type, only beside control logic, since each
-# one draws clock power while its unit's gate is open. In the core a flop takes its
-# unit's gated clock; beside the ring slice, ring_clk.
+# one draws clock power while its unit's gate is open. In the core a flop takes the
+# gated clock of the unit's control registers, named here by its gate; the stores'
+# control runs on the output stage's gate, their data on gates of their own. Beside
+# the ring slice, ring_clk.
 set spares(flop) SDFHx1_ASAP7_75t_R
+set spares(flop_gates) {
+  u_input u_input_gate.u_icg u_decide u_decide_gate.u_icg u_output u_output_gate.u_icg
+  u_raw_store u_output_gate.u_icg u_candidates u_output_gate.u_icg
+}
 set spares(flop_units) {u_input u_decide u_output u_raw_store u_candidates u_ring}
+
+# The stores' data logic spreads over the middle of the core, so their control takes
+# flops only at their pin edges and own clusters; the grid clusters of the input stage,
+# the decision, the output stage and the ring slice take the rest.
+set spares(flop_grid_units) {u_input u_decide u_output u_ring}
+set spares(cluster_flops) 2
 set spares(flops) 36
 set spares(ring_unit) u_ring
 set spares(ring_clock) ring_clk
@@ -238,6 +257,11 @@ set check(column_density_max) 0.70
 # Spares: every register within this distance, along x and y, of a cluster's centre,
 # and the number of spare flops in this range.
 set check(spare_reach) 20.0
+
+# The specification's bound on the spread of one clock's arrivals at its registers,
+# held by the clock report at the tree stage and on the final layout. The tree
+# builder is given a tighter bound (cts(max_skew)).
+set check(clock_spread_max) 30.0
 set check(spare_flops) {30 40}
 
 # CORNERS

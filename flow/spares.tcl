@@ -33,7 +33,6 @@ proc master_width {name} {
 # Before the tree, a register's clock pin sits on the clock port's net or on the
 # output of its unit's clock gate.
 set registers {}
-set clock_loads {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} {
@@ -42,37 +41,23 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   set unit [unit_of [$inst getName]]
   lappend registers [list $x $y $unit]
-  set clock [[$inst findITerm CLK] getNet]
-  if {$clock ne "NULL"} {
-    dict incr clock_loads [list $unit [$clock getName]]
-  }
 }
 puts "spares: [llength $registers] registers"
 
-# A core unit's spare flop takes the gated clock that clocks most of its registers.
+# A core unit's spare flop takes the output of the gate that clocks its control registers.
 proc unit_clock {unit} {
-  set best {}
-  set most 0
-  dict for {key count} $::clock_loads {
-    lassign $key owner net_name
-    if {$owner ne $unit || $count <= $most} {
-      continue
-    }
-    set driver {}
-    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getMaster]
-      }
-    }
-    if {$driver ne {} && [string match ICG* [$driver getName]]} {
-      set best $net_name
-      set most $count
-    }
+  if {![dict exists $::spares(flop_gates) $unit]} {
+    error "no clock gate is named for the spare flops of $unit"
   }
-  if {$best eq {}} {
-    error "unit $unit has no gated clock for its spare flops"
+  set gate [[ord::get_db_block] findInst [dict get $::spares(flop_gates) $unit]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[dict get $::spares(flop_gates) $unit] is no clock gate"
   }
-  return $best
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$gate getName] drives nothing"
+  }
+  return $net
 }
 
 # OBSTACLES
@@ -207,28 +192,35 @@ foreach anchor $anchors {
 # SPARE FLOPS
 
 # Flops go only to clusters beside control logic. The ring slice's cluster takes its
-# ring_clk flops; the rest are spread evenly over each unit's clusters, in proportion
-# to their number.
-set eligible {}
+# ring_clk flops, and each store's pin edge and each control unit's own cluster one.
+# The rest go to the grid clusters of the units in spares(flop_grid_units), in
+# proportion to their number and at most spares(cluster_flops) a cluster.
+set flops [dict create]
+set grid_clusters {}
 foreach cluster $clusters {
-  set unit [lindex $cluster 4]
-  if {$unit in $spares(flop_units) && [lindex $cluster 3] ne "ring_slice"} {
-    dict lappend eligible $unit [lindex $cluster 0]
+  lassign $cluster name x y kind unit
+  if {$unit ni $spares(flop_units)} {
+    continue
+  }
+  switch $kind {
+    ring_slice {dict set flops $name $spares(ring_flops)}
+    grid {
+      if {$unit in $spares(flop_grid_units)} {
+        dict lappend grid_clusters $unit $name
+      }
+    }
+    default {dict set flops $name 1}
   }
 }
-set flops [dict create]
-set ring_cluster [lindex [lsearch -inline -index 3 $clusters ring_slice] 0]
-dict set flops $ring_cluster $spares(ring_flops)
-set left [expr {$spares(flops) - $spares(ring_flops)}]
+set left [expr {$spares(flops) - [tcl::mathop::+ {*}[dict values $flops]]}]
 set total 0
-dict for {unit names} $eligible {
+dict for {unit names} $grid_clusters {
   incr total [llength $names]
 }
-dict for {unit names} $eligible {
-  set share [expr {min([llength $names], int(round(double($left) * [llength $names] / $total)))}]
+dict for {unit names} $grid_clusters {
+  set share [expr {min($spares(cluster_flops) * [llength $names], int(round(double($left) * [llength $names] / $total)))}]
   for {set k 0} {$k < $share} {incr k} {
-    set name [lindex $names [expr {int(($k + 0.5) * [llength $names] / $share)}]]
-    dict incr flops $name
+    dict incr flops [lindex $names [expr {$k % [llength $names]}]]
   }
 }
 
@@ -322,7 +314,7 @@ foreach cluster $clusters {
   }
 
   if {$flop_count > 0} {
-    set clock [expr {$unit eq $spares(ring_unit) ? $ring_clock : [$block findNet [unit_clock $unit]]}]
+    set clock [expr {$unit eq $spares(ring_unit) ? $ring_clock : [unit_clock $unit]}]
   }
   for {set k 1} {$k <= $flop_count} {incr k} {
     set inst [odb::dbInst_create $block $flop_master spare_${name}_flop_$k]

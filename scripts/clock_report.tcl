@@ -108,8 +108,8 @@ foreach clock [all_clocks] {
     lassign [summary $values] low mean high
     set spread [expr {$high - $low}]
     set worst_spread [expr {max($worst_spread, $spread)}]
-    if {$spread > $cts(max_skew)} {
-      lappend failures [format "%s at %s spreads %.1f ps, over the %.1f ps limit" $name $corner $spread $cts(max_skew)]
+    if {$spread > $check(clock_spread_max)} {
+      lappend failures [format "%s at %s spreads %.1f ps, over the %.1f ps limit" $name $corner $spread $check(clock_spread_max)]
     }
     set port_spread 0.0
     foreach value $port_values {
@@ -139,7 +139,7 @@ if {$unclocked > 0} {
 }
 
 if {[llength $failures] == 0} {
-  lappend lines [format "CLOCK TREE PASS: spread at most %.1f ps, the limit is %.1f ps" $worst_spread $cts(max_skew)]
+  lappend lines [format "CLOCK TREE PASS: spread at most %.1f ps, the limit is %.1f ps" $worst_spread $check(clock_spread_max)]
 }
 foreach failure $failures {
   lappend lines "CLOCK TREE FAIL: $failure"
