@@ -69,6 +69,9 @@ include tools/lockstep.mk
 # Benches beside the sign-off bench: clock gating of release 1.2 at the ports
 include tools/benches.mk
 
+# Release 1.4's change as a metal-only ECO on the base's spare cells
+include eco/eco.mk
+
 # The floorplan reads the netlist by content, so make must build it first.
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
@@ -117,7 +120,7 @@ SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
 # The idle power case replays recorded activity, so it needs no simulator.
 IDLE_POWER_CASE ?= test-check-idle-power
 
-CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro slvt scan-trace scan-shift scan-gates xcheck \
+CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro floorplan-spare-mix floorplan-spare-reach slvt scan-trace scan-shift scan-gates xcheck \
   xcheck-awake clock-skew clock-unclocked grade-design
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
@@ -131,6 +134,13 @@ $(BROKEN_DIR)/pin_inside.def: $(PLACED_DEF) tests/break_inputs.py
 
 $(BROKEN_DIR)/flipped_macro.def: $(PLACED_DEF) tests/break_inputs.py
 	$(BREAK) flip-macro $< $@ --macro 'g_engine\[0\].u_engine.u_regfile.u_macro'
+
+$(BROKEN_DIR)/spare_mix.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) drop-components $< $@ --components '^spare_c000_xor2x1_1$$'
+
+# Without the first hundred clusters some registers lie far from any.
+$(BROKEN_DIR)/spare_reach.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) drop-components $< $@ --components '^spare_c0[0-9][0-9]_'
 
 $(BROKEN_DIR)/slvt.def: $(PLACED_DEF) tests/break_inputs.py
 	$(BREAK) slvt-cells $< $@ --share 30
@@ -171,6 +181,14 @@ test-check-floorplan-pin-inside: $(BROKEN_DIR)/pin_inside.def
 
 test-check-floorplan-macro: $(BROKEN_DIR)/flipped_macro.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  macros     engine 0 regfile pins face east' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-spare-mix: $(BROKEN_DIR)/spare_mix.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'c000 (10 gates, 1 ties, lacks XOR2x1_ASAP7_75t_L)' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-spare-reach: $(BROKEN_DIR)/spare_reach.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  spares     every register within' -- \
 	  python3 scripts/check_floorplan.py $<
 
 test-check-slvt: $(BROKEN_DIR)/slvt.def
@@ -289,13 +307,15 @@ WAKE_PATHS = wake_paths$(GRADE_SUFFIX)
 wake-paths:
 	@for grade in $(CHECK_GRADES); do $(MAKE) --no-print-directory wake-paths-grade GRADE=$$grade || exit 1; done
 
-wake-paths-grade: $(PNR_DIR)/final.odb
-	@FLOW_IN=$(PNR_DIR)/final.odb WAKE_SPEF=$(PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
-	  FLOW_REPORTS=$(PNR_DIR)/reports WAKE_REPORT=$(WAKE_PATHS).rpt \
-	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/wake_paths.tcl > $(PNR_DIR)/$(WAKE_PATHS).log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/$(WAKE_PATHS).log; exit 1; }
-	@echo "wake paths of grade $(GRADE) at $(GRADE_PERIOD_PS) ps: $(PNR_DIR)/$(WAKE_PATHS).log"
-	@grep '^wake:' $(PNR_DIR)/$(WAKE_PATHS).log
+WAKE_PNR_DIR ?= $(PNR_DIR)
+
+wake-paths-grade: $(WAKE_PNR_DIR)/final.odb
+	@FLOW_IN=$(WAKE_PNR_DIR)/final.odb WAKE_SPEF=$(WAKE_PNR_DIR)/final.spef FLOW_SDC=$(PNR_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	  FLOW_REPORTS=$(WAKE_PNR_DIR)/reports WAKE_REPORT=$(WAKE_PATHS).rpt \
+	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/wake_paths.tcl > $(WAKE_PNR_DIR)/$(WAKE_PATHS).log 2>&1 \
+	  || { tail -n 20 $(WAKE_PNR_DIR)/$(WAKE_PATHS).log; exit 1; }
+	@echo "wake paths of grade $(GRADE) at $(GRADE_PERIOD_PS) ps: $(WAKE_PNR_DIR)/$(WAKE_PATHS).log"
+	@grep '^wake:' $(WAKE_PNR_DIR)/$(WAKE_PATHS).log
 
 # PIN TABLE
 # The integration notes include the pin table of the final layout.
@@ -320,7 +340,7 @@ view_session = $(1):$(GRADE_PERIOD_PS.$(2)):$(3):$(1)$(if $(filter fbc,$(2)),,-$
 VIEW_SESSIONS = $(call view_session,slow,fbc,) $(call view_session,fast,fbc,) \
   $(foreach grade,$(GRADES),$(call view_session,func,$(grade),$(grade)_func.sdc)) \
   $(call view_session,shift,fbc,fbc_shift.sdc)
-COMMITTED_VIEW_DIR ?= views
+COMMITTED_VIEW_DIR ?= views/base
 COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib $(foreach grade,$(GRADES),$(grade)_func.sdc) fbc_shift.sdc
 
 .PHONY: views

@@ -1,5 +1,5 @@
 # The 1.25 GHz speed grade, signed off at 800.0 ps on the one layout of both grades.
-include = ["signoff/fbc-1g25.limits.toml", "signoff/fbc-common.toml"]
+include = ["signoff/fbc-1g25.limits.toml", "signoff/fbc-design.toml", "signoff/fbc-common.toml"]
 design = "design-1g25.json"
 
 # MODES

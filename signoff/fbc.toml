@@ -1,4 +1,4 @@
-include = ["signoff/fbc.limits.toml", "signoff/fbc-common.toml"]
+include = ["signoff/fbc.limits.toml", "signoff/fbc-design.toml", "signoff/fbc-common.toml"]
 design = "design.json"
 
 # MODES
