@@ -269,7 +269,7 @@ release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 # clock skew and insertion delay, scan shift through every chain on the final
 # netlist, the engine-count range, and for each grade at its period the
 # four-state reset check, the seven-engine bench, the core sleep checker on
-# both netlists, the idle power ratio and the committed views. Each grade's
+# both netlists, the idle power ratio, the wake paths and the committed views. Each grade's
 # checks all run, and the target fails at the end, naming those that failed.
 .PHONY: own-checks
 own-checks: $(FINAL_DEF)
@@ -286,6 +286,7 @@ own-checks: $(FINAL_DEF)
 	  $(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)" GRADE=$$grade \
 	    || failed="$$failed sleep-netlists@$$grade"; \
 	  $(MAKE) idle-power POWER_SPEF=$(PNR_DIR)/final.spef GRADE=$$grade || failed="$$failed idle-power@$$grade"; \
+	  $(MAKE) wake-paths-grade GRADE=$$grade || failed="$$failed wake-paths@$$grade"; \
 	  $(MAKE) views-check-grade GRADE=$$grade || failed="$$failed views-check@$$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \

@@ -249,3 +249,11 @@ $(ECO_REPORTS)/clock_report_final.txt: $(ECO_PNR)/final.odb scripts/clock_report
 	  $(PNR) -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(ECO_PNR)/clock_report.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(ECO_PNR)/clock_report.log; exit 1; }
 	@sed -n '1,/^$$/d; /^Latency/q; p' $@
+
+# SPARE INVENTORY
+# The integration notes list every spare of the released layout by kind and
+# place, with those that the ECO took.
+.PHONY: spare-inventory
+spare-inventory: $(ECO_PNR)/final.def
+	python3 scripts/spare_inventory.py $< --title "Spare cells of release 1.4" > doc/spares.rst.new
+	mv doc/spares.rst.new doc/spares.rst

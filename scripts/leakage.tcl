@@ -41,3 +41,22 @@ puts [format "leakage: %s standard cells %.3f uW (sequential %.3f, combinational
   $corner [expr {$cells * 1e6}] [expr {[dict get $groups Sequential] * 1e6}] \
   [expr {[dict get $groups Combinational] * 1e6}] [expr {[dict get $groups Clock] * 1e6}] \
   [expr {[dict get $groups Macro] * 1e6}]]
+
+# SPARES
+# The spare cells' own share, untaken and taken alike, from the per-instance report.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells] > 0} {
+  tee -variable spare_log [list report_power -instances $spare_cells -digits 9]
+  set spare_leakage 0.0
+  set counted 0
+  foreach line [split $spare_log \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+spare_\S+\s*$} $line -> internal switching leakage total]} {
+      set spare_leakage [expr {$spare_leakage + $leakage}]
+      incr counted
+    }
+  }
+  if {$counted != [llength $spare_cells]} {
+    error "leakage.tcl: $counted of [llength $spare_cells] spare cells read from the power report"
+  }
+  puts [format "leakage: %s spare cells %.3f uW (%d cells)" $corner [expr {$spare_leakage * 1e6}] $counted]
+}

@@ -19,7 +19,8 @@ reason = "release 1.4 adds STOP_ON_ERROR to the routed base in the metal and via
 
 # ECO GOALS
 # No cell added, removed, moved or resized, fill included. The trial ECO took
-# 13 spares and changed 32 nets; the router moves some neighbours as well.
+# 20 spares (19 gates and a ring_clk flop) and sign-off counted 46 nets
+# rerouted; the bound leaves room for a few spare buffers on hold paths.
 
 [[goal]]
 figure = "cells_added"
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 60
 
 # HAND-OFF VIEWS
 # make eco-views writes them from the ECO's database, and make eco-views-commit

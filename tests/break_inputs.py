@@ -99,7 +99,12 @@ def drop_components(text, arguments):
             kept.append(entry)
     if not dropped:
         raise Unusable(f"no component matches {arguments.components}")
-    return text[:section.start()] + "".join(kept) + text[section.end():]
+    text = text[:section.start()] + "".join(kept) + text[section.end():]
+
+    # Their pins leave the nets as well, so the copy stays a consistent DEF.
+    section = def_section(text, "NETS")
+    body = re.sub(r" \( (\S+) \S+ \)", lambda m: "" if pattern.search(m[1]) and m[1] != "PIN" else m[0], section[0])
+    return text[:section.start()] + body + text[section.end():]
 
 
 def drop_strap(text, arguments):
