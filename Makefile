@@ -476,7 +476,7 @@ leakage: $(FINAL_DEF)
 	  LEAKAGE_CORNER=$$corner LEAKAGE_DEF=$(FINAL_DEF) \
 	    $(OPENROAD) -no_init -exit scripts/leakage.tcl > $(PNR_REPORTS)/leakage_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PNR_REPORTS)/leakage_$$corner.log; exit 1; }; \
-	  grep -m 1 '^leakage:' $(PNR_REPORTS)/leakage_$$corner.log || exit 1; \
+	  grep '^leakage:' $(PNR_REPORTS)/leakage_$$corner.log || exit 1; \
 	done
 
 # EARLIER RELEASES
