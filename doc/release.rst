@@ -148,3 +148,24 @@ Known weaknesses
 - The candidate store's read data into the packer's ``b_data`` registers is the worst setup path at 800 ps (+17.6 ps at SS); the region planned for it was not tried.
 - Engine 4 keeps 73% of its registers in its column, three points above the floorplan rule.
 - Those of 1.2 stand, but port skew: the port registers now sit within 8.9 ps of the mean at SS (1.2: 17.4 ps).
+
+Release 1.3 from its commit (run 23): ``make release-1.3`` exported c107e48 into an empty build and ran its ``make signoff`` (SIGNOFF PASS under both configurations, own checks of both grades pass) and ``make release`` (SIGNOFF FAIL under both, 29 passed each, mutants alone, each printed with its ``tool:`` row). That is the whole verdict of 1.3.
+
+Release 1.4 (in work)
+=====================
+
+Release 1.4 is release 1.3's layout with spare cells in its base layers, and ``CONTROL[2]`` ``STOP_ON_ERROR`` added by a metal-only ECO on the routed base. It is not closed: the base's sustained power at 1.188 GHz is 22.228 mW, over the bound of 21.997 mW, and the ECO's sign-off under ``fbc-1g25-eco2``, its own checks and the release bars were not run (run 23). Release 1.3 stays the release to use.
+
+The views in ``views/`` are written from the ECO layout of run 23, whose sign-off under ``fbc-eco2`` held them (``rebuilt``); the LEF is 1.0's byte for byte. The base's are in ``views/base/``.
+
+.. code-block:: text
+
+   f02422312fb594760a552e4084e3eebc44f94dab343b3e6ff623b76c5523ec2b  fbc.gds
+   0b643e0c1117ef7949b19c71d54b7c4b7fa97741547e66cb863eda56e6c72df4  fbc.v
+   2637fcc8c28b4e2e3cb636a3a998b7a14f1cf739d7633679680317d8a9b27e62  fbc.spef
+   e17ac9a733dbfa686cd55a3082dd175d693026fbf843373fecb0f54a6e379f12  fbc.lef
+   c4706931854deeef6a83acd410d8b800a2375c28bc84cbff71a0890c93df1c08  fbc_slow.lib
+   2d480cf3bd04cb39c17b90ede23b9286c4334587e09fded0a563d0d35e6e6114  fbc_fast.lib
+   dce0ad1b55596fd9c66ceadc7f01aa0223625e54ff64032a73930e58dd1917d1  fbc_func.sdc
+   c7e9374ad85274caddb96fc9534a1a3354b434f7d2229caf6571c039be005957  fbc-1g25_func.sdc
+   e0a6b40aceac03763b4ff1cbb7aeea04c46cb3973fe95c4203d324ae62ff5ca5  fbc_shift.sdc

@@ -187,4 +187,14 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 0 (router)
      - 21,959
 
-The records of runs 01 to 05 and 07 to 21 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 22 for release 1.3 under both configurations (names ``fbc`` and ``fbc-1g25``), renewed on the clean build of that run, and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 21's trial layout is the layout of run 22, which main builds; release 1.2's layout (run 19) is built from its commit. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
+   * - 23
+     - release 1.4 in work: 141 spare clusters and 37 spare flops in the base, ``STOP_ON_ERROR`` as a metal-only ECO on 20 spares; base sustained power over its bound
+     - final; base under ``fbc`` and ``fbc-1g25``, ECO under ``fbc-eco2``
+     - +67.2 (fbc), +25.5 (fbc-1g25)
+     - 0
+     - +8.9 (FF, both)
+     - 0
+     - 0 (router)
+     - 21,959
+
+The records of runs 01 to 05 and 07 to 23 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 23 for the 1.4 base under both configurations (names ``fbc`` and ``fbc-1g25``) and for its ECO under ``fbc-eco2``, on the development build (release 1.3's rows of run 22 stand at its commit), and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 21's trial layout is the layout of run 22, which main builds; release 1.2's layout (run 19) is built from its commit. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.

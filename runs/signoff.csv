@@ -56,3 +56,22 @@ fbc-eco1,setup_slack_ns,0.024793
 fbc-eco1,synth_cells,43166
 fbc-eco1,timed_endpoints,38305
 fbc-eco1,wire_length_um,283649
+fbc-eco2,bench_busy_end_ns,4029.39
+fbc-eco2,bench_busy_start_ns,150.297
+fbc-eco2,bench_cycles,7685
+fbc-eco2,bench_idle_end_ns,6069.56
+fbc-eco2,bench_idle_start_ns,4385.56
+fbc-eco2,bench_pixels_per_cycle,1
+fbc-eco2,cell_area_um2,7370.89
+fbc-eco2,core_area_um2,20666.2
+fbc-eco2,die_area_um2,21959.2
+fbc-eco2,excepted_endpoints,3536
+fbc-eco2,exceptions,12
+fbc-eco2,hold_slack_ns,0.008908
+fbc-eco2,max_delays_ns,15.8417
+fbc-eco2,period_ns,0.8417
+fbc-eco2,power_mw,75.1958
+fbc-eco2,setup_slack_ns,0.067209
+fbc-eco2,synth_cells,43455
+fbc-eco2,timed_endpoints,38403
+fbc-eco2,wire_length_um,288795
