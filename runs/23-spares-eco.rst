@@ -14,7 +14,7 @@ Spares
    clusters                    141 (grid pitch 10.49 um)
    spare gates                 1,551 cells, 146.0 um2, 2.03% of the other cells' area
    tie cells                   141
-   spare flops (SDFHx1, RVT)   37: 31 on gated core clocks, 6 on ring_clk
+   spare flops (SDFHx1, RVT)   37: 28 on gated core clocks (decision 15, input 8, output gate 5), 9 on ring_clk
    largest register distance   15.4 um along x and y (rule 20 um)
    spare leakage               1.618 uW TT, 0.925 uW FF (make leakage, base of the sign-off below)
 
