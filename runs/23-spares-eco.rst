@@ -24,7 +24,7 @@ Three findings changed the spares during the run:
 
 - The tree builder's bound of 30 ps gave 31.2 ps at the tree stage with the spares' sinks, over the specification's 30 ps. The builder got 25 ps, and the clock report holds the specification's 30 ps (``check(clock_spread_max)``).
 - Sign-off's ``equiv`` left the ten spare flops on the stores' data gates undecided (an undecided point fails); moved to the output stage's gate, which clocks the stores' control registers, all were decided. Flops now take the gate named per unit (``spares(flop_gates)``).
-- The trial base (flops on the stores' data gates, tree bound 30 ps) drew 21.720 mW sustained at 1.188 GHz, idle 2.29%. The signed-off base (flops on the input, decision and output gates and ``ring_clk``, bound 25 ps) drew 22.228 mW, over the bound of 21.997 mW: its tree has 425 cells against 357 (+0.42 mW), while the spares' own cells add about 7 uW. Putting the flops only at the units' own clusters gave 418 tree cells and 22.226 mW, so the tree's skew bound, not the flops, costs the power. A bound of 30 ps with the flops spread gave a final spread of 34.2 ps. The next step is a bound between 25 and 30 ps, or fewer sinks on the busy gates, measured at the tree stage with the power check; this run ended before that was done.
+- The trial base (flops on the stores' data gates, tree bound 30 ps) drew 21.720 mW sustained at 1.188 GHz, idle 2.29%. The signed-off base (flops on the input, decision and output gates and ``ring_clk``, bound 25 ps) drew 22.228 mW, over the bound of 21.997 mW: its tree has 425 cells against 357 (+0.42 mW), while the spares' own cells add about 7 uW. Putting the flops only at the units' own clusters gave 418 tree cells and 22.226 mW, so the tree's skew bound, not the flops, costs the power. A bound of 30 ps with the flops spread gave a final spread of 34.2 ps. A last trial in a scratch copy, not committed and not signed off, closed the power: flops only at the fixed clusters (5 at each control unit's own cluster, 3 at each store's pin edge, 6 ``ring_clk`` flops at the ring slice: 37 in all, 21 of them on the output stage's gate) and a tree bound of 28 ps gave a tree stage spread of 29.2 ps and a final one of 26.6 ps, flow setup +16.3 ps and hold +9.1 ps at FF, 338 tree cells, and 21.821 mW sustained at 1.188 GHz with idle at 2.1% (own idle power check, three start states). That is the next base: it needs its sign-off under both grades, the ECO again and both ECO configurations.
 
 Base sign-off
 =============
