@@ -64,9 +64,11 @@ set rc_script $platform_dir/setRC.tcl
 # - Clock tree: no useful skew. Release 1.3 gave the tree builder a bound of
 #   30 ps and its final spread was 19.4 ps. With the spares of release 1.4, 37
 #   more sinks on gated branches, the tree stage spread 31.2 ps at that bound,
-#   over the specification's 30 ps, so the builder's bound is 25 ps
-#   (cts(max_skew)) while the clock report holds the specification's 30 ps
-#   (check(clock_spread_max)).
+#   over the specification's 30 ps. A bound of 25 ps held the spread but took
+#   425 tree cells against 357 and 0.42 mW more in the sustained window, over
+#   its bound; with the spare flops only at their units' own clusters, a bound
+#   of 28 ps (cts(max_skew)) held the spread with 338 tree cells. The clock
+#   report holds the specification's 30 ps (check(clock_spread_max)).
 # - Spares (release 1.4): added after global placement and held FIRM, so the
 #   layout is no longer release 1.3's byte for byte; setup, hold and the
 #   margins above were read again on it.
@@ -223,14 +225,14 @@ set spares(flop_gates) {
 }
 set spares(flop_units) {u_input u_decide u_output u_raw_store u_candidates u_ring}
 
-# The stores' data logic spreads over the middle of the core, so their control takes
-# flops only at their pin edges and own clusters; the grid clusters of the input stage,
-# the decision, the output stage and the ring slice take the rest.
-set spares(flop_grid_units) {u_input u_decide u_output u_ring}
-set spares(cluster_flops) 2
-set spares(flops) 36
+# Flops by kind of cluster: each control unit's own cluster, each store's pin edge and
+# the ring slice, so that every flop sits among its unit's registers on a branch that the
+# tree already brings there. Spread over the grid clusters of the busy units, the same
+# 37 flops took 68 more clock buffers and 0.4 mW more in the sustained window.
+set spares(flops_by_kind) {unit 5 store_edge 3 ring_slice 6}
 set spares(ring_unit) u_ring
 set spares(ring_clock) ring_clk
+# The least number of ring_clk flops that the floorplan check accepts.
 set spares(ring_flops) 2
 
 # PLACEMENT
@@ -277,7 +279,7 @@ set cts(port_buffer) BUFx2_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(buffers) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(max_skew) 25.0 ;# ps
+set cts(max_skew) 28.0 ;# ps
 
 # Gates that stop a whole engine, the packer, the DPCM coder or the core's input stage,
 # decision and output stage sit beside the pin of the core clock, from this row of the

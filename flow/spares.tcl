@@ -191,36 +191,14 @@ foreach anchor $anchors {
 
 # SPARE FLOPS
 
-# Flops go only to clusters beside control logic. The ring slice's cluster takes its
-# ring_clk flops, and each store's pin edge and each control unit's own cluster one.
-# The rest go to the grid clusters of the units in spares(flop_grid_units), in
-# proportion to their number and at most spares(cluster_flops) a cluster.
+# Flops go only to the clusters of the control units, the stores' pin edges and the
+# ring slice, so that every one sits among its unit's registers and on a branch
+# that the tree already brings there. Their number by kind of cluster is set.
 set flops [dict create]
-set grid_clusters {}
 foreach cluster $clusters {
   lassign $cluster name x y kind unit
-  if {$unit ni $spares(flop_units)} {
-    continue
-  }
-  switch $kind {
-    ring_slice {dict set flops $name $spares(ring_flops)}
-    grid {
-      if {$unit in $spares(flop_grid_units)} {
-        dict lappend grid_clusters $unit $name
-      }
-    }
-    default {dict set flops $name 1}
-  }
-}
-set left [expr {$spares(flops) - [tcl::mathop::+ {*}[dict values $flops]]}]
-set total 0
-dict for {unit names} $grid_clusters {
-  incr total [llength $names]
-}
-dict for {unit names} $grid_clusters {
-  set share [expr {min($spares(cluster_flops) * [llength $names], int(round(double($left) * [llength $names] / $total)))}]
-  for {set k 0} {$k < $share} {incr k} {
-    dict incr flops [lindex $names [expr {$k % [llength $names]}]]
+  if {$unit in $spares(flop_units) && [dict exists $spares(flops_by_kind) $kind]} {
+    dict set flops $name [dict get $spares(flops_by_kind) $kind]
   }
 }
 
