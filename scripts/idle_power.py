@@ -22,6 +22,7 @@ GROUP_LABELS = {
     'u_ring/ring_clk': '``u_ring``, ``ring_clk`` side',
     'u_ring/clk': '``u_ring``, ``clk`` side',
     'reset_synchronizers': 'Reset synchronizers',
+    'spare_cells': 'Spare cells (those an ECO took included)',
     'shared_logic': 'Logic feeding several units',
     'rest': 'Other cells',
 }

@@ -95,7 +95,9 @@ report_power -digits 6
 # instance name. Synthesis and timing repair leave most logic without a unit
 # name, so such a cell goes to the unit whose register, gate enable or SRAM
 # inputs it feeds, and to the shared group if it feeds more than one unit. A
-# name under an instance that the table does not list stops the script.
+# name under an instance that the table does not list stops the script. Spare
+# cells (spare_c*, the flow's spares stage) form a group of their own, the
+# ones that an ECO took included.
 set scene [sta::cmd_scene]
 set unit_of_prefix {
   u_input              u_input
@@ -114,8 +116,8 @@ set unit_of_prefix {
   u_ring_reset_in_core reset_synchronizers
 }
 set group_names {clock_tree u_input u_decide u_output u_raw_store u_candidates u_packer u_dpcm g_engine[*]
-  u_ring/ring_clk u_ring/clk u_wake reset_synchronizers shared_logic rest}
-set optional_groups {u_wake shared_logic rest}
+  u_ring/ring_clk u_ring/clk u_wake reset_synchronizers spare_cells shared_logic rest}
+set optional_groups {u_wake spare_cells shared_logic rest}
 
 # Group by name
 set ring_clk_registers {}
@@ -156,7 +158,9 @@ foreach cell $design_cells {
   if {[dict exists $macro_cells $cell]} {
     continue
   }
-  if {[dict exists $clock_drivers $cell]} {
+  if {[string match spare_c* $name]} {
+    dict set group_of $cell spare_cells
+  } elseif {[dict exists $clock_drivers $cell]} {
     dict set group_of $cell clock_tree
   } elseif {$unit ne ""} {
     dict set group_of $cell $unit
