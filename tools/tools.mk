@@ -74,4 +74,6 @@ equiv-run: $(SYNTH_NETLIST) $(EQUIV_NETLIST) tools/equiv.yaml
 	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)) && timeout $$(( $(EQUIV_WALL) + 300 )) $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; grep -E 'Verdict|error' equiv.log | tail -n 5; exit $$status
+	  status=$$?; grep -E 'Verdict|error' equiv.log | tail -n 5; \
+	  if [ $$status -ne 0 ]; then echo "EQUIVALENCE FAIL: $(EQUIV_NETLIST), exit $$status"; exit $$status; fi; \
+	  echo "EQUIVALENCE PASS: $(EQUIV_NETLIST)"
