@@ -158,12 +158,34 @@ test-check-supply-strap: $(BROKEN_DIR)/no_strap.def $(ECO_PNR)/final.def
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, with the patched synthesis' stages
-# as hints; scan outputs leave both. The inner make names the base's netlist
-# for the layout, so that the base keeps its keys.
+# as hints; scan outputs leave both. The proof reads a copy in which each spare
+# flop that the ECO took bears the name of the register that it implements
+# (eco/pair_registers.py), since the layout keeps the spare's name. The inner
+# make names the base's netlist for the layout, so that the base keeps its keys.
+# make test-check-eco-equiv gives the proof a copy in which the flop that the
+# ECO took holds its value for ever (the ECO's register undone), and the proof
+# must fail on it.
+ECO_EQUIV_SOURCE ?= $(ECO_PNR)/final.v
+ECO_EQUIV_DIR ?= $(ECO_DIR)/equiv
+ECO_EQUIV_NETLIST = $(ECO_EQUIV_DIR)_netlist/final.v
+
 .PHONY: eco-equiv
-eco-equiv: $(ECO_PNR)/final.v $(ECO_SYNTH)
+eco-equiv: $(ECO_EQUIV_SOURCE) $(ECO_SYNTH)
+	@mkdir -p $(dir $(ECO_EQUIV_NETLIST))
+	@python3 eco/pair_registers.py $(ECO_PLAN_DIR)/spares.json $(ECO_SYNTH) $(ECO_EQUIV_SOURCE) $(ECO_EQUIV_NETLIST)
 	@$(MAKE) --no-print-directory ECO_INNER=1 ECO_CHECKING=1 equiv-run SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" \
-	  PNR_NETLIST=$(SYNTH_NETLIST) EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_DIR)/equiv
+	  PNR_NETLIST=$(SYNTH_NETLIST) EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(ECO_EQUIV_DIR)
+
+ECO_TAKEN_FLOP = $(shell python3 -c 'import json; print(json.load(open("$(ECO_PLAN_DIR)/spares.json"))["flops"][0]["spare"])' 2>/dev/null)
+
+$(BROKEN_DIR)/eco_flop_held.v: $(ECO_PNR)/final.v tests/break_inputs.py
+	@test -n "$(ECO_TAKEN_FLOP)" || { echo "no taken spare flop in $(ECO_PLAN_DIR)/spares.json"; exit 1; }
+	$(BREAK) drop-reset $< $@ --register '^$(ECO_TAKEN_FLOP)$$'
+
+.PHONY: test-check-eco-equiv
+test-check-eco-equiv: $(BROKEN_DIR)/eco_flop_held.v $(ECO_SYNTH)
+	@CASE_TIMEOUT=1800 $(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'EQUIVALENCE FAIL: ' -- \
+	  $(MAKE) --no-print-directory eco-equiv ECO_EQUIV_SOURCE=$< ECO_EQUIV_DIR=$(BROKEN_DIR)/eco_equiv
 
 # HAND-OFF VIEWS OF 1.4
 # Written by the base's recipe from the ECO's database. The committed copies
