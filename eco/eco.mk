@@ -130,7 +130,7 @@ $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).key
 endef
 
 $(eval $(call eco_stage,edit,eco/edit.tcl,$(PNR_DIR)/final.odb,$(ECO_PLAN)))
-$(eval $(call eco_stage,final,eco/finish.tcl,$(ECO_PNR)/edit.odb,flow/gds.py))
+$(eval $(call eco_stage,final,eco/finish.tcl,$(ECO_PNR)/edit.odb,flow/outputs.tcl flow/gds.py))
 
 $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.gds $(ECO_PNR)/final.spef: $(ECO_PNR)/final.odb
 	@test -f $@ || { echo "$@ is missing: remove $< and run the ECO's final stage again"; exit 1; }

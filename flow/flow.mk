@@ -109,7 +109,7 @@ $(eval $(call layout_stage,9_cts,8_placed,cts,CORNERS PLACEMENT CTS,$(PNR_SDC) $
 $(eval $(call layout_stage,10_repair,9_cts,repair,CORNERS PLACEMENT CTS REPAIR SCAN,$(PNR_SDC) $(PNR_HOOKS)))
 $(eval $(call layout_stage,11_route,10_repair,route,CORNERS CTS REPAIR ROUTING,$(PNR_SDC) $(PNR_HOOKS)))
 $(eval $(call layout_stage,12_eco,11_route,eco,CORNERS CTS ROUTING ECO,$(PNR_SDC) $(PNR_HOOKS)))
-$(eval $(call layout_stage,final,12_eco,finish,CORNERS ECO FINISH,$(PNR_SDC) $(PNR_HOOKS) flow/gds.py))
+$(eval $(call layout_stage,final,12_eco,finish,CORNERS ECO FINISH,$(PNR_SDC) $(PNR_HOOKS) flow/outputs.tcl flow/gds.py))
 
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_GDS = $(PNR_DIR)/final.gds
