@@ -252,7 +252,7 @@ The 1.25 GHz speed grade of release 1.3 was reviewed before the work, from the r
 Findings on the release 1.4 plan
 ================================
 
-The spare cells of the base and the metal-only ECO of ``STOP_ON_ERROR`` were reviewed before the work, from the requirements, the plan, both locked limits files and release 1.3 as built. Five findings concern power, the bench's room, the choice of spare flops, holding the supply grid and the specification. Their ids belong to this section; the S1 of release 1.2 above is another finding. Run 23 answers S2 to S5; S1 stays open, since the base's sustained power is over the bound.
+The spare cells of the base and the metal-only ECO of ``STOP_ON_ERROR`` were reviewed before the work, from the requirements, the plan, both locked limits files and release 1.3 as built. Five findings concern power, the bench's room, the choice of spare flops, holding the supply grid and the specification. Their ids belong to this section; the S1 of release 1.2 above is another finding. Run 23 answered S2 to S5 on a first base; run 24 answers all five on the base and ECO of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -266,25 +266,25 @@ The spare cells of the base and the metal-only ECO of ``STOP_ON_ERROR`` were rev
    * - S1
      - A spare flop in every cluster uses up the sustained power headroom: at 2% of the cell area there are over 100 clusters, and their clocked flops draw about as much as the 0.24 mW left under the 21.997 mW bound.
      - high
-     - Spare flops only in the clusters beside control logic, 37 in all (input stage 8, decision 15, the output stage's gate 5 for the output stage and both stores' control, ``ring_clk`` 9), each on its unit's gated clock; the gates keep the 2% and 20 um rules. The count was fixed after the trial base's power was measured.
-     - Run 23: the trial base with 37 spare flops drew 21.720 mW sustained at 1.188 GHz (idle 2.29%). The signed-off base draws 22.228 mW, over the bound: not the flops (about 7 uW) but 68 more clock tree cells under the tree builder's tighter skew bound (25 ps). Open. Spare counts by kind: ``doc/spares.rst`` and the floorplan check.
+     - Spare flops only in the clusters beside control logic, 37 in all: 5 at each control unit's own cluster, 3 at each store's pin edge and 6 on ``ring_clk`` at the ring slice, each on its unit's gated clock, none in the grid clusters; the gates keep the 2% and 20 um rules. The count was fixed after a trial base's power was measured, and the tree builder's skew bound was set to 28 ps, since 25 ps cost 68 tree cells and 30 ps gave a spread over 30 ps.
+     - Run 23: the trial bases and the cause (the tree, not the flops). Run 24: the base draws 21.821 mW sustained at 1.188 GHz (bound 21.997 mW), idle 2.1% (2.0% at 1.25 GHz), in the own idle power check of the clean clone's ``make signoff``; the spare group draws 0.050 mW of it (``make idle-power``). Spare counts by kind: ``doc/spares.rst`` and the floorplan check.
    * - S2
      - The patched bench has no room for new runs: the sign-off command allows twelve and the bench has twelve.
      - medium
      - The cases for ``STOP_ON_ERROR`` go into the existing runs ``ring`` (both seeds) and ``resets``: each status bit as the cause, a transfer with no bit, bits already in ``STATUS``, the write at the clearing edge and one edge either side, ring and core resets around a stop, a stop with the core idle, and ``CONTROL``'s read-back mask. The three runs went from 14,235, 14,099 and 100,108 to 25,732, 25,565 and 106,052 ``clk`` cycles.
-     - Run 23: ``design`` and ``bench`` (16 of 16) under both ECO configurations; seven planted faults in the new logic (``tests/faults/stop_on_error``), each caught in ``faults``; the patched bench fails on the base RTL in its new cases.
+     - Run 23: the patched bench fails on the base RTL in its new cases. Run 24: ``design`` and ``bench`` (16 of 16) under both ECO configurations; seven planted faults in the new logic (``tests/faults/stop_on_error``), each caught in ``faults`` under both.
    * - S3
      - Choosing the nearest spare flop can put the new register on a core clock: an unsynchronized crossing, a failing ``crossings`` and ``equiv``, and writes lost while the unit's gate is closed.
      - medium
      - ``eco/plan.py`` chooses a flop by the clock of the register in the patched synthesis first (``ring_clk``, traced through buffers and gates in both netlists) and by distance only among those; gates by distance.
-     - Run 23: the ECO took ``spare_c007_flop_2`` on ``ring_clk`` beside the ring slice; ``crossings`` and ``equiv`` pass under both ECO configurations; the patched bench writes the bit with the core idle.
+     - Run 24: the ECO took ``spare_c007_flop_6`` on ``ring_clk`` at the ring slice's cluster, 1.5 um from the patch's centre; ``crossings`` and ``equiv`` pass under both ECO configurations; the patched bench writes the bit with the core idle.
    * - S4
      - Holding the supply grid by ``[frozen]`` cannot work as planned: naming the lower layers fails on the ECO's own routes, and naming M8 and M9 alone leaves the rails and the M5 and M6 straps unchecked.
      - medium
      - ``[frozen]`` holds M8, M9 and their vias (V7, V8) with the base layers; ``scripts/compare_supply.py`` compares every supply wire and via on M1 to M7 of the base and the ECO (``make eco-supply-check``).
-     - Run 23: ``frozen`` passes under both ECO configurations; the supply compare passes (VDD 26,161 and VSS 26,873 shapes, none lost or gained) and fails on a base with one M5 strap removed (``make test-check-supply-strap``).
+     - Run 24: ``frozen`` passes under both ECO configurations (9 of 9); the supply compare passes (VDD 26,161 and VSS 26,873 shapes, none lost or gained). Run 23: it fails on a base with one M5 strap removed (``make test-check-supply-strap``).
    * - S5
      - The specification and the model of 1.4 would exist only in the patched copy, so an integrator who writes 5 reads back 5 and sees the input close on a ``TLAST_ERROR`` with nothing in main to predict it.
      - medium
      - ``doc/interface.rst`` in main gains ``STOP_ON_ERROR`` as new in 1.4 (0 in 1.0 to 1.3 and in the base), its section, and three rows where requests meet; the model gains it as an option off by default.
-     - Model unit tests of the option (14 new, 118 in all); the patched bench's stop cases; the base's locked bench passing under ``fbc`` and ``fbc-1g25`` (run 23).
+     - Model unit tests of the option (14 new, 118 in all); the patched bench's stop cases; the base's locked bench passing under ``fbc`` and ``fbc-1g25`` (run 24).

@@ -228,3 +228,61 @@ Release 1.3 is one layout at 800.0 ps, signed off at two speed grades (run 22). 
      - the same
 
 The insertion delays come from sign-off's ``clocks`` check on the final layout (run 22), and the SoC's tree should clock the neighbours at about the block's mean insertion delay, as for 1.2. The port budgets are absolute (320, 420 and 2,250 ps) and hold at both grades; they were not changed. Power is the own idle power check at each grade's period, worst of three start states; leakage is ``make leakage``.
+
+Release 1.4
+===========
+
+Release 1.4 adds ``CONTROL[2]`` ``STOP_ON_ERROR`` (interface specification, Stop on error). With the bit set, a count transfer that brings any status bit clears ``ENABLE`` at the ``ring_clk`` edge at which it updates ``STATUS``, so the input closes at the next block boundary after the cleared ``ENABLE`` reaches the core; software restarts it by writing ``ENABLE`` again. The bit is held in the ring slice, is cleared by a ring reset and not by a core reset, and reads 0 in releases 1.0 to 1.3 and in the base layout of 1.4. A ``CONTROL`` write taken at the clearing edge loses its ``ENABLE`` value and keeps its other bits. Software that never sets the bit sees no difference from 1.3: the lockstep check ran release 1.3's RTL beside the 1.4 RTL with ``CONTROL[2]`` always written 0 (run 24).
+
+The change was made in metal and via masks alone, on spare cells placed in the base layers of 1.4:
+
+- The outline, the pins and their order, the LEF (``e17ac9a7...``, 1.0's), the supply straps and the SDC are those of 1.3. Every cell of the base keeps its place, master and orientation; M8, M9 and their vias are unchanged, and the supply wires of M1 to M7 are those of the base.
+- The timing models and constraints of 1.4 are in ``views/`` (from the ECO layout) and serve both grades, with the ``func`` SDC of each grade; the base's are in ``views/base/``. The spare cells make the models differ from 1.3's.
+- The new register is a spare scan flop on ``ring_clk`` beside the ring slice, so the ``ring_clk`` chain keeps the base's 243 registers (237 in 1.3 and the six spare flops); every chain holds its spare flops in its own clock's chain, and the ``clk`` chains hold 561 or 562 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure (run 24, ECO layout)
+     - ``fbc``, 1.188 GHz
+     - ``fbc-1g25``, 1.25 GHz
+   * - ``func`` constraints
+     - ``views/fbc_func.sdc`` (841.7 ps)
+     - ``views/fbc-1g25_func.sdc`` (800.0 ps)
+   * - Setup slack at SS, sign-off
+     - +62.9 ps
+     - +21.2 ps
+   * - Hold slack at FF / SS, sign-off
+     - +5.5 / +24.4 ps
+     - +5.5 / +24.4 ps
+   * - ``clk`` insertion delay, mean at the registers
+     - 188.3 ps SS, 114.8 ps FF
+     - the same
+   * - ``ring_clk`` insertion delay
+     - 64.6 ps SS, 39.0 ps FF
+     - the same
+   * - Port registers from the mean arrival, SS
+     - 10.8 ps (limit 42.1 ps)
+     - 10.8 ps
+   * - Sustained standard-cell power, TT
+     - 21.821 mW (bound 21.997 mW)
+     - 22.959 mW
+   * - Idle, share of sustained
+     - 2.1%
+     - 2.0%
+   * - Standard-cell leakage
+     - 57.6 uW TT, 36.0 uW FF (1.3: 48.3, 30.3), spares 1.6 and 0.9 uW
+     - the same
+   * - SLVT share of cells
+     - 11.0% (1.3: 9.9%)
+     - the same
+
+The insertion delays come from sign-off's ``clocks`` check on the ECO layout (``clock_arrival`` figures of run 24), and the SoC's tree should clock the neighbours at about the block's mean insertion delay, 4 ps earlier than 1.3's at SS. The models match the block's flat timing within 0.78 ps in the two-instance top at both grades.
+
+Spare cells for later ECOs
+--------------------------
+
+The base holds 141 clusters of the same LVT gates (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``), 146.0 um2 or 2.04% of the standard-cell area, and one ``TIELOx1`` a cluster, whose net holds every untaken spare input low; outputs are open, and gates and ties are dont_touch. Clusters cover both halves of each engine column, the west band beside the input stage and the DPCM coder, the east band beside the decision, packer and output stage, the pin edges of both stores and the ring slice, and every register lies within 14.7 um of one. 37 spare scan flops (``SDFHx1``, RVT) sit only beside control logic, each on the clock of the unit beside it and in that clock's scan chain: 21 on the output stage's gate (the output stage's own cluster 5, the stores' control 10, the store pin edges 6), 5 on the input stage's gate, 5 on the decision's and 6 on ``ring_clk`` at the ring slice. None is on the free-running core tree. The ECO of 1.4 took 19 gates and one ``ring_clk`` flop; a later ECO should take a flop by its clock first and then by distance, and lift the cluster's tie from each input it connects. The inventory below is generated from the released layout by ``make spare-inventory``; taken cells are marked.
+
+.. include:: spares.rst

@@ -151,21 +151,47 @@ Known weaknesses
 
 Release 1.3 from its commit (run 23): ``make release-1.3`` exported c107e48 into an empty build and ran its ``make signoff`` (SIGNOFF PASS under both configurations, own checks of both grades pass) and ``make release`` (SIGNOFF FAIL under both, 29 passed each, mutants alone, each printed with its ``tool:`` row). That is the whole verdict of 1.3.
 
-Release 1.4 (in work)
-=====================
+Release 1.4
+===========
 
-Release 1.4 is release 1.3's layout with spare cells in its base layers, and ``CONTROL[2]`` ``STOP_ON_ERROR`` added by a metal-only ECO on the routed base. It is not closed: the base's sustained power at 1.188 GHz is 22.228 mW, over the bound of 21.997 mW, and the ECO's sign-off under ``fbc-1g25-eco2``, its own checks and the release bars were not run (run 23). Release 1.3 stays the release to use.
+Release 1.4 is release 1.3's layout with spare cells in its base layers (the base), and ``CONTROL[2]`` ``STOP_ON_ERROR`` added by a metal-only ECO on the routed base (the ECO), which is the layout that 1.4 hands off. The RTL in ``rtl/``, the bench in ``tb/``, the SDC, the ports, the outline and the LEF are 1.3's; ``eco/stop_on_error.patch`` holds the RTL and bench change, which make applies to a copy. The ECO took 19 spare gates and one spare ``ring_clk`` flop, rerouted 46 nets, and added, removed, moved and resized no cell.
 
-The views in ``views/`` are written from the ECO layout of run 23, whose sign-off under ``fbc-eco2`` held them (``rebuilt``); the LEF is 1.0's byte for byte. The base's are in ``views/base/``.
+Verdict
+-------
+
+Release 1.4 is signed off at both grades, base and ECO, with the mutants item of 1.2 and 1.3 open at the release bars, and it is the release to use.
+
+On a clean clone of commit df4b5a6 with an empty build folder (run 24), the sign-off command ended SIGNOFF PASS under ``fbc`` and ``fbc-1g25`` for the base (29 passed each) and under ``fbc-eco2`` and ``fbc-1g25-eco2`` for the ECO (30 passed each), each renewing its record row. ``make own-checks`` passed for both grades on the base (sustained 21.821 mW at 1.188 GHz against 21.997 mW, idle 2.1% and 2.0%), and ``make eco-own-checks`` for both grades on the ECO at commit 7d20644, after a fix to its own equivalence proof. At the release bars the mutants item failed under all four configurations alone, with the same survivors as 1.3, each under a ``tool:`` row (run 24).
+
+The ECO took 19 spare gates and the ``ring_clk`` spare flop ``spare_c007_flop_6``, rerouted 46 nets, and added, removed, moved and resized no cell; the base layers, M8, M9 and their vias are the base's (``frozen``), and so are the supply wires of M1 to M7.
+
+Views
+-----
+
+``make eco-views`` writes these files from the ECO layout (run 24); the development build, its rebuild and the clean clone of run 24 gave the same sums. The LEF, both Liberty files, both grades' ``func`` SDCs and the ``shift`` SDC are committed in ``views/``, and both ECO configurations hold them to the build (``rebuilt``). The LEF is 1.0's byte for byte. The base's own views are in ``views/base/``, held by the base's configurations.
 
 .. code-block:: text
 
-   f02422312fb594760a552e4084e3eebc44f94dab343b3e6ff623b76c5523ec2b  fbc.gds
-   0b643e0c1117ef7949b19c71d54b7c4b7fa97741547e66cb863eda56e6c72df4  fbc.v
-   2637fcc8c28b4e2e3cb636a3a998b7a14f1cf739d7633679680317d8a9b27e62  fbc.spef
+   76b7e657027a63769a22c62540d713ae52aec1793cdd3655dfbedc2fcf820bc0  fbc.gds
+   25456127bfd6c54e69bf224eeb509a72809bf1bf434f3152bdd1ac8fd0e402e4  fbc.v
+   5267584ff1941feaa81c1049e6661a4301c28dbf172b9f8cbd46bd4846c5814a  fbc.spef
    e17ac9a733dbfa686cd55a3082dd175d693026fbf843373fecb0f54a6e379f12  fbc.lef
-   c4706931854deeef6a83acd410d8b800a2375c28bc84cbff71a0890c93df1c08  fbc_slow.lib
-   2d480cf3bd04cb39c17b90ede23b9286c4334587e09fded0a563d0d35e6e6114  fbc_fast.lib
-   dce0ad1b55596fd9c66ceadc7f01aa0223625e54ff64032a73930e58dd1917d1  fbc_func.sdc
-   c7e9374ad85274caddb96fc9534a1a3354b434f7d2229caf6571c039be005957  fbc-1g25_func.sdc
-   e0a6b40aceac03763b4ff1cbb7aeea04c46cb3973fe95c4203d324ae62ff5ca5  fbc_shift.sdc
+   f0ae3f7903983fbbd18326e6dd620565c1e80de0acdbd2057ad14d778a5c3541  fbc_slow.lib
+   294f300279749345d0db2ab93f469d1d5672b2ba64376e09e319b0917ce7d443  fbc_fast.lib
+   0c163fdbd48c8cb466a69437ab74a5ceefd2fea42a78670e7d2b030339a8ae40  fbc_func.sdc
+   35bc1956f68bd95639db868d196cc335831b6350b0659982f7338f66f5d42f5c  fbc-1g25_func.sdc
+   4d68a2e4ff31d9c6f7f1c9ece20d56e48464c81315978437c1c18faf9b9adb34  fbc_shift.sdc
+
+How it is built
+---------------
+
+From a clone of main: ``make signoff`` and ``make release`` for the base, ``make eco-signoff`` and ``make eco-release`` for the ECO, on one build (``README.rst``, Building).
+
+Known weaknesses
+----------------
+
+- Release 1.3's stand: the ``b_data`` path region not tried, and engine 4 keeps 73% of its registers in its column (rule 70%).
+- Hold at FF is +4.8 ps on the base and +5.5 ps on the ECO after the 8 ps uncertainty (1.3: +9.1 ps), with the spare flops among the tree's sinks.
+- The sign-off mutant draw lands in none of the new logic; the seven planted faults of the ECO stand in for it.
+- The taken flop keeps its spare name, ``spare_c007_flop_6``, in the netlist, the DEF and the views, for the register ``u_ring.control_stop_on_error``.
+- Those of 1.2 stand (README, Status).
