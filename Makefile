@@ -529,11 +529,70 @@ release-1.3:
 	$(call release_make,1.3) signoff
 	$(call release_make,1.3) release
 
+# RELEASE 1.4
+# The standard part, from a clone of its release commit with the history, since
+# its ECO's lockstep check reads release 1.3 from git. One build serves four
+# steps side by side, each with its own log and verdict, so that a failing step
+# (the base's release bars end on their listed mutants item) stops no other:
+# the base's sign-off of both grades with its own checks, the base's release
+# bars, the ECO's sign-off with its own checks, and the ECO's release bars. The
+# release bars run one grade a make.
+RELEASE_COMMIT.1.4 = 88a389563a57daab7d5b29a7364fd8c5e179a789
+RELEASE_1.4_JOBS ?= 2
+RELEASE_1.4_DIR = build/releases/88a3895
+RELEASE_1.4_LOGS = $(abspath build/releases/logs-1.4)
+# Each make writes its views again first, so that two makes writing one
+# folder start RELEASE_1.4_GAP seconds apart.
+RELEASE_1.4_STEPS = signoff eco-signoff release@fbc eco-release@fbc release@fbc-1g25 eco-release@fbc-1g25
+RELEASE_1.4_GAP ?= 100
+release_1.4_make = $(MAKE) --no-print-directory -C $(RELEASE_1.4_DIR) SIGNOFF_JOBS=$(RELEASE_1.4_JOBS)
+
+.PHONY: release-1.4
+release-1.4:
+	@git cat-file -e $(RELEASE_COMMIT.1.4)^{commit} || { echo "release commit $(RELEASE_COMMIT.1.4) is not in this clone"; exit 1; }
+	@if [ "$$(git -C $(RELEASE_1.4_DIR) rev-parse HEAD 2> /dev/null)" = $(RELEASE_COMMIT.1.4) ] \
+	    && [ -z "$$(git -C $(RELEASE_1.4_DIR) status --porcelain --untracked-files=no)" ]; then \
+	  echo "releases: $(RELEASE_1.4_DIR) holds $(RELEASE_COMMIT.1.4)"; \
+	else \
+	  rm -rf $(RELEASE_1.4_DIR) && git clone -q --no-checkout . $(RELEASE_1.4_DIR) && \
+	  git -C $(RELEASE_1.4_DIR) checkout -q --detach $(RELEASE_COMMIT.1.4) && \
+	  echo "releases: cloned $(RELEASE_COMMIT.1.4) to $(RELEASE_1.4_DIR)"; \
+	fi
+	@rm -rf $(RELEASE_1.4_LOGS) && mkdir -p $(RELEASE_1.4_LOGS)
+	@echo "release-1.4: build of base and ECO, log $(RELEASE_1.4_LOGS)/build.log"
+	@$(release_1.4_make) layout views eco-synth eco-layout eco-views > $(RELEASE_1.4_LOGS)/build.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_1.4_LOGS)/build.log; echo "release-1.4: FAIL: build"; exit 1; }
+	@echo "release-1.4: $(words $(RELEASE_1.4_STEPS)) makes side by side at -j $(RELEASE_1.4_JOBS): $(RELEASE_1.4_STEPS)"
+	@for step in $(RELEASE_1.4_STEPS); do \
+	  target=$${step%@*}; grades=; \
+	  case $$step in *@*) grades="CHECK_GRADES=$${step#*@}";; esac; \
+	  ( start=$$(date +%s); \
+	    $(release_1.4_make) $$target $$grades > $(RELEASE_1.4_LOGS)/$$step.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_1.4_LOGS)/$$step.status ) & \
+	  sleep $(RELEASE_1.4_GAP); \
+	done; wait
+	@failed=; \
+	for verdict in "base sign-off:signoff" "base release bars:release@fbc release@fbc-1g25" \
+	    "ECO sign-off:eco-signoff" "ECO release bars:eco-release@fbc eco-release@fbc-1g25"; do \
+	  name=$${verdict%%:*}; status=PASS; \
+	  for step in $${verdict#*:}; do \
+	    read code seconds < $(RELEASE_1.4_LOGS)/$$step.status || code=none; \
+	    grep -h '^SIGNOFF \(PASS\|FAIL\)\|^[a-z-]*: \(FAIL\|every grade\)' $(RELEASE_1.4_LOGS)/$$step.log | sed "s|^|  $$step: |"; \
+	    echo "  $$step: exit $$code after $$seconds s"; \
+	    [ "$$code" = 0 ] || status=FAIL; \
+	  done; \
+	  echo "release-1.4: $$name: $$status"; \
+	  [ $$status = PASS ] || failed="$$failed, $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-1.4: FAIL:$${failed#,}"; exit 1; fi; \
+	echo "release-1.4: every step passed"
+
 releases:
 	$(MAKE) --no-print-directory release-1.0
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.3
+	$(MAKE) --no-print-directory release-1.4
 
 .PHONY: clean
 clean:
