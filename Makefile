@@ -542,9 +542,13 @@ RELEASE_1.4_JOBS ?= 2
 RELEASE_1.4_DIR = build/releases/88a3895
 RELEASE_1.4_LOGS = $(abspath build/releases/logs-1.4)
 # Each make writes its views again first, so that two makes writing one
-# folder start RELEASE_1.4_GAP seconds apart.
-RELEASE_1.4_STEPS = signoff eco-signoff release@fbc eco-release@fbc release@fbc-1g25 eco-release@fbc-1g25
+# folder start RELEASE_1.4_GAP seconds apart. A sign-off run holds up to 7 GB,
+# so at most RELEASE_1.4_PARALLEL makes run at once. RELEASE_1.4_STEPS can name
+# a subset to run again; the verdicts read every step's last status.
+RELEASE_1.4_ALL_STEPS = signoff eco-signoff release@fbc eco-release@fbc release@fbc-1g25 eco-release@fbc-1g25
+RELEASE_1.4_STEPS ?= $(RELEASE_1.4_ALL_STEPS)
 RELEASE_1.4_GAP ?= 100
+RELEASE_1.4_PARALLEL ?= 4
 release_1.4_make = $(MAKE) --no-print-directory -C $(RELEASE_1.4_DIR) SIGNOFF_JOBS=$(RELEASE_1.4_JOBS)
 
 .PHONY: release-1.4
@@ -558,12 +562,14 @@ release-1.4:
 	  git -C $(RELEASE_1.4_DIR) checkout -q --detach $(RELEASE_COMMIT.1.4) && \
 	  echo "releases: cloned $(RELEASE_COMMIT.1.4) to $(RELEASE_1.4_DIR)"; \
 	fi
-	@rm -rf $(RELEASE_1.4_LOGS) && mkdir -p $(RELEASE_1.4_LOGS)
+	@mkdir -p $(RELEASE_1.4_LOGS)
 	@echo "release-1.4: build of base and ECO, log $(RELEASE_1.4_LOGS)/build.log"
 	@$(release_1.4_make) layout views eco-synth eco-layout eco-views > $(RELEASE_1.4_LOGS)/build.log 2>&1 \
 	  || { tail -n 20 $(RELEASE_1.4_LOGS)/build.log; echo "release-1.4: FAIL: build"; exit 1; }
-	@echo "release-1.4: $(words $(RELEASE_1.4_STEPS)) makes side by side at -j $(RELEASE_1.4_JOBS): $(RELEASE_1.4_STEPS)"
+	@echo "release-1.4: $(words $(RELEASE_1.4_STEPS)) makes, $(RELEASE_1.4_PARALLEL) at a time at -j $(RELEASE_1.4_JOBS): $(RELEASE_1.4_STEPS)"
 	@for step in $(RELEASE_1.4_STEPS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(RELEASE_1.4_PARALLEL) ]; do sleep 10; done; \
+	  rm -f $(RELEASE_1.4_LOGS)/$$step.log $(RELEASE_1.4_LOGS)/$$step.status; \
 	  target=$${step%@*}; grades=; \
 	  case $$step in *@*) grades="CHECK_GRADES=$${step#*@}";; esac; \
 	  ( start=$$(date +%s); \
