@@ -120,8 +120,9 @@ SCAN_CASE_REGISTER = ^g_engine\[2\]\.u_engine\.beat\[1\]\$$
 # The idle power case replays recorded activity, so it needs no simulator.
 IDLE_POWER_CASE ?= test-check-idle-power
 
-CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro floorplan-spare-mix floorplan-spare-reach slvt scan-trace scan-shift scan-gates xcheck \
-  xcheck-awake clock-skew clock-unclocked grade-design
+CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro floorplan-spare-mix floorplan-spare-reach \
+  floorplan-utilization floorplan-store-channel floorplan-store-gap floorplan-regfile-slot floorplan-engine-share \
+  floorplan-slot-density slvt scan-trace scan-shift scan-gates xcheck xcheck-awake clock-skew clock-unclocked grade-design
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
 test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
@@ -141,6 +142,27 @@ $(BROKEN_DIR)/spare_mix.def: $(PLACED_DEF) tests/break_inputs.py
 # Without the first hundred clusters some registers lie far from any.
 $(BROKEN_DIR)/spare_reach.def: $(PLACED_DEF) tests/break_inputs.py
 	$(BREAK) drop-components $< $@ --components '^spare_c0[0-9][0-9]_'
+
+# Four engines fewer leave the core well below its planned utilization.
+$(BROKEN_DIR)/utilization.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) drop-components $< $@ --components '^g_engine\\\[[0-3]\\\]\.'
+
+$(BROKEN_DIR)/store_channel.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) move-components $< $@ --components '^u_raw_store\.u_sram\.u_macro$$' --move 15.12 0
+
+$(BROKEN_DIR)/store_gap.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) move-components $< $@ --components '^u_candidates\.u_sram\.u_macro$$' --move 0 -8.1
+
+$(BROKEN_DIR)/regfile_slot.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) move-components $< $@ --components '^g_engine\\\[0\\\]\.u_engine\.u_regfile\.u_macro$$' --move -5.4 0
+
+# Engine 4's registers moved south into the slots below its own.
+$(BROKEN_DIR)/engine_share.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) move-components $< $@ --components '^g_engine\\\[4\\\]\.u_engine\.[a-z].*_(DFF|SDFF)' --move 0 -40
+
+# The packer's registers moved west into the south engine slots.
+$(BROKEN_DIR)/slot_density.def: $(PLACED_DEF) tests/break_inputs.py
+	$(BREAK) move-components $< $@ --components '^u_packer\.' --move -60 0
 
 $(BROKEN_DIR)/slvt.def: $(PLACED_DEF) tests/break_inputs.py
 	$(BREAK) slvt-cells $< $@ --share 30
@@ -189,6 +211,30 @@ test-check-floorplan-spare-mix: $(BROKEN_DIR)/spare_mix.def
 
 test-check-floorplan-spare-reach: $(BROKEN_DIR)/spare_reach.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  spares     every register within' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-utilization: $(BROKEN_DIR)/utilization.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  outline    utilization' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-store-channel: $(BROKEN_DIR)/store_channel.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  macros     raw store' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-store-gap: $(BROKEN_DIR)/store_gap.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  pins       east pins centred' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-regfile-slot: $(BROKEN_DIR)/regfile_slot.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  macros     engine 0 regfile: slot 0' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-engine-share: $(BROKEN_DIR)/engine_share.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  columns    share of each engine' -- \
+	  python3 scripts/check_floorplan.py $<
+
+test-check-floorplan-slot-density: $(BROKEN_DIR)/slot_density.def
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'FAIL  columns    placed density' -- \
 	  python3 scripts/check_floorplan.py $<
 
 test-check-slvt: $(BROKEN_DIR)/slvt.def

@@ -85,45 +85,38 @@ proc place_aligned {inst x y direction} {
 
 # STORES
 
-# Both stores sit at the east edge with their pin edge facing west, the raw store on the
-# south edge and the candidate store on the north edge, leaving the output channel between.
+# Both stores stand stacked with their pin edge facing west, the raw store on the south
+# edge and the candidate store on the north edge, inset from the east edge by the
+# output channel.
 set store_width [um [[$store(raw) getMaster] getWidth]]
 set store_height [um [[$store(raw) getMaster] getHeight]]
-set store_x [expr {$core_x1 - $store_width}]
+set store_x [expr {$core_x1 - $macros(output_channel) - $store_width}]
 set store_x [expr {$core_x0 + $site_width * floor(($store_x - $core_x0) / $site_width + 1e-6)}]
 place_aligned $store(raw) $store_x $core_y0 1
 place_aligned $store(candidate) $store_x [expr {$core_y1 - $store_height}] -1
 
-# ENGINE COLUMNS
+# ENGINE SLOTS
 
-# The k-th engine takes column k / n, for n engines a column, on the south edge when k is
-# even and the north edge when odd. Its regfile sits at the east side of the column with
-# its pins facing the column's logic.
-set engine_count [llength $regfiles]
-set per_column $macros(engines_per_column)
-set columns [expr {($engine_count + $per_column - 1) / $per_column}]
-set column_x0 [expr {$core_x0 + $macros(west_band)}]
-set column_width [expr {($core_x1 - $macros(east_band) - $column_x0) / $columns}]
-
-set order 0
-foreach entry $regfiles {
+# Each regfile sits flush with its slot's core edge, its pin edge at the slot's middle.
+if {[llength $regfiles] != [llength $macros(engine_slots)]} {
+  error "[llength $regfiles] engines for [llength $macros(engine_slots)] slots"
+}
+set middle [expr {($core_y0 + $core_y1) / 2}]
+foreach entry $regfiles slot $macros(engine_slots) {
   lassign $entry index prefix inst
-  set column [expr {$order / $per_column}]
-  set north [expr {$order % 2}]
-  incr order
+  lassign $slot west south east north
   set width [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]
-  set left [expr {$column_x0 + $column * $column_width}]
-  set right [expr {$left + $column_width}]
-  set x [expr {$right - $macros(halo) - $width}]
+  set x [expr {$core_x0 + ($west + $east) / 2}]
   set x [expr {$core_x0 + $site_width * floor(($x - $core_x0) / $site_width + 1e-6)}]
-  if {$north} {
+  set on_north [expr {$core_y0 + ($south + $north) / 2 > $middle}]
+  if {$on_north} {
     place_aligned $inst $x [expr {$core_y1 - $height}] -1
   } else {
     place_aligned $inst $x $core_y0 1
   }
-  puts [format "engine %d (%s): column %d %s, regfile at %.3f %.3f" $index $prefix $column \
-          [expr {$north ? "north" : "south"}] [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
+  puts [format "engine %d (%s): slot %s, regfile at %.3f %.3f" $index $prefix $slot \
+          [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
 }
 
 # LEGALITY
@@ -160,34 +153,6 @@ foreach inst $macro_insts {
   set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft
 }
-
-# EMPTY ENGINE SLOTS
-
-# With an odd engine count the last column has no north engine. The placer would spread
-# the neighbouring engine into that free half, so global placement keeps out of it; the
-# taps there stay, and repair buffers may still be legalized into it.
-set slots [expr {$columns * $per_column}]
-if {$per_column == 2 && $engine_count < $slots} {
-  # It starts one halo east of the column edge, clear of the end cells beside the
-  # neighbouring regfile.
-  set left [expr {$column_x0 + ($columns - 1) * $column_width + $macros(halo)}]
-  set right [expr {$column_x0 + $columns * $column_width}]
-  set middle [expr {($core_y0 + $core_y1) / 2}]
-  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $middle] [dbu $right] [dbu $core_y1]]
-  $blockage setSoft
-  puts [format "empty engine slot %.2f %.2f %.2f %.2f kept free in global placement" $left $middle $right $core_y1]
-}
-
-# WEST BAND
-
-# The input stage and the DPCM coder settle beside the pixel bus in the middle band, so
-# the placer spread the engines of the first column into the empty west band, outside
-# their columns (engine 1 kept 69% of its registers in its own column in run 19).
-# Global placement keeps out of the band; port and repair buffers may still be
-# legalized into it.
-set blockage [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $column_x0] [dbu $core_y1]]
-$blockage setSoft
-puts [format "west band %.2f %.2f %.2f %.2f kept free in global placement" $core_x0 $core_y0 $column_x0 $core_y1]
 
 # ROWS AND TAPS
 

@@ -138,10 +138,9 @@ set placed_ports {}
 
 # WEST: PIXEL STREAM
 
-# The pixel bus runs east-west between the north and south engines.
 set names [ports_matching $pins(west)]
 set pitch $pins(west_pitch)
-set y [expr {($core_y0 + $core_y1) / 2 - $pitch * ([llength $names] - 1) / 2}]
+set y [expr {$core_y0 + $pins(west_centre) - $pitch * ([llength $names] - 1) / 2}]
 set index 0
 foreach name $names {
   set y [place_port $name [lindex $pins(horizontal_layers) [expr {$index % 2}]] 0 $y]
@@ -151,7 +150,7 @@ foreach name $names {
 
 # EAST: COMPRESSED STREAM
 
-# The output pins use the channel between the two stores.
+# The output pins take the longest free stretch of the east edge.
 set names [ports_matching $pins(east)]
 set pitch $pins(east_pitch)
 set channel [free_spans east $core_y0 $core_y1]
@@ -172,11 +171,11 @@ foreach name $names {
 
 # NORTH: REGISTER RING
 
-# The ring pins take the gap between north macros nearest the middle of the engine columns.
+# The ring pins take the gap between north macros nearest their planned centre.
 set names [ports_matching $pins(north)]
 set pitch $pins(north_pitch)
 set needed [expr {$pitch * [llength $names]}]
-set middle [expr {($core_x0 + $macros(west_band) + $core_x1 - $macros(east_band)) / 2}]
+set middle [expr {$core_x0 + $pins(north_centre)}]
 set gap {}
 foreach span [free_spans north $core_x0 $core_x1] {
   lassign $span x0 x1

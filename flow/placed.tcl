@@ -8,6 +8,15 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 # PLACEMENT
 
 global_placement -incremental -timing_driven -density $place(density)
+
+# The fences of global placement end here, so that repair and legalization place freely.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

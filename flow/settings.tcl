@@ -77,14 +77,17 @@ set rc_script $platform_dir/setRC.tcl
 
 # Core area = (cell area x (1 + scan) + macro area) / utilization, at width = 1.6 x height.
 # The flops' scan twins are not in the netlist yet, so scan is allowed for here.
-set floorplan(utilization) 0.54
+# The compact outline is fixed first and the utilization derived from it: the
+# folded design's netlist at 841.7 ps holds 6,252.5 um2 of cells, which with the
+# 4,282.6 um2 of macros fills 62.6% of a 168.48 x 105.84 um core.
+set floorplan(utilization) 0.626
 set floorplan(aspect) 1.6
 set floorplan(scan_allowance) 0.10
 
 # Fixed outline {width height} of the core in um; empty derives it from the netlist.
-# The outline was fixed at RTL freeze from the frozen netlist's 6,251.5 um2 of cells and
-# 4,282.6 um2 of macros, the derivation above giving 180.522 x 114.480 um.
-set floorplan(core) {180.522 114.480}
+# Both sides are whole steps (78 and 49), and the die of 172.80 x 110.16 um keeps
+# to 19,036 um2.
+set floorplan(core) {168.48 105.84}
 
 # The core starts on a common step of the 0.27 um rows and the 0.048 um M4 tracks,
 # so macros can sit on both and have their M4 pins on track.
@@ -93,23 +96,36 @@ set floorplan(margin) 2.16
 
 # MACROS
 
-# Bands from west to east: input stage and DPCM, engine columns, stores and packer.
-set macros(west_band) 12.0
-set macros(east_band) 55.0
-
 set macros(engine_pattern) {^(.*u_engine[^./]*)[./]}
-
-# Engines in each column, north and south of the pixel bus. With five engines the third
-# column's north half has no engine; the engine beside it spread its logic there (47% of
-# its registers stayed in its own half column), so global placement keeps out of that
-# half, which left 84% of that engine's registers in its own column. One engine a column
-# was tried as well: the 23 um columns let every engine spread into its neighbours (35 to
-# 55% of registers in their own column). A lone fifth or first engine over the full height
-# of a column (at full, three-quarter or half width, regfile at mid-height) left one engine
-# with 44 to 65% in its own column and gained no timing, wire length or overflow.
-set macros(engines_per_column) 2
 set macros(raw_pattern) {*raw*}
 set macros(candidate_pattern) {*cand*}
+
+# Engine slots {west south east north} in um from the core's south-west corner, on
+# whole sites and rows: a south row of three and a north row of two, of about the same
+# area (1,913 and 1,897 um2), east of the west band. Engine k takes slot k, its regfile
+# flush with the slot's core edge with its pin edge at the slot's middle, since the
+# placer centres an engine's logic on the regfile's pins. The row boundary carries the
+# pixel bus from the west pins. East of the slots the packer band, the stores and the
+# output channel follow.
+set macros(engine_slots) {
+  {12.96  0      42.984  63.72}
+  {42.984 0      73.008  63.72}
+  {73.008 0      103.032 63.72}
+  {12.96  63.72  57.996  105.84}
+  {57.996 63.72  103.032 105.84}
+}
+
+# Units held to a region of their own during global placement {name pattern box}: the
+# input stage and the DPCM coder in the west band beside the pixel pins, with the ring
+# slice, whose configuration registers feed the input stage's tile arithmetic.
+set macros(unit_regions) {
+  west_band {^u_(input|dpcm|ring)[./]} {0 0 12.96 105.84}
+}
+
+# Both stores stand this far from the east edge, so that the output stage keeps a
+# channel of its own beside its pins. The rows beside the stores are then 14.04 um
+# long, just above the least that takes a tap.
+set macros(output_channel) 15.12
 
 # Rows stop this far from every macro; the pin edge gets a wider channel on top,
 # kept free of placement for access wires and later hold buffers.
@@ -132,8 +148,12 @@ set pins(south) {clk rst_n scan_en scan_mode scan_in* scan_out*}
 set pins(horizontal_layers) {M4 M6}
 set pins(vertical_layers) {M5}
 set pins(west_pitch) 0.96
-# Pins that would meet a strap move on by tracks, so the east pitch leaves room in the
-# channel between the stores for those moves.
+# Centres of the pixel pins above the core's south edge (the engine rows' boundary)
+# and of the ring pins east of its west edge (over the west band).
+set pins(west_centre) 63.72
+set pins(north_centre) 6.48
+# Pins that would meet a strap move on by tracks, so the east pitch leaves room for
+# those moves.
 set pins(east_pitch) 0.192
 set pins(north_pitch) 0.192
 set pins(south_pitch) 0.48
@@ -154,7 +174,10 @@ set pins(south_pitch) 0.48
 # After placement the worst drop is 10 mV, where M9 every 21.6 um gave 19 mV at a regfile.
 set grid(rails) {M1 M2}
 set grid(rail_width) 0.018
-set grid(M5) {width 0.12 pitch 5.4 offset 0.3 spacing 0.072}
+# The M5 offset puts a strap pair within 0.8 um of where the rows resume east of each
+# regfile. At 0.3 and 0.6 the pair fell inside the regfile grid's halo, and the 5 um rail
+# ends there dropped 4.8 and 5.8% under the units' clock gates after placement.
+set grid(M5) {width 0.12 pitch 5.4 offset 1.1 spacing 0.072}
 set grid(M6) {width 0.288 pitch 5.4 offset 0.513 spacing 0.096}
 set grid(M8) {width 0.96 pitch 21.6 offset 2.7 spacing 0.5}
 set grid(M9) {width 1.6 pitch 10.8 offset 5.4 spacing 1.0}
@@ -239,9 +262,10 @@ set spares(ring_flops) 2
 
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
-# A target of 0.65 keeps each engine's logic closer to its regfile than 0.60 did: the
-# worst engine kept 71% of its registers in its own column, against 69%.
 set place(density) 0.65
+# An engine's fence takes the cells that its registers reach through nets of this many
+# pins or fewer.
+set place(region_fanout) 16
 
 # TIMING
 

@@ -235,9 +235,10 @@ proc find_run {x y width} {
   set candidates {}
   foreach row $::rows {
     lassign $row rx0 ry rx1 orient
-    lappend candidates [list [expr {abs($ry + $::row_height / 2 - $y)}] $rx0 $ry $rx1 $orient]
+    set off_row [expr {max(0.0, $rx0 - $x, $x - $rx1)}]
+    lappend candidates [list [expr {abs($ry + $::row_height / 2 - $y) + $off_row}] $rx0 $ry $rx1 $orient]
   }
-  foreach row [lrange [lsort -real -index 0 $candidates] 0 20] {
+  foreach row [lrange [lsort -real -index 0 $candidates] 0 200] {
     lassign $row -> rx0 ry rx1 orient
     set start [expr {$rx0 + $::site_width * round(($x - $width / 2 - $rx0) / $::site_width)}]
     for {set step 0} {$step < 200} {incr step} {

@@ -217,7 +217,7 @@ def check_outline(design, masters, settings, results):
     tolerance = float(settings["check"]["utilization_tolerance"])
     results.check("outline", abs(utilization - goal) <= tolerance,
                   f"utilization {100 * utilization:.1f}% (cells {cells:.0f} um2 with taps and without fill, macros {macros:.0f} um2) "
-                  f"against {100 * goal:.0f}% +- {100 * tolerance:.0f}")
+                  f"against {100 * goal:.1f}% +- {100 * tolerance:.0f}")
 
 
 def check_macros(design, masters, settings, results):
@@ -301,7 +301,9 @@ def check_macros(design, masters, settings, results):
                                for kind, x0, y0, x1, y1 in design["blockages"])
         results.check("halo", bool(found), f"{name}: {channel} um channel on its {edge} pin edge")
 
-    # Stores: at the east edge, pins west, raw store on the south edge and candidate store on the north.
+    # Stores: stacked, pins west, raw store on the south edge and candidate store on the north,
+    # both the output channel's width from the east edge.
+    output_channel = float(macro_settings["output_channel"])
     for kind, edge in (("raw", "south"), ("candidate", "north")):
         found = [name for name in stores if fnmatchcase(name, macro_settings[f"{kind}_pattern"])]
         if len(found) != 1:
@@ -312,18 +314,16 @@ def check_macros(design, masters, settings, results):
         gap = box[1] - core[1] if edge == "south" else core[3] - box[3]
         east = core[2] - box[2]
         facing = pin_edge(masters[stores[name]["master"]], stores[name]["orient"])
-        results.check("macros", gap <= flush and east <= flush and facing == "west",
-                      f"{kind} store {name}: {gap:.3f} um from the {edge} edge, {east:.3f} um from the east edge, "
-                      f"pins facing {facing}")
+        results.check("macros", gap <= flush and output_channel - 1e-6 <= east <= output_channel + flush
+                      and facing == "west",
+                      f"{kind} store {name}: {gap:.3f} um from the {edge} edge, {east:.3f} um from the east edge "
+                      f"(channel {output_channel}), pins facing {facing}")
 
-    # Regfiles: engine columns from west to east, flush with the south or north edge, pins toward
-    # the engine's own cells.
-    west = float(macro_settings["west_band"])
-    east_band = float(macro_settings["east_band"])
-    per_column = int(macro_settings.get("engines_per_column", 2))
-    columns = (len(regfiles) + per_column - 1) // per_column
-    column_x0 = core[0] + west
-    column_width = (core[2] - east_band - column_x0) / max(columns, 1)
+    # Regfiles: one engine a slot, flush with the slot's core edge, the pin edge at the slot's
+    # middle and facing the engine's own cells.
+    slots = [tuple(float(value) for value in settings["split"](slot))
+             for slot in settings["split"](macro_settings["engine_slots"])]
+    results.check("macros", len(slots) == len(regfiles), f"{len(regfiles)} engines for {len(slots)} slots")
     middle = (core[1] + core[3]) / 2
     cells_of = defaultdict(list)
     for name, component in components.items():
@@ -333,27 +333,22 @@ def check_macros(design, masters, settings, results):
             cells_of[match[1]].append((component["x"] + master["width"] / 2, component["y"] + master["height"] / 2,
                                        master["width"] * master["height"]))
     densities, shares = [], []
-    for order, index in enumerate(sorted(regfiles)):
+    for order, index in enumerate(sorted(regfiles)[:len(slots)]):
         name, prefix = regfiles[index]
         box = boxes[name]
         component = placed[name]
-        column, north = order // per_column, order % 2
-        left = column_x0 + column * column_width
-        right = left + column_width
+        region = (core[0] + slots[order][0], core[1] + slots[order][1],
+                  core[0] + slots[order][2], core[1] + slots[order][3])
+        north = (region[1] + region[3]) / 2 > middle
         gap = core[3] - box[3] if north else box[1] - core[1]
-        within = left - 1e-6 <= box[0] and box[2] <= right + 1e-6
-        results.check("macros", gap <= flush and within,
-                      f"engine {index} regfile: column {column}, {gap:.3f} um from the {'north' if north else 'south'} edge")
+        offset = box[0] - (region[0] + region[2]) / 2
+        within = region[0] - 1e-6 <= box[0] and box[2] <= region[2] + 1e-6
+        results.check("macros", gap <= flush and within and abs(offset) <= site + 1e-6,
+                      f"engine {index} regfile: slot {order}, {gap:.3f} um from the {'north' if north else 'south'} "
+                      f"edge, pin edge {offset:+.3f} um from the slot's middle")
         edge = pin_edge(masters[component["master"]], component["orient"])
         cells = cells_of.get(prefix, [])
-        # The plan keeps an engine's logic within its column; density is held per engine slot.
-        column_region = (left, core[1], right, core[3])
-        if per_column == 1:
-            region = column_region
-        else:
-            region = (left, middle if north else core[1], right, core[3] if north else middle)
-        share = sum(1 for x, y, _ in cells
-                    if column_region[0] <= x < column_region[2] and column_region[1] <= y < column_region[3]) \
+        share = sum(1 for x, y, _ in cells if region[0] <= x < region[2] and region[1] <= y < region[3]) \
             / max(len(cells), 1)
         shares.append((index, share))
         if cells:
@@ -363,7 +358,7 @@ def check_macros(design, masters, settings, results):
                                             f"centre at x = {cx:.1f} um")
         else:
             results.check("macros", False, f"engine {index} has no placed cells by name {prefix}")
-        # Column density: all placed standard cells in the engine's half column over its free area.
+        # Slot density: all placed standard cells in the engine's slot over its free area.
         area = 0.0
         for other in components.values():
             master = masters[other["master"]]
@@ -384,13 +379,13 @@ def check_macros(design, masters, settings, results):
         densities.append((index, area / free))
     least = float(settings["check"]["engine_share_min"])
     results.check("columns", bool(shares) and min(share for _, share in shares) >= least,
-                  "share of each engine's registers in its own column: "
+                  "share of each engine's named cells in its own slot: "
                   + ", ".join(f"{index}: {100 * value:.0f}%" for index, value in shares)
                   + f" (at least {100 * least:.0f}%)")
     limit = float(settings["check"]["column_density_max"])
     worst = max(densities, key=lambda entry: entry[1])
     results.check("columns", worst[1] <= limit,
-                  "placed density of each engine's slot in its column: "
+                  "placed density of each engine's slot: "
                   + ", ".join(f"{index}: {100 * value:.0f}%" for index, value in densities)
                   + f" (at most {100 * limit:.0f}%)")
 
@@ -444,17 +439,22 @@ def check_pins(design, masters, settings, results, limits):
                   f"clk at ({clock['x']:.2f}, {clock['y']:.2f}), the south edge's centre is at x = {centre:.2f}"
                   if clock and clock["x"] is not None else "clk placed")
 
-    # East pins use the channel between the two stores.
+    # East pins: their middle faces the gap between the stores, where the packer's data
+    # reaches the output channel.
     stores = [design["components"][n] for n, c in design["components"].items()
               if c["master"] == settings["store_master"]]
-    if len(stores) == 2:
+    east_pins = [pin["y"] for pin in design["pins"].values()
+                 if pin["use"] == "SIGNAL" and pin["x"] is not None and die[2] - pin["x"] < 1.0]
+    if len(stores) == 2 and east_pins:
         low = min(stores, key=lambda c: c["y"])
         high = max(stores, key=lambda c: c["y"])
         top = low["y"] + masters[low["master"]]["height"]
-        outside = [name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL" and pin["x"] is not None
-                   and die[2] - pin["x"] < 1.0 and not top <= pin["y"] <= high["y"]]
-        results.check("pins", not outside, f"east pins between the stores ({top:.2f} to {high['y']:.2f} um)"
-                      + (f": not {', '.join(outside[:3])}" if outside else ""))
+        centre = (min(east_pins) + max(east_pins)) / 2
+        results.check("pins", top <= centre <= high["y"],
+                      f"east pins centred at y = {centre:.2f} um, in the gap between the stores "
+                      f"({top:.2f} to {high['y']:.2f} um)")
+    else:
+        results.check("pins", False, f"{len(stores)} stores and {len(east_pins)} east pins")
 
 
 def check_layers(design, settings, results, limits):

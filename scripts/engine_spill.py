@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Where each engine's named cells lie outside its own half column, and the placed
-density of every half column, from a placed or routed DEF and the layout settings.
+"""Where each engine's named cells lie outside its own slot, and the placed density
+of every slot and band, from a placed or routed DEF and the layout settings.
 
 A report for reading the floorplan rule's figures, not a check: it exits 0 once
 it has read its inputs and 2 when it cannot.
@@ -16,21 +16,18 @@ from check_floorplan import ROOT, Unreadable, read_def, read_lef, read_settings 
 
 
 def regions(design, masters, settings):
-    """Half columns and bands by name: (name, x0, y0, x1, y1)."""
+    """Engine slots and the bands east of them by name: (name, x0, y0, x1, y1)."""
     macro = settings["macros"]
+    split = settings["split"]
     core = design["core"]
-    regfiles = sum(1 for c in design["components"].values() if c["master"] == settings["regfile_master"])
-    per_column = int(macro.get("engines_per_column", 2))
-    columns = (regfiles + per_column - 1) // per_column
-    x0 = core[0] + float(macro["west_band"])
-    width = (core[2] - float(macro["east_band"]) - x0) / max(columns, 1)
-    middle = (core[1] + core[3]) / 2
-    out = [("west band", core[0], core[1], x0, core[3])]
-    for column in range(columns):
-        left, right = x0 + column * width, x0 + (column + 1) * width
-        out.append((f"column {column} south", left, core[1], right, middle))
-        out.append((f"column {column} north", left, middle, right, core[3]))
-    out.append(("east band", core[2] - float(macro["east_band"]), core[1], core[2], core[3]))
+    slots = [tuple(float(value) for value in split(slot)) for slot in split(macro["engine_slots"])]
+    out = [(f"slot {index}", core[0] + x0, core[1] + y0, core[0] + x1, core[1] + y1)
+           for index, (x0, y0, x1, y1) in enumerate(slots)]
+    slots_east = core[0] + max(slot[2] for slot in slots)
+    stores_east = core[2] - float(macro["output_channel"])
+    out.append(("packer band", slots_east, core[1], stores_east - 33.25, core[3]))
+    out.append(("stores", stores_east - 33.25, core[1], stores_east, core[3]))
+    out.append(("output channel", stores_east, core[1], core[2], core[3]))
     return out
 
 

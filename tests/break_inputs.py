@@ -107,6 +107,28 @@ def drop_components(text, arguments):
     return text[:section.start()] + body + text[section.end():]
 
 
+def move_components(text, arguments):
+    """Move the components whose names match by a distance in um, fixed ones too."""
+    section = def_section(text, "COMPONENTS")
+    pattern = re.compile(arguments.components)
+    dx, dy = (round(value * 1000) for value in arguments.move)
+    moved = 0
+
+    def move(entry):
+        nonlocal moved
+        name = re.match(r"\s+- (\S+) ", entry[0])
+        if not name or not pattern.search(name[1]):
+            return entry[0]
+        moved += 1
+        return f"{entry[1]}{int(entry[2]) + dx} {int(entry[3]) + dy}{entry[4]}"
+
+    body = re.sub(r"(^\s+- \S+ \S+ .*?\+ (?:FIXED|PLACED|FIRM) \( )(-?\d+) (-?\d+)( \) \w+)", move, section[0],
+                  flags=re.M)
+    if not moved:
+        raise Unusable(f"no placed component matches {arguments.components}")
+    return text[:section.start()] + body + text[section.end():]
+
+
 def drop_strap(text, arguments):
     """Take one supply strap, a wire with two points on the given layer, out of the special nets."""
     section = def_section(text, "SPECIALNETS")
@@ -173,6 +195,7 @@ FAULTS = {
     "drop-reset": (drop_reset, "//"),
     "drop-components": (drop_components, "#"),
     "drop-strap": (drop_strap, "#"),
+    "move-components": (move_components, "#"),
 }
 
 
@@ -187,6 +210,8 @@ def main():
     parser.add_argument("--share", type=float, default=30.0, help="SLVT share in percent")
     parser.add_argument("--layer", default="M5", help="layer of the strap to drop")
     parser.add_argument("--components", default=r"^spare_c000_xor2x1_1$", help="regular expression")
+    parser.add_argument("--move", type=float, nargs=2, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="distance in um")
     parser.add_argument("--register", default=r"^u_output\.m_axis_tvalid\$", help="regular expression")
     arguments = parser.parse_args()
 
