@@ -329,15 +329,14 @@ set repair(hold_margin) 10.0
 
 # ROUTING
 
-# With no adjustment the global routes fill M2 to 10%, M3 to 17% and M4 to 20% of their
-# tracks, but the gcells just west of the two stores, where their 256-bit buses meet the
-# packer at the mouth of the output channel, ask for 103% of what detailed routing fills
-# with ease. Detailed routing needs M2 for the cells' pin access, so half of it is held
-# back and less above. That converges with no overflow and 96% at the tightest gcell.
-# Flat adjustments of 0.25 and 0.5 left one and 115 gcell edges over.
+# Detailed routing needs M2 for the cells' pin access, so part of it is held back and
+# less above. On the compact outline the engines' result buses meet at the OR tree
+# where slots 1, 2 and 4 join, and the 1.4 adjustments (M2 0.5, M4-M7 0.2) left 26
+# gcell edges over there; M2 0.45 and M4-M7 0.1 leave two, one track each, which
+# detailed routing clears.
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
-set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
+set route(adjustments) {M2 0.45 M3 0.3 M4-M7 0.1}
 
 # Detailed routing starts only from global routes with timing nearly met.
 set route(setup_limit) -20.0
