@@ -15,7 +15,9 @@ LOCKSTEP_TIMEOUT ?= 600
 LOCKSTEP_RTL ?= $(RTL_FILES)
 LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/seeds
 LOCKSTEP_BENCH = tests/lockstep/fbc_lockstep_tb.sv
-LOCKSTEP_PLUSARGS ?=
+# Releases before 1.4 read CONTROL[2] as 0 and ignore it, so against them every
+# CONTROL write goes out with bit 2 cleared.
+LOCKSTEP_PLUSARGS ?= +no_stop_on_error
 LOCKSTEP_MODELS = $(wildcard sim/*.sv)
 
 # REFERENCE EXPORT
@@ -101,6 +103,21 @@ lockstep-fault: lockstep-reference $(LOCKSTEP_LIBRARY)
 	  $(MAKE) --no-print-directory lockstep-seeds LOCKSTEP_RTL="$(LOCKSTEP_FAULT_RTL)" LOCKSTEP_OUT=$(LOCKSTEP_FAULT_DIR)/seeds
 	@grep -m 1 'release 1.1' $(LOCKSTEP_FAULT_DIR)/lockstep-fault.log
 	@grep '^LOCKSTEP FAIL:' $(LOCKSTEP_FAULT_DIR)/lockstep-fault.log
+
+# STOP_ON_ERROR WRITTEN
+# The same run with bit 2 of the CONTROL writes left as drawn must find a
+# difference: with the bit set, a status bit brought by a count transfer clears
+# ENABLE in the current RTL alone.
+LOCKSTEP_STOP_FAULT_SEEDS ?= 3
+LOCKSTEP_STOP_FAULT_DIR = $(LOCKSTEP_DIR)/stop_bit_written
+
+.PHONY: lockstep-stop-fault
+lockstep-stop-fault: lockstep-reference $(LOCKSTEP_LIBRARY)
+	@$(EXPECT_FAILURE) $(LOCKSTEP_STOP_FAULT_DIR)/lockstep-stop-fault.log 'LOCKSTEP FAIL' -- \
+	  $(MAKE) --no-print-directory lockstep-seeds LOCKSTEP_PLUSARGS= LOCKSTEP_SEEDS=$(LOCKSTEP_STOP_FAULT_SEEDS) \
+	  LOCKSTEP_OUT=$(LOCKSTEP_STOP_FAULT_DIR)/seeds
+	@grep -m 1 'release 1.1' $(LOCKSTEP_STOP_FAULT_DIR)/lockstep-stop-fault.log
+	@grep '^LOCKSTEP FAIL:' $(LOCKSTEP_STOP_FAULT_DIR)/lockstep-stop-fault.log
 
 # PLANTED SURVIVORS
 # The enable mutants that the sign-off bench cannot catch are planted in turn,
