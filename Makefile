@@ -78,7 +78,7 @@ $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test grade-designs bench wake-bench bench-period-faults lockstep lockstep-fault place equiv early floorplan-check slvt-check test-checks
+test: model-test grade-designs bench wake-bench bench-period-faults lockstep lockstep-fault lockstep-stop-fault place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:

@@ -276,9 +276,9 @@ class Stream:
     status bits raised up to its block. In the hardware a close comes about
     190 cycles later and can also carry bits raised by the beats in between.
 
-    With stop_on_error_bit, as in a 1.4 ECO macro, CONTROL[2] is
-    STOP_ON_ERROR. Without it, as in 1.0 to 1.3 and the 1.4 base, the bit is
-    ignored. The count transfer's update of the ring registers is taken at the
+    With stop_on_error_bit, as in a 1.4 ECO macro and in the source from 1.5
+    on, CONTROL[2] is STOP_ON_ERROR. Without it, as in 1.0 to 1.3 and the 1.4
+    base, the bit is ignored. The count transfer's update of the ring registers is taken at the
     close here, so a stop clears ENABLE there and the input closes at the end
     of the block whose close carried the bit, or at the next block boundary
     after a frame start in mid-block. In the hardware the update comes after
@@ -293,7 +293,7 @@ class Stream:
     reading.
     """
 
-    def __init__(self, stop_on_error_bit=False):
+    def __init__(self, stop_on_error_bit=True):
         self.blocks = []
         self.closes = []
         self.status = 0                # STATUS as read on the ring

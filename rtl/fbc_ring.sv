@@ -71,6 +71,7 @@ module fbc_ring (
   // REGISTERS
   logic        control_enable;
   logic        control_force_raw;
+  logic        control_stop_on_error;
   logic [11:0] frame_across;
   logic [11:0] frame_down;
   logic [3:0]  status;
@@ -88,26 +89,36 @@ module fbc_ring (
   logic [23:0] update_count_palette;
   logic [15:0] update_frames;
   logic [3:0]  update_status;
+  logic        stop_clear;
 
   assign write_valid = access_valid & access_write;
   assign status_clear = (write_valid && access_address == ADDRESS_STATUS) ? access_data[3:0] : 4'd0;
   assign status_set = update_valid ? update_status : 4'd0;
+  // STOP_ON_ERROR: a count transfer that brings any status bit clears ENABLE
+  // when the bit was set before its edge. Bits already in STATUS never do, and
+  // the clear wins over a CONTROL write at the same edge.
+  assign stop_clear = control_stop_on_error & (|status_set);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       control_enable <= 1'b0;
       control_force_raw <= 1'b0;
+      control_stop_on_error <= 1'b0;
       frame_across <= 12'd0;
       frame_down <= 12'd0;
-    end else if (write_valid) begin
-      if (access_address == ADDRESS_CONTROL) begin
-        control_enable <= access_data[0];
-        control_force_raw <= access_data[1];
+    end else begin
+      if (write_valid) begin
+        if (access_address == ADDRESS_CONTROL) begin
+          control_enable <= access_data[0];
+          control_force_raw <= access_data[1];
+          control_stop_on_error <= access_data[2];
+        end
+        if (access_address == ADDRESS_FRAME_SIZE) begin
+          frame_across <= access_data[11:0];
+          frame_down <= access_data[27:16];
+        end
       end
-      if (access_address == ADDRESS_FRAME_SIZE) begin
-        frame_across <= access_data[11:0];
-        frame_down <= access_data[27:16];
-      end
+      if (stop_clear) control_enable <= 1'b0;
     end
   end
 
@@ -137,7 +148,7 @@ module fbc_ring (
   // READ MULTIPLEXER
   always_comb begin
     case (access_address)
-      ADDRESS_CONTROL:       read_data = {30'd0, control_force_raw, control_enable};
+      ADDRESS_CONTROL:       read_data = {29'd0, control_stop_on_error, control_force_raw, control_enable};
       ADDRESS_FRAME_SIZE:    read_data = {4'd0, frame_down, 4'd0, frame_across};
       ADDRESS_STATUS:        read_data = {28'd0, status};
       ADDRESS_FRAMES_CLOSED: read_data = {16'd0, frames_closed};

@@ -1,4 +1,5 @@
-# SETTINGS OF THE BASE LAYOUT, SHARED BY BOTH SPEED GRADES
+# SETTINGS OF THE LAYOUT IN build/, SHARED BY BOTH SPEED GRADES AND THE
+# COMPACT DERIVATIVE
 
 [vars]
 build = "build"
@@ -98,4 +99,36 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/wake/hold_off_short.patch"
+fails = "bench"
+
+# Each plants one bug in the STOP_ON_ERROR logic of release 1.4, folded into
+# the ring slice in release 1.5: a mutant draw over the whole design seldom
+# lands in so few lines.
+
+[[fault]]
+patch = "tests/faults/stop_on_error/clear_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/status_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/write_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/reset_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/read_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/write_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_on_error/first_bit_only.patch"
 fails = "bench"

@@ -204,7 +204,7 @@ class Script:
     # MODEL
 
     def run_model(self):
-        stream = model.Stream()
+        stream = model.Stream(stop_on_error_bit=True)
         held = []
         for kind, value in self.events:
             if kind == "beat":

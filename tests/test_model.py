@@ -701,9 +701,9 @@ def raise_size_error(stream):
     stream.set_frame_size(2, 2)
 
 
-def test_stop_on_error_is_off_by_default():
+def test_stop_on_error_is_ignored_without_the_option():
     for control in (ENABLE | FORCE_RAW, ENABLE | FORCE_RAW | STOP_ON_ERROR):
-        stream = fbc.Stream()
+        stream = fbc.Stream(stop_on_error_bit=False)
         stream.set_frame_size(2, 2)
         stream.set_control(control)
         raise_tlast_error(stream)
@@ -713,10 +713,12 @@ def test_stop_on_error_is_off_by_default():
         assert [close.status for close in stream.closes] == [fbc.TLAST_ERROR, 0]
         assert all(block.forced for block in stream.blocks)
 
-    # the same write with the option stops the block
-    stream = stopping(ENABLE | FORCE_RAW | STOP_ON_ERROR)
-    raise_tlast_error(stream)
-    assert_stopped(stream)
+    # the same write with the option stops the block, and the option is on by default
+    for stream in (stopping(ENABLE | FORCE_RAW | STOP_ON_ERROR), fbc.Stream()):
+        stream.set_frame_size(2, 2)
+        stream.set_control(ENABLE | FORCE_RAW | STOP_ON_ERROR)
+        raise_tlast_error(stream)
+        assert_stopped(stream)
 
 
 @pytest.mark.parametrize("raise_error, bit", [
@@ -843,7 +845,7 @@ def test_write_meeting_the_clear_can_clear_the_bit():
 
 
 def test_write_at_the_update_is_taken_whole_without_the_option():
-    stream = fbc.Stream()
+    stream = fbc.Stream(stop_on_error_bit=False)
     stream.set_frame_size(2, 2)
     stream.set_control(ENABLE)
     stream.set_control(ENABLE | FORCE_RAW | STOP_ON_ERROR, at_update=True)

@@ -550,7 +550,7 @@ module fbc_lockstep_tb;
 
   // RING MASTER
 
-  // Against an earlier release, a release 1.4 ECO design must never see
+  // Against a release before 1.4, the design under test must never see
   // STOP_ON_ERROR (CONTROL[2]) set. The bit is cleared after the draws, so
   // every other pin is driven as without the mask.
   function automatic logic [43:0] packet(input bit response, input bit write, input int hop, input int address,
