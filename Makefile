@@ -10,31 +10,28 @@ UNIT_ENGINES := 5 6 7
 
 # SPEED GRADES
 # Each grade signs off under a configuration of its own, at its core period in
-# ps. Both sign off one layout: synthesis and every layout stage close at the
-# period of the fastest grade, LAYOUT_GRADE, in build/.
-GRADES = fbc fbc-1g25
-GRADE_PERIOD_PS.fbc = 841.7
-GRADE_PERIOD_PS.fbc-1g25 = 800.0
-LAYOUT_GRADE = fbc-1g25
+# ps, on one layout: synthesis and every layout stage close at the period of
+# LAYOUT_GRADE, in build/. Main holds one grade, the compact derivative at
+# 1.188 GHz; release 1.4's grades are built from its release commit.
+GRADES = fbc-compact
+GRADE_PERIOD_PS.fbc-compact = 841.7
+LAYOUT_GRADE = fbc-compact
 LAYOUT_PERIOD_PS = $(GRADE_PERIOD_PS.$(LAYOUT_GRADE))
 GRADE_BUILD_DIR = build
 
 # The steps after layout that time or simulate at the core period (views'
 # constraints, views check, wake paths, power, benches, sign-off) run at the
-# period of GRADE, by default fbc, with the grade's design file
+# period of GRADE, by default the layout's grade, with the grade's design file
 # and sign-off configuration. Targets that check every grade run them once for
-# each grade in CHECK_GRADES, all of GRADES unless narrowed on the command line
-# (CHECK_GRADES=fbc). make views always writes every grade's views, since
-# sign-off compares all committed ones. The
-# outputs of the fbc grade keep their places; another grade's have its name as
-# a suffix (GRADE_SUFFIX), such as build/views_check-fbc-1g25.
-GRADE_DESIGN.fbc = design.json
-GRADE_DESIGN.fbc-1g25 = design-1g25.json
-GRADE ?= fbc
+# each grade in CHECK_GRADES, all of GRADES unless narrowed on the command line.
+# The outputs of the layout's grade keep their places; another grade's have its
+# name as a suffix (GRADE_SUFFIX).
+GRADE_DESIGN.fbc-compact = design.json
+GRADE ?= $(LAYOUT_GRADE)
 GRADE_PERIOD_PS = $(GRADE_PERIOD_PS.$(GRADE))
 GRADE_DESIGN = $(GRADE_DESIGN.$(GRADE))
 GRADE_CONFIG = signoff/$(GRADE).toml
-GRADE_SUFFIX = $(if $(filter fbc,$(GRADE)),,-$(GRADE))
+GRADE_SUFFIX = $(if $(filter $(LAYOUT_GRADE),$(GRADE)),,-$(GRADE))
 CHECK_GRADES ?= $(GRADES)
 ifeq ($(and $(GRADE_PERIOD_PS),$(GRADE_DESIGN)),)
   $(error GRADE=$(GRADE) is none of the grades: $(GRADES))
@@ -69,16 +66,13 @@ include tools/lockstep.mk
 # Benches beside the sign-off bench: clock gating of release 1.2 at the ports
 include tools/benches.mk
 
-# Release 1.4's change as a metal-only ECO on the base's spare cells
-include eco/eco.mk
-
 # The floorplan reads the netlist by content, so make must build it first.
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
 # CHECKS ON EVERY LANDING
 
 .PHONY: test
-test: model-test grade-designs bench wake-bench bench-period-faults lockstep lockstep-fault lockstep-stop-fault place equiv early floorplan-check slvt-check test-checks
+test: model-test bench wake-bench bench-period-faults lockstep lockstep-fault lockstep-stop-fault place equiv early floorplan-check slvt-check test-checks
 
 .PHONY: bench
 bench:
@@ -93,13 +87,6 @@ equiv: $(PLACED_NETLIST)
 .PHONY: early
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early$(GRADE_SUFFIX)
-
-# Each grade's design file equals design.json but for the period of clk, which
-# is the grade's, and the grade's configuration names it and sets that period.
-.PHONY: grade-designs
-grade-designs:
-	@$(foreach grade,$(GRADES),python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN.$(grade)) \
-	  --period-ps $(GRADE_PERIOD_PS.$(grade)) --config signoff/$(grade).toml &&) true
 
 .PHONY: floorplan-check
 floorplan-check: $(PLACED_DEF)
@@ -122,7 +109,7 @@ IDLE_POWER_CASE ?= test-check-idle-power
 
 CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro floorplan-spare-mix floorplan-spare-reach \
   floorplan-utilization floorplan-store-channel floorplan-store-gap floorplan-regfile-slot floorplan-engine-share \
-  floorplan-slot-density slvt scan-trace scan-shift scan-gates xcheck xcheck-awake clock-skew clock-unclocked grade-design
+  floorplan-slot-density slvt scan-trace scan-shift scan-gates xcheck xcheck-awake clock-skew clock-unclocked
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
 test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
@@ -181,17 +168,6 @@ $(BROKEN_DIR)/no_awake_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
 
 $(BROKEN_DIR)/no_awake_reset_placed.v: $(PLACED_NETLIST) tests/break_inputs.py
 	$(BREAK) drop-reset $< $@ --register '^u_wake\.awake\$$'
-
-# The 1.25 GHz grade's design file with the last bench run dropped, as when
-# design.json gains a change that the copy misses.
-$(BROKEN_DIR)/design-1g25.json: design-1g25.json
-	@mkdir -p $(BROKEN_DIR)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"].pop(); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
-
-test-check-grade-design: $(BROKEN_DIR)/design-1g25.json
-	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'differs from design.json beyond the clk period' -- \
-	  python3 scripts/check_grade_design.py design.json $< --period-ps $(GRADE_PERIOD_PS.fbc-1g25)
 
 test-check-floorplan-pin-edge: $(BROKEN_DIR)/pin_edge.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] on the east edge, planned west' -- \
@@ -313,7 +289,8 @@ release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
-# netlist, the engine-count range, and for each grade at its period the
+# netlist, the engine-count range, the lockstep against release 1.3, and for
+# each grade at its period the
 # four-state reset check, the seven-engine bench, the core sleep checker on
 # both netlists, the idle power ratio, the wake paths and the committed views. Each grade's
 # checks all run, and the target fails at the end, naming those that failed.
@@ -324,6 +301,8 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) test-elab
+	$(MAKE) lockstep-eco LOCKSTEP_JOBS=4
+	$(MAKE) lockstep-eco-fault LOCKSTEP_JOBS=4
 	@failed=; \
 	for grade in $(CHECK_GRADES); do \
 	  echo "own-checks: grade $$grade"; \
@@ -382,12 +361,12 @@ VIEW_GDS ?= $(FINAL_GDS)
 # The func constraints name the core period, so each grade has its own,
 # GRADE_func.sdc, written at the grade's period. The timing models, the
 # abstract and the shift constraints do not depend on it and are written at the
-# fbc grade's. Each session: name, period in ps, constraints file, log.
-view_session = $(1):$(GRADE_PERIOD_PS.$(2)):$(3):$(1)$(if $(filter fbc,$(2)),,-$(2))
-VIEW_SESSIONS = $(call view_session,slow,fbc,) $(call view_session,fast,fbc,) \
+# layout grade's. Each session: name, period in ps, constraints file, log.
+view_session = $(1):$(GRADE_PERIOD_PS.$(2)):$(3):$(1)$(if $(filter $(LAYOUT_GRADE),$(2)),,-$(2))
+VIEW_SESSIONS = $(call view_session,slow,$(LAYOUT_GRADE),) $(call view_session,fast,$(LAYOUT_GRADE),) \
   $(foreach grade,$(GRADES),$(call view_session,func,$(grade),$(grade)_func.sdc)) \
-  $(call view_session,shift,fbc,fbc_shift.sdc)
-COMMITTED_VIEW_DIR ?= views/base
+  $(call view_session,shift,$(LAYOUT_GRADE),fbc_shift.sdc)
+COMMITTED_VIEW_DIR ?= views
 COMMITTED_VIEWS = fbc.lef fbc_slow.lib fbc_fast.lib $(foreach grade,$(GRADES),$(grade)_func.sdc) fbc_shift.sdc
 
 .PHONY: views
@@ -645,6 +624,13 @@ releases:
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory release-1.4
+
+# SPARE INVENTORY
+# The integration notes list every spare of the layout by kind and place.
+.PHONY: spare-inventory
+spare-inventory: $(FINAL_DEF)
+	python3 scripts/spare_inventory.py $< --title "Spare cells of release 1.5" > doc/spares.rst.new
+	mv doc/spares.rst.new doc/spares.rst
 
 .PHONY: clean
 clean:

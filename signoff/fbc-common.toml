@@ -1,5 +1,4 @@
-# SETTINGS OF THE LAYOUT IN build/, SHARED BY BOTH SPEED GRADES AND THE
-# COMPACT DERIVATIVE
+# SETTINGS OF THE LAYOUT IN build/
 
 [vars]
 build = "build"
@@ -10,20 +9,19 @@ def = "$build/pnr/final.def"
 gds = "$build/pnr/final.gds"
 
 # HAND-OFF VIEWS
-# make views writes them from the base's final database, and make views-commit
-# copies them into views/base/. The hand-off of release 1.4 is the ECO's, in
-# views/.
+# make views writes them from the final database, and make views-commit copies
+# them into views/.
 
 [[rebuilt]]
-committed = "views/base/*.lef"
+committed = "views/*.lef"
 built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/base/*.lib"
+committed = "views/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/base/*.sdc"
+committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
 # BENCHES

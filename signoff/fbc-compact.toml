@@ -17,42 +17,41 @@ sdc = ["constraints/fbc.sdc"]
 
 # FAULTS OF THE CORE SLEEP CHECKER
 # Each keeps the core awake or a gated clock running, which no port shows; the
-# core sleep checker in the clock gating bench must catch it. The derivative
-# shares design.json and its 841.7 ps with the fbc grade, so the bench runs at
-# that grade's period.
+# core sleep checker in the clock gating bench must catch it at the grade's
+# period.
 
 [[fault]]
 name = "store_term_stuck"
 patch = "tests/faults/sleep/store_term_stuck.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"
 
 [[fault]]
 name = "count_term_stuck"
 patch = "tests/faults/sleep/count_term_stuck.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"
 
 [[fault]]
 name = "input_gate_open"
 patch = "tests/faults/sleep/input_gate_open.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"
 
 [[fault]]
 name = "decide_gate_open"
 patch = "tests/faults/sleep/decide_gate_open.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"
 
 [[fault]]
 name = "output_gate_open"
 patch = "tests/faults/sleep/output_gate_open.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"
 
 [[fault]]
 name = "snapshot_gate_open"
 patch = "tests/faults/sleep/snapshot_gate_open.patch"
-command = "make wake-bench GRADE=fbc"
+command = "make wake-bench GRADE=fbc-compact"
 says = "core sleep:"

@@ -1,4 +1,4 @@
-# SETTINGS OF THE DESIGN, SHARED BY THE BASE AND THE ECO OF EVERY GRADE
+# SETTINGS OF THE DESIGN
 
 # MACROS
 # The kit's models of both SRAMs have other ports or none, so our own
