@@ -1,7 +1,7 @@
 # SETTINGS
 
 CHECKS_DIR ?= build/checks
-# The testbench folder; a patched copy's for an ECO.
+# The testbench folder.
 TB_DIR ?= tb
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
@@ -121,11 +121,10 @@ POWER_SPEF ?=
 # Each grade's power is measured at its period: the bench runs clk at the
 # period of the grade's design file, and the power analysis reads the
 # constraints at the same period. Release 1.2 holds idle power to 5% of the
-# sustained figure at every grade, and the sustained figure at the fbc grade
-# (1.188 GHz) to 1% above release 1.1's 21.779 mW (run 16). Other grades have
-# no sustained bound.
+# sustained figure at every grade, and the sustained figure at 1.188 GHz to 1%
+# above release 1.1's 21.779 mW (run 16). Other grades have no sustained bound.
 POWER_LIMIT_PCT ?= 5
-POWER_SUSTAINED_MAX_MW.fbc = 21.997
+POWER_SUSTAINED_MAX_MW.fbc-compact = 21.997
 POWER_SUSTAINED_MAX_MW ?= $(POWER_SUSTAINED_MAX_MW.$(GRADE))
 POWER_SEEDS ?= 1 2 3
 POWER_DIR = $(CHECKS_DIR)/power$(GRADE_SUFFIX)

@@ -146,14 +146,14 @@ lockstep-survivors: lockstep-reference $(LOCKSTEP_LIBRARY)
 	done; \
 	exit $$failed
 
-# RELEASE 1.4 ECO AGAINST RELEASE 1.3
-# Release 1.3's RTL runs beside the patched copy of the ECO, with bit 2 of every
-# CONTROL write cleared, since STOP_ON_ERROR is the only function that the
-# patch adds. ECO_RTL lists the patched files in their design file's order,
-# and by default it is read from the copy in LOCKSTEP_ECO_SOURCE.
+# AGAINST RELEASE 1.3
+# Release 1.3's RTL runs beside the RTL with STOP_ON_ERROR, release 1.4's ECO
+# folded in, with bit 2 of every CONTROL write cleared, since STOP_ON_ERROR is
+# the only function added since 1.3. ECO_RTL lists the files in their design
+# file's order, read from the tree in LOCKSTEP_ECO_SOURCE.
 LOCKSTEP_ECO_REFERENCE ?= c107e486c9fe44ed22bbda4a488a0cf1818bb682
 LOCKSTEP_ECO_DIR ?= build/lockstep-eco
-LOCKSTEP_ECO_SOURCE ?= build/eco2/src
+LOCKSTEP_ECO_SOURCE ?= .
 ECO_RTL ?= $(if $(wildcard $(LOCKSTEP_ECO_SOURCE)/design.json),$(addprefix $(LOCKSTEP_ECO_SOURCE)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_ECO_SOURCE)/design.json)))
 LOCKSTEP_ECO_MAKE = $(MAKE) --no-print-directory LOCKSTEP_REFERENCE=$(LOCKSTEP_ECO_REFERENCE) LOCKSTEP_RTL="$(ECO_RTL)"
