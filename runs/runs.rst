@@ -199,11 +199,20 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
    * - 24
      - release 1.4: the base with 37 spare flops only at the units' own clusters and a 28 ps tree bound, and ``STOP_ON_ERROR`` as a metal-only ECO on 20 spares, on a clean clone
      - final; base under ``fbc`` and ``fbc-1g25``, ECO under ``fbc-eco2`` and ``fbc-1g25-eco2``
-     - +62.9 (fbc), @B1G_SETUP_N@ (fbc-1g25), sign-off; ECO +62.9, @E1G_SETUP_N@
+     - +62.9 (fbc), +21.2 (fbc-1g25), sign-off; ECO +62.9, +21.2
      - 0
      - +4.8 (FF, base), +5.5 (FF, ECO), sign-off
      - 0
      - 0 (router)
      - 21,959
+   * - 25
+     - release 1.5 source: ``STOP_ON_ERROR`` folded into ``rtl/`` and ``tb/``, byte for byte 1.4's patched copy
+     - bench; ``lock``, ``design``, ``bench``, ``coverage`` and ``faults`` under ``fbc-compact``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-The records of runs 01 to 05 and 07 to 24 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 24 for the 1.4 base under both configurations (names ``fbc`` and ``fbc-1g25``) and for its ECO under both ECO configurations (``fbc-eco2``, ``fbc-1g25-eco2``), written by the clean clone of run 24 (release 1.3's rows of run 22 stand at its commit), and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 23's first base and ECO are superseded by run 24's; release 1.2's layout (run 19) and 1.3's (run 22) are built from their commits. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
+The records of runs 01 to 05 and 07 to 25 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 24 for the 1.4 base under both configurations (names ``fbc`` and ``fbc-1g25``) and for its ECO under both ECO configurations (``fbc-eco2``, ``fbc-1g25-eco2``), written by the clean clone of run 24 (release 1.3's rows of run 22 stand at its commit), and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 23's first base and ECO are superseded by run 24's; release 1.2's layout (run 19) and 1.3's (run 22) are built from their commits. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input. Run 25 built no layout: it folded the 1.4 patch into the source and checked it by the parts of sign-off and ``make test`` that need none.
