@@ -34,7 +34,7 @@ Targets
    * - Idle power
      - standard-cell power with the clock running and no input for 2,000 cycles at most 15% of the sustained figure
    * - Outline
-     - rectangle, 1.6:1, wide east-west, 54% starting utilization
+     - rectangle, about 1.6:1, wide east-west, die at most 19,100 um2 (the compact derivative, release 1.5); the standard part of releases 1.0 to 1.4 starts at 54%
    * - Layers
      - signals on M1 to M7, M8 and M9 for power
    * - Static IR drop
@@ -216,7 +216,7 @@ The flow swaps every flop for its scan twin after the floorplan and stitches cha
 Floorplan
 =========
 
-The outline was fixed at RTL freeze from the synthesized area of the five-engine design, and the flow now takes it as given. The core area is the cell area with 10% added for scan, plus the macros, over the 54% starting utilization, at 1.6:1. The core starts and ends on a common step of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both, which brings the aspect to 1.58.
+Main holds the compact derivative of release 1.5. Its outline is its own requirement: the die is at most 19,100 um2, 13% below the standard part's 21,959 um2, about 1.6:1 and wide east-west. Both sides of the core are whole steps of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both. The starting utilization follows from the folded design's synthesized area by the 1.0 formula, the cell area with 10% added for scan plus the macros, over the core:
 
 .. list-table::
    :header-rows: 1
@@ -224,33 +224,37 @@ The outline was fixed at RTL freeze from the synthesized area of the five-engine
 
    * - Item
      - Value
-   * - Cell area after synthesis
-     - 6,251.5 um2
+   * - Cell area after synthesis (folded RTL, 841.7 ps)
+     - 6,252.5 um2
    * - With 10% for scan
-     - 6,876.7 um2
+     - 6,877.8 um2
    * - Macros (5 regfiles, 2 stores)
      - 4,282.6 um2
-   * - Core at 54%
-     - 20,665 um2
    * - Core
-     - 180.52 x 114.48 um
+     - 168.48 x 105.84 um (78 and 49 steps), 17,832 um2
+   * - Starting utilization
+     - 62.6%
    * - Die, with a 2.16 um margin
-     - 184.84 x 118.80 um (21,959 um2)
+     - 172.80 x 110.16 um (19,036 um2)
 
-Data flows from west to east:
+The floorplan check holds the placed utilization to 62.6% within 5 points, where the standard part holds 54%. The area comes from the standard part's empty engine slot and free west band, not from denser engine columns. Data flows from west to east:
 
-- West band (12 um): kept free of cells in global placement, for the pixel ports' buffers and repair. The input stage and DPCM coder settle beside the pixel bus in the middle band, and without the keep-out the first column's engines spread into the band (run 19).
-- Engine columns (three of about 38 um): engine k sits in column k div 2, its regfile flush with the south edge for even k and the north edge for odd k, at the column's east side with its pins facing the column's logic. The central east-west channel carries the pixel bus to every engine. With five engines the third column's north half has no engine, and global placement keeps out of it, because the neighbouring engine otherwise spread its logic there. Repair buffers may still be placed in it.
-- East band (55 um): the raw store flush with the south edge and the candidate store at the north edge, both at the east edge with their pin edges facing west, so the packer sits between the engines and their pins. The output stage and the compressed-stream pins use the channel between the two stores.
+- West band (12.96 um): the input stage, the DPCM coder and the ring slice, beside the pixel pins and under the ring pins, whose configuration registers feed the input stage's tile arithmetic.
+- Engine slots: a south row of three (30.0 x 63.7 um) and a north row of two (45.0 x 42.1 um), of about 1,900 um2 each. Engine k takes slot k, its regfile flush with the slot's core edge with its pin edge at the slot's middle. The row boundary carries the pixel bus from the west pins.
+- Packer band (11.7 um): the candidate buffer, the raw store's control and the decision, beside the stores' pin edges.
+- Stores: stacked, the raw store flush with the south edge and the candidate store with the north edge, pin edges facing west, 15.12 um from the east edge. The 11.5 um gap between them carries the packer's data east.
+- Output channel (15.12 um): the output stage and most of the packer, beside the compressed-stream pins, which face the gap between the stores.
 
-The free half of the third column is left empty on purpose. Cells and macros fill 54.8% of the core and placement spreads the cells to a density of about 0.65, so about a sixth of the core stays empty whatever the plan, and the keep-out only decides where. We tried giving the fifth (or the first) engine a column of its own over the full height, with its regfile at mid-height, and holding the packer in the free half with a narrower east band. In each case some engine kept fewer than 70% of its registers in its own column, and setup, wire length and routing overflow were no better than the spread that placement density alone gives this plan. The packer also belongs beside both stores, since it reads 192 bits from the raw store and 256 from the candidate store.
+The engines are alike, so the placer settles their logic where wire length is least, and that was seldom its own slot: with the regfile at a slot's east side, two placements put 30 to 60% of an engine's registers in the next slot or band, and with the regfile at the slot's middle one engine still kept 46%. Each engine is therefore held to its slot, and the west band's units to the band, as fences through global placement, which the placed stage lifts before legalization, so repair and clock buffers place freely. A fence takes the region's registers by name and the cells that those registers reach first, level by level through nets of 16 pins or fewer. The floorplan check holds at least 70% of each engine's registers in its own slot and at most 70% density in every slot. The run record of the floorplan trials compares this plan with three columns of two engines halved at mid-height, with the third column's north half for the units.
 
-Every macro has a 1.08 um halo, and a 4.32 um channel on its pin edge that placement keeps free for access wires and hold buffers. The pixel pins are on the west edge and the compressed stream on the east edge, both on M4 and M6. The ring pins are on the north edge on M5, near the ring slice, and ``clk`` enters at the centre of the south edge, beside the reset and scan pins. Signals use M2 to M7.
+Every macro has a 1.08 um halo, and a 4.32 um channel on its pin edge that placement keeps free for access wires and hold buffers. The rows beside the stores are 14.04 um long, just above the 14 um that a tap needs. The pixel pins are on the west edge and the compressed stream on the east edge, both on M4 and M6. The ring pins are on the north edge on M5 over the west band, and ``clk`` enters at the centre of the south edge, beside the reset and scan pins. Signals use M2 to M7.
+
+The standard part (releases 1.0 to 1.4) keeps its 180.52 x 114.48 um core at 54%: three engine columns of two engines halved at mid-height, the third column's north half empty, a free west band of 12 um and an east band of 55 um with both stores at the east edge. It is built from its release commit.
 
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 straps every 21.6 um and M9 straps every 10.8 um, which are the block's supply pins. The drop limit is 3% a rail. Sign-off loads the grid with each macro's Liberty power at 1.188 GHz (1.345 pJ per clock edge, about 3.2 mW a clock pin) plus the stated 2 mW a regfile and 5 mW a store, which is 8.4 mW a regfile and 8.2 mW a store, and about 25 mW of cells.
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 straps every 21.6 um and M9 straps every 10.8 um, which are the block's supply pins. On the compact outline the M5 straps start 1.1 um from the core edge, which puts a strap pair within 0.8 um of where the rows resume east of each regfile. At the standard part's 0.3 um the pair fell inside a regfile grid's halo, and the 5 um rail ends beside it dropped 4.8% under the units' clock gates after placement. The drop limit is 3% a rail. Sign-off loads the grid with each macro's Liberty power at 1.188 GHz (1.345 pJ per clock edge, about 3.2 mW a clock pin) plus the stated 2 mW a regfile and 5 mW a store, which is 8.4 mW a regfile and 8.2 mW a store, and about 25 mW of cells.
 
 - A regfile draws about 13 mA from 8.4 x 28 um. Fed only by the one or two core M5 straps that cross it, the placed design dropped 38 mV there, so each regfile gets M5 straps of its own every 1.08 um.
 - A store draws about 13 mA over 33 x 47 um and is crossed by six core M5 straps.

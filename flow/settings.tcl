@@ -36,42 +36,21 @@ set rc_script $platform_dir/setRC.tcl
 
 # CLOSURE
 # No stage reads this section: it gives the reasons for the settings that the
-# closing layout at 800.0 ps (the fastest grade's period) keeps, from the trial
-# layout's reports (flow timing by stage, sign-off's slack, the endpoint
-# classes), which this layout repeats byte for byte.
-# - repair(setup_margin) 5 ps: the flow's final setup (+15.1 ps at SS) read
-#   2.5 ps below sign-off's (+17.6 ps), so the flow is the stricter of the two
-#   and a margin of 5 ps covers the gap with room.
-# - repair(hold_margin) 10 ps: the flow's final hold at FF (+9.7 ps) read
-#   0.6 ps above sign-off's (+9.1 ps); 10 ps keeps sign-off above its 8 ps of
-#   hold uncertainty with that gap and the flat-timing allowance below.
-# - eco margins 2 and 5 ps: the scripted ECO stage on the routed database
-#   repairs what still misses on extracted wires; at 800 ps it found nothing
-#   over those margins.
-# - SLVT: not restricted to cones. Synthesis and the repair choose each cell's
-#   threshold by slack, so SLVT lands on the engines' distance, argmin and
-#   divider cones and on the packer's a_data to b_data cone; the share is
-#   9.9% of cell area, against a cap of 25%.
-# - place(density) 0.65: kept; every engine keeps 70% or more of its
-#   registers in its column (98, 96, 95, 85 and 73%). Engine 4 spills 27% of
-#   its named cells into the east band (sum, count and the divider's partial
-#   registers, drawn toward the stores and the decision); its own half column
-#   is no denser than the others (59 to 61%), so density is not the cause.
-# - Regions: none. The candidate store's read data into u_packer.b_data is
-#   sign-off's worst path (+17.6 ps at 800 ps); a region for those registers at
-#   the store's pin edge was planned but not tried.
-# - Route adjustments: kept; global routing ends with no overflow.
-# - Clock tree: no useful skew. Release 1.3 gave the tree builder a bound of
-#   30 ps and its final spread was 19.4 ps. With the spares of release 1.4, 37
-#   more sinks on gated branches, the tree stage spread 31.2 ps at that bound,
-#   over the specification's 30 ps. A bound of 25 ps held the spread but took
-#   425 tree cells against 357 and 0.42 mW more in the sustained window, over
-#   its bound; with the spare flops only at their units' own clusters, a bound
-#   of 28 ps (cts(max_skew)) held the spread with 338 tree cells. The clock
-#   report holds the specification's 30 ps (check(clock_spread_max)).
-# - Spares (release 1.4): added after global placement and held FIRM, so the
-#   layout is no longer release 1.3's byte for byte; setup, hold and the
-#   margins above were read again on it.
+# derivative's layout at 841.7 ps keeps, from its reports (runs 26 to 28).
+# - repair(setup_margin) 5 ps and repair(hold_margin) 10 ps: kept from 1.4. The
+#   flow ends at +28.4 ps setup (SS) and +9.8 ps hold (FF); sign-off's figures
+#   are in run 28.
+# - eco margins 2 and 5 ps: the scripted ECO stage found nothing over them.
+# - SLVT: chosen by slack in synthesis and repair, not restricted to cones.
+# - place(density) 0.65: kept; the engine slots end at 66 to 67% density, under
+#   the floorplan rule's 70%.
+# - Regions: each engine held to its slot, and the input stage, DPCM coder and
+#   ring slice to the west band, as fences through global placement (run 26),
+#   lifted before legalization.
+# - Route adjustments: M2 0.45, M4-M7 0.1 (see ROUTING).
+# - Clock tree: the 28 ps bound of 1.4 (cts(max_skew)); the final spread is
+#   20.0 ps at SS against the specification's 30 ps.
+# - Spares: as in 1.4, added after global placement and held FIRM.
 
 # FLOORPLAN
 
