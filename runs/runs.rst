@@ -214,5 +214,23 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 
      - 
      - 
+   * - 26
+     - release 1.5 floorplan trials: three columns against five slots with fences, on the compact outline
+     - final, both plans
+     - +20.1 (columns), +28.4 (slots)
+     - 0
+     - +9.7, +9.8
+     - 1, 2
+     - 0 (router)
+     - 19,036
+   * - 27
+     - release 1.5: first layout of the derivative, ``fbc-compact`` at 841.7 ps, slots plan
+     - final
+     - +28.4
+     - 0
+     - +9.8
+     - 2
+     - 0 (router)
+     - 19,036
 
 The records of runs 01 to 05 and 07 to 25 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 24 for the 1.4 base under both configurations (names ``fbc`` and ``fbc-1g25``) and for its ECO under both ECO configurations (``fbc-eco2``, ``fbc-1g25-eco2``), written by the clean clone of run 24 (release 1.3's rows of run 22 stand at its commit), and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 23's first base and ECO are superseded by run 24's; release 1.2's layout (run 19) and 1.3's (run 22) are built from their commits. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input. Run 25 built no layout: it folded the 1.4 patch into the source and checked it by the parts of sign-off and ``make test`` that need none.
