@@ -70,9 +70,22 @@ include tools/benches.mk
 $(PNR_DIR)/1_floorplan.key: $(SYNTH_NETLIST)
 
 # CHECKS ON EVERY LANDING
+# The sign-off bench with its coverage and mutants takes longest and runs
+# beside the other checks, in three make jobs in all. The RTL checks run one
+# after another, with the lockstep seeds two at a time. Synthesis, placement
+# with its timing check and the early sign-off run beside them, and the checks
+# of the placed design take whichever job is free. The whole stays within
+# about eight cores. Each target's output is printed when it ends.
+TEST_JOBS ?= 3
+TEST_LOCKSTEP_JOBS ?= 2
 
-.PHONY: test
-test: model-test bench wake-bench bench-period-faults lockstep lockstep-fault lockstep-stop-fault place equiv early floorplan-check slvt-check test-checks
+.PHONY: test test-steps test-rtl
+test:
+	@$(MAKE) --no-print-directory --output-sync=target -j $(TEST_JOBS) LOCKSTEP_JOBS=$(TEST_LOCKSTEP_JOBS) test-steps
+
+test-steps: bench test-rtl place early equiv floorplan-check slvt-check test-checks
+
+test-rtl: model-test .WAIT wake-bench .WAIT bench-period-faults .WAIT lockstep .WAIT lockstep-fault .WAIT lockstep-stop-fault
 
 .PHONY: bench
 bench:
@@ -168,6 +181,10 @@ $(BROKEN_DIR)/no_awake_reset.v: $(SYNTH_NETLIST) tests/break_inputs.py
 
 $(BROKEN_DIR)/no_awake_reset_placed.v: $(PLACED_NETLIST) tests/break_inputs.py
 	$(BREAK) drop-reset $< $@ --register '^u_wake\.awake\$$'
+
+# These cases simulate through a make of their own, so the cell models are made
+# here first. Two makes that write the list at once would spoil it.
+test-check-scan-trace test-check-scan-shift test-check-scan-gates test-check-xcheck test-check-xcheck-awake: $(CELL_MODELS)
 
 test-check-floorplan-pin-edge: $(BROKEN_DIR)/pin_edge.def
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 's_axis_tdata[5] on the east edge, planned west' -- \
