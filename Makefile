@@ -92,10 +92,11 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench$(GRADE_SUFFIX)
 
 # The last netlist of the flow has stitched chains, so its scan outputs are
-# left out of the comparison.
+# left out of the comparison. The make below takes both netlists as they are,
+# so that it never remakes a layout stage that another job of make test reads.
 .PHONY: equiv
 equiv: $(PLACED_NETLIST)
-	$(MAKE) equiv-run EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
+	$(MAKE) equiv-run EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1 -o $(PLACED_NETLIST) -o $(SYNTH_NETLIST)
 
 .PHONY: early
 early: $(PLACED_DEF)
