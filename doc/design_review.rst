@@ -288,3 +288,43 @@ The spare cells of the base and the metal-only ECO of ``STOP_ON_ERROR`` were rev
      - medium
      - ``doc/interface.rst`` in main gains ``STOP_ON_ERROR`` as new in 1.4 (0 in 1.0 to 1.3 and in the base), its section, and three rows where requests meet; the model gains it as an option off by default.
      - Model unit tests of the option (14 new, 118 in all); the patched bench's stop cases; the base's locked bench passing under ``fbc`` and ``fbc-1g25`` (run 24).
+
+Findings on the release 1.5 plan
+================================
+
+The compact derivative and the rebuild of release 1.4 from its commit were reviewed before the work, from the requirements, the plan, the locked limits of ``fbc-compact`` and release 1.4 as built. Five findings concern the outline, the locked bench, the planted faults, the lockstep check and the rebuild of 1.4. Their ids belong to this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The derivative cannot start at 54%: by the 1.0 formula the frozen area needs a 20,665 um2 core, the standard part's, and the floorplan check holds utilization to 54% within 5 points, so it fails on any smaller outline.
+     - high
+     - The derivative's outline is its own requirement, a die of at most 19,100 um2: a 168.48 x 105.84 um core (die 19,036 um2), whose starting utilization, 62.6%, is derived once from the folded netlist's 6,252.5 um2 of cells (plan, section Floorplan) and held by the floorplan check in place of 54%. The 54% outline stays the standard part's, release 1.4.
+     - The floorplan check on the trial placements (run 26) and on the final layout, 65.9% against 62.6% +- 5 (runs 27 and 28), and seen failing on a DEF without four engines (``make test-check-floorplan-utilization``); sign-off's die goal under ``fbc-compact`` (run 28).
+   * - D2
+     - The locked testbench is 1.3's bench, so after the fold the lock check fails on every run that compares it.
+     - high
+     - The lock holds 1.4's patched bench with pending ``*``; the fold makes ``tb/`` equal to it.
+     - Run 25: ``signoff lock`` and the ``lock`` check pass on the fold commit, with ``tb/`` equal to the lock. Run 28: ``lock`` passes under ``fbc-compact`` where the lock is beside the clone, and is not applicable in the clean clone, which has none.
+   * - D3
+     - Two raw-only planted faults no longer apply after the fold, and the seven faults of the new bit name the patched copy's path.
+     - high
+     - Both patches are regenerated on the folded ring slice with the same bug, and the seven point at ``rtl/``.
+     - Run 25: ``faults`` on the fold commit, 25 of 25 applied and caught, before any layout; run 28: ``faults`` under ``fbc-compact`` on the signed-off layout.
+   * - D4
+     - The lockstep check in CI fails on every seed after the fold, since bit 2 reads back 1 and clears ``ENABLE``, where the reference does neither.
+     - high
+     - Lockstep runs against releases before 1.4 write ``CONTROL[2]`` only as 0; the same run with bit 2 as drawn is a planted fault that must fail (``make lockstep-stop-fault``), and so is the run against 1.3 (``make lockstep-eco-fault``).
+     - Run 25: ``make lockstep`` 20 of 20 seeds, its survivors run and both planted faults on the fold commit; CI runs the check and the fault against 1.1, and ``make own-checks`` the pair against 1.3 (run 28).
+   * - D5
+     - Release 1.4 rebuilt from its commit never reaches the ECO's verdict: the export has no history for the ECO's lockstep against 1.3, and the base's release bars stop make before the ECO's steps.
+     - high
+     - ``make release-1.4`` clones the release commit with its history, builds base and ECO once, and runs the base's sign-off, the base's release bars, the ECO's sign-off and the ECO's release bars as separate makes, each with its own log and verdict.
+     - Run 29: one run of ``make release-1.4`` from a clean checkout, with the four verdicts recorded.

@@ -4,12 +4,14 @@ Integration notes
 
 The SoC carries two instances of the same macro, one per graphics plane. Nothing in the macro tells the two apart: each sits on its own place in the register ring, and the ring master addresses it by hop count.
 
+Two parts serve two SoCs. The standard part (release 1.4, 184.84 x 118.80 um) serves the SoC whose floorplan was laid out for releases 1.0 to 1.4, at 1.188 or 1.25 GHz. The compact derivative (release 1.5, 172.80 x 110.16 um, 1.188 GHz only) serves the second SoC, whose place for the block is smaller. Both have the same function, ports, clocks, modes, port budgets and pin edges, and ``CONTROL[2]`` ``STOP_ON_ERROR``; their LEFs, timing models and constraints differ, and the pin positions along each edge differ (section Release 1.5). The notes below describe the derivative, which main holds, unless a section names a release; the standard part's views and notes stand at its release commit.
+
 Placing the two instances
 =========================
 
 The pixel stream enters on the west edge and the compressed stream leaves on the east edge, so an instance placed unrotated (R0) has its pixel pins facing a blender to its west and its output facing a DMA channel to its east. Mirrored about its vertical axis (MY) the two sides swap, for a blender to the east. Mirrored about its horizontal axis (MX) the pixel and output pins keep their sides, and the ring pins and ``clk`` change places between north and south, so two instances stacked as R0 under MX face each other with their ring pins across one channel. Only the unrotated block was built and checked here. A mirrored copy must be placed so that its pins still land on the SoC's routing tracks.
 
-The LEF blocks M1 to M8 over the whole block and leaves M9 free between the supply straps. The block keeps 2.16 um between its die edge and its rows, so no placement halo is needed for its own cells. The SoC should keep standard cells and its own wires at least 2 um clear of the east and north edges, where the pins sit 0.192 um apart on M4 and M6 and on M5, so that each pin can be reached straight on its layer. Every signal pin is on the boundary.
+The LEF blocks M1 to M8 over the whole block and leaves M9 free between the supply straps. The block keeps 2.16 um between its die edge and its rows, so no placement halo is needed for its own cells. The SoC should keep standard cells and its own wires at least 2 um clear of the east and north edges, where the pins sit 0.192 um apart on M4 and M6 and on M5, so that each pin can be reached straight on its layer. Every signal pin is on the boundary. The table gives the derivative's pins (``make pin-table``).
 
 .. include:: pins.rst
 
@@ -34,10 +36,8 @@ Views
      - Final netlist without fill and taps
    * - ``fbc.spef``
      - Extracted parasitics
-   * - ``fbc_func.sdc``, ``fbc_shift.sdc``
-     - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival
-   * - ``fbc-1g25_func.sdc``
-     - Constraints of the functional mode at the 1.25 GHz speed grade (``clk`` at 800.0 ps), which differ from ``fbc_func.sdc`` only in the figures that follow the core period: the period, the bounds on the reset and the clock crossings, and the budgets of the scan and reset ports. The timing models, the abstract and the shift constraints serve both grades. Release 1.3's one layout signs off at both grades (run 22): an SoC that runs the macro at 1.25 GHz uses ``fbc-1g25_func.sdc``, one at 1.188 GHz ``fbc_func.sdc``, with the same LEF, Liberty and shift SDC.
+   * - ``fbc-compact_func.sdc``, ``fbc_shift.sdc``
+     - Constraints of each mode as sign-off reads them, in ps and fF, with the port budgets tied to the register that the slow corner finds at the mean clock arrival; ``clk`` at 841.7 ps in ``func``
 
 Figures that rest on the SRAM views are estimates, because the kit ships only a typical Liberty view for both macros, which the block times with a 10% derate.
 
@@ -53,7 +53,7 @@ Timing models
 Supply
 ======
 
-VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the block, 16 for VDD and 17 for VSS, every 10.8 um. The SoC's M9 grid or bumps must meet every strap. Inside the block the static drop is 1.71% (12.0 mV at engine 0's regfile, run 14), with ideal supplies on every M9 strap. The drops add, so the SoC's grid may take at most 1.29% of the 3% limit up to the block's straps. The figure rests on the SRAMs' Liberty power plus the stated 2 mW a regfile and 5 mW a store, and is an estimate for that reason.
+VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the block, 16 for VDD and 17 for VSS, every 10.8 um. The SoC's M9 grid or bumps must meet every strap. Inside the block the static drop is 1.84% (12.9 mV, run 28), with ideal supplies on every M9 strap. The drops add, so the SoC's grid may take at most 1.16% of the 3% limit up to the block's straps. The figure rests on the SRAMs' Liberty power plus the stated 2 mW a regfile and 5 mW a store, and is an estimate for that reason. The standard part's drop is 1.72% (run 24).
 
 Clocks
 ======
@@ -283,6 +283,62 @@ The insertion delays come from sign-off's ``clocks`` check on the ECO layout (``
 Spare cells for later ECOs
 --------------------------
 
-The base holds 141 clusters of the same LVT gates (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``), 146.0 um2 or 2.04% of the standard-cell area, and one ``TIELOx1`` a cluster, whose net holds every untaken spare input low; outputs are open, and gates and ties are dont_touch. Clusters cover both halves of each engine column, the west band beside the input stage and the DPCM coder, the east band beside the decision, packer and output stage, the pin edges of both stores and the ring slice, and every register lies within 14.7 um of one. 37 spare scan flops (``SDFHx1``, RVT) sit only beside control logic, each on the clock of the unit beside it and in that clock's scan chain: 21 on the output stage's gate (the output stage's own cluster 5, the stores' control 10, the store pin edges 6), 5 on the input stage's gate, 5 on the decision's and 6 on ``ring_clk`` at the ring slice. None is on the free-running core tree. The ECO of 1.4 took 19 gates and one ``ring_clk`` flop; a later ECO should take a flop by its clock first and then by distance, and lift the cluster's tie from each input it connects. The inventory below is generated from the released layout by ``make spare-inventory``; taken cells are marked.
+The base holds 141 clusters of the same LVT gates (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``), 146.0 um2 or 2.04% of the standard-cell area, and one ``TIELOx1`` a cluster, whose net holds every untaken spare input low; outputs are open, and gates and ties are dont_touch. Clusters cover both halves of each engine column, the west band beside the input stage and the DPCM coder, the east band beside the decision, packer and output stage, the pin edges of both stores and the ring slice, and every register lies within 14.7 um of one. 37 spare scan flops (``SDFHx1``, RVT) sit only beside control logic, each on the clock of the unit beside it and in that clock's scan chain: 21 on the output stage's gate (the output stage's own cluster 5, the stores' control 10, the store pin edges 6), 5 on the input stage's gate, 5 on the decision's and 6 on ``ring_clk`` at the ring slice. None is on the free-running core tree. The ECO of 1.4 took 19 gates and one ``ring_clk`` flop; a later ECO should take a flop by its clock first and then by distance, and lift the cluster's tie from each input it connects. The inventory of 1.4's spares, with the cells that its ECO took, stands at its release commit (``doc/spares.rst``).
+
+Release 1.5
+===========
+
+Release 1.5 is the compact derivative: release 1.4's function with ``STOP_ON_ERROR`` folded into the RTL (``CONTROL[2]`` reads back and works as in 1.4's ECO), on a new outline for a smaller place in the second SoC. Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge follow the new floorplan (pin table above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.5, derivative
+     - Release 1.4, standard part
+   * - Die
+     - 172.80 x 110.16 um (19,036 um2)
+     - 184.84 x 118.80 um (21,959 um2)
+   * - Core
+     - 168.48 x 105.84 um, 2.16 um margin
+     - 180.52 x 114.48 um, 2.16 um margin
+   * - Pixel pins (west, M4 and M6)
+     - centred 63.7 um above the core's south edge
+     - centred at mid-height
+   * - Ring pins (north, M5)
+     - over the west band, from x = 8.3 um
+     - over the engine columns
+   * - Compressed-stream pins (east, M4 and M6)
+     - y = 48.0 to 64.0 um, facing the gap between the stores
+     - in the channel between the stores
+   * - ``clk``, resets, scan (south, M5)
+     - ``clk`` at the centre, x = 86.4 um
+     - ``clk`` at the centre
+   * - Speed grades
+     - 1.188 GHz (``fbc-compact_func.sdc``)
+     - 1.188 and 1.25 GHz
+   * - Setup slack at SS, sign-off
+     - +36.6 ps
+     - +62.9 ps (base), +62.9 ps (ECO)
+   * - Hold slack at FF / SS, sign-off
+     - +9.7 / +23.5 ps
+     - +4.8 / +25.6 ps (base), +5.5 / +24.4 ps (ECO)
+   * - ``clk`` insertion delay, mean at the registers
+     - 180.6 ps SS, 135.7 ps TT, 110.5 ps FF
+     - 188.3 ps SS, 114.8 ps FF (ECO)
+   * - ``ring_clk`` insertion delay
+     - 92.1 ps SS, 57.2 ps FF
+     - 64.6 ps SS, 39.0 ps FF (ECO)
+   * - Port registers from the mean arrival, SS
+     - 9.7 ps (limit 42.1 ps)
+     - 10.8 ps
+
+The insertion delays come from sign-off's ``clocks`` check (``clock_arrival`` figures of run 28). The SoC's tree should clock the neighbours of the derivative about 8 ps earlier at SS than those of the standard part, and its ring neighbours about 28 ps later. The timing models match the block's flat timing in the two-instance top (``make views-check``, run 28).
+
+Spare cells for later ECOs
+--------------------------
+
+The derivative holds 140 clusters of the same LVT gates as 1.4 (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``) with one ``TIELOx1`` each, 144.9 um2 or 2.02% of the standard-cell area, and every register lies within 12.9 um of a cluster. Its 37 spare scan flops sit as in 1.4: 5 at each control unit's own cluster, 3 at each store's pin edge and 6 on ``ring_clk`` at the ring slice, in the west band; 31 are on gated core clocks and none on the free-running core tree, each in its clock's scan chain. No spare is taken. The inventory below is generated from the final layout by ``make spare-inventory``.
 
 .. include:: spares.rst
