@@ -237,7 +237,7 @@ Release 1.4 adds ``CONTROL[2]`` ``STOP_ON_ERROR`` (interface specification, Stop
 The change was made in metal and via masks alone, on spare cells placed in the base layers of 1.4:
 
 - The outline, the pins and their order, the LEF (``e17ac9a7...``, 1.0's), the supply straps and the SDC are those of 1.3. Every cell of the base keeps its place, master and orientation; M8, M9 and their vias are unchanged, and the supply wires of M1 to M7 are those of the base.
-- The timing models and constraints of 1.4 are in ``views/`` (from the ECO layout) and serve both grades, with the ``func`` SDC of each grade; the base's are in ``views/base/``. The spare cells make the models differ from 1.3's.
+- The timing models and constraints of 1.4 are in ``views/`` at its release commit (from the ECO layout) and serve both grades, with the ``func`` SDC of each grade; the base's are in ``views/base/`` there. The spare cells make the models differ from 1.3's.
 - The new register is a spare scan flop on ``ring_clk`` beside the ring slice, so the ``ring_clk`` chain keeps the base's 243 registers (237 in 1.3 and the six spare flops); every chain holds its spare flops in its own clock's chain, and the ``clk`` chains hold 561 or 562 registers.
 
 .. list-table::

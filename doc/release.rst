@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Main holds release 1.3, one layout at 800.0 ps signed off as two speed grades. Release 1.2 is built from its release commit c695b2d by ``make release-1.2``, which exports that commit under ``build/releases/c695b2d`` and runs its ``make signoff`` and ``make release`` there. Releases 1.0 and 1.1 are built from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy: ``make release-1.0`` and ``make release-1.1`` export that commit under ``build/releases/8cf6fec`` and run its own targets there (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1). The export is no git checkout and has no locked files beside it, so its lock check has nothing to compare and is not applicable. ``make releases`` runs all three, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Release 1.1 also needs ``patch``.
+Main holds release 1.5, the compact derivative. Each earlier release is built from its release commit by its own target, which exports or clones that commit under ``build/releases/`` and runs its own targets there: ``make release-1.0`` and ``make release-1.1`` from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1), ``make release-1.2`` from c695b2d, ``make release-1.3`` from c107e48 and ``make release-1.4`` from 88a3895. The exports of 1.0 to 1.3 are no git checkout and have no locked files beside them, so their lock check has nothing to compare and is not applicable. Release 1.4 is a clone with its history, since its ECO's lockstep check reads release 1.3 from git. ``make releases`` runs all five, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Releases 1.1 and 1.4 also need ``patch``.
 
 Release 1.0
 ===========
@@ -185,7 +185,7 @@ Views
 How it is built
 ---------------
 
-From a clone of main: ``make signoff`` and ``make release`` for the base, ``make eco-signoff`` and ``make eco-release`` for the ECO, on one build (``README.rst``, Building).
+From its release commit 88a3895 by ``make release-1.4`` at main: the target clones that commit under ``build/releases/88a3895`` with its history, builds the base and the ECO once, and runs that commit's ``make signoff``, ``make release``, ``make eco-signoff`` and ``make eco-release`` as separate makes on the one build, at most four at a time, the release bars one grade a make. Each has its own log under ``build/releases/logs-1.4`` and its own verdict, so the base's release bars, which end on the listed mutants item, stop none of the others.
 
 Known weaknesses
 ----------------
@@ -195,3 +195,45 @@ Known weaknesses
 - The sign-off mutant draw lands in none of the new logic; the seven planted faults of the ECO stand in for it.
 - The taken flop keeps its spare name, ``spare_c007_flop_6``, in the netlist, the DEF and the views, for the register ``u_ring.control_stop_on_error``.
 - Those of 1.2 stand (README, Status).
+
+Release 1.5
+===========
+
+Release 1.5 is the compact derivative, which main holds from the commit that records run 28 on. It is release 1.4's function on a new outline for a second SoC, at 1.188 GHz: ``STOP_ON_ERROR`` is folded into ``rtl/`` and ``tb/`` (byte for byte 1.4's patched copy, run 25), and the layout is new, on a die of 172.80 x 110.16 um (19,036 um2, against the standard part's 21,959 um2). Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge, the LEF, the timing models and the constraints are new. The standard part stays release 1.4, built from its commit by ``make release-1.4``.
+
+Verdict
+-------
+
+Release 1.5 is signed off under ``fbc-compact``, with the mutants item of 1.2 to 1.4 open at the release bars, and it is the part for the second SoC's smaller place; the standard part stays release 1.4.
+
+On a clean clone of commit f59fca0 with an empty build folder (run 28), ``make signoff`` ran the sign-off command and every own check. The command's first run ended SIGNOFF FAIL on ``faults`` alone, four planted faults whose bench build did not end within 60 minutes while the machine had no memory left; run again on the same build with the record, it ended SIGNOFF PASS (29 passed, ``faults`` 25 of 25). Every own check passed, the sustained power at 21.875 mW against 21.997 mW and idle at 2.0%. ``make release`` ended SIGNOFF FAIL on mutants alone (29 passed), with the same survivors as 1.4, now under a ``tool:`` row for ``fbc-compact``.
+
+Views
+-----
+
+``make views`` writes these files from the final layout of commit f59fca0 (runs 27 and 28); the development build and the clean clone gave the same sums. The LEF, both Liberty files and the ``func`` and ``shift`` SDCs are committed in ``views/`` and held to the build by ``rebuilt``.
+
+.. code-block:: text
+
+   069cb26bd762e0ff240daf17b47433fca1a7dcb7383703dd11d4c5c6b95b44da  fbc.gds
+   416ed24b1dcc5afe506d87b9f13d01f005fa574386c9dbeecbbff68bcc0b7846  fbc.v
+   85d00ab00a4c8762163c26937ad32b9637aa07373870b40914286c1c147f6aa4  fbc.spef
+   0dd293ad210d20980176803694673f4d868c7728ea5b93df2c782a230df28561  fbc.lef
+   8bb3fd7b27eae1c253d466f598cf98a1d0cc09146a0beefb304ce9b5393198c3  fbc_slow.lib
+   7a0a0b521d5631bf68d15de8823f20743efeea8307b1af001c63a98d071fdfd5  fbc_fast.lib
+   a6d2c690cfd2f1fbaa12ef9b1375989a3c16873f2fee89a95aeadcfff436c0f7  fbc-compact_func.sdc
+   9cfefdc1f2d7eac02b1261844416b172ba73b66aca91b3f170a44775e79d2f3a  fbc_shift.sdc
+
+How it is built
+---------------
+
+From a clone of main: ``make signoff`` and ``make release`` (``README.rst``, Building).
+
+Known weaknesses
+----------------
+
+- Global routing leaves two gcell edges over by one track each at the engines' result OR tree, which detailed routing clears.
+- The engines and the west band's units are held by fences through global placement; the floorplan check's locality rule then holds by construction (100% in each slot), and measures only how far legalization and repair moved them.
+- The ``clk`` chains begin and end on ring slice registers in the west band, up to 225 um from their scan pins.
+- Wire length is 11% above the standard part's on 13% less die.
+- Those of 1.4 and 1.2 stand where they concern the function (README, Status).

@@ -232,5 +232,23 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 2
      - 0 (router)
      - 19,036
+   * - 28
+     - release 1.5: the derivative on a clean clone of f59fca0, sign-off under ``fbc-compact``, own checks and release bars
+     - final; sign-off
+     - +36.6, sign-off
+     - 0
+     - +9.7 (FF), sign-off
+     - 2
+     - 0 (router)
+     - 19,036
+   * - 29
+     - release 1.4 rebuilt from 88a3895 by ``make release-1.4``: four steps side by side, out of memory
+     - release bars of base (both grades) and ECO (1.25 GHz); sign-offs not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,959
 
-The records of runs 01 to 05 and 07 to 25 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 24 for the 1.4 base under both configurations (names ``fbc`` and ``fbc-1g25``) and for its ECO under both ECO configurations (``fbc-eco2``, ``fbc-1g25-eco2``), written by the clean clone of run 24 (release 1.3's rows of run 22 stand at its commit), and of run 16 for release 1.1 (name ``fbc-eco1``, kept for reference; 1.0's record of run 14 stands at the release commit). Run 23's first base and ECO are superseded by run 24's; release 1.2's layout (run 19) and 1.3's (run 22) are built from their commits. Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input. Run 25 built no layout: it folded the 1.4 patch into the source and checked it by the parts of sign-off and ``make test`` that need none.
+The records of runs 01 to 05 and 07 to 29 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 28 for the derivative (name ``fbc-compact``), of run 24 for the 1.4 base under both configurations (``fbc``, ``fbc-1g25``) and for its ECO (``fbc-eco2``, ``fbc-1g25-eco2``), kept for reference since those configurations are built from 1.4's commit, and of run 16 for release 1.1 (``fbc-eco1``). Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
