@@ -625,7 +625,7 @@ release-1.4:
 	    "ECO sign-off:eco-signoff" "ECO release bars:eco-release@fbc eco-release@fbc-1g25"; do \
 	  name=$${verdict%%:*}; status=PASS; \
 	  for step in $${verdict#*:}; do \
-	    read code seconds < $(RELEASE_1.4_LOGS)/$$step.status || code=none; \
+	    code=none; seconds=none; read code seconds < $(RELEASE_1.4_LOGS)/$$step.status 2> /dev/null; \
 	    grep -h '^SIGNOFF \(PASS\|FAIL\)\|^[a-z-]*: \(FAIL\|every grade\)' $(RELEASE_1.4_LOGS)/$$step.log | sed "s|^|  $$step: |"; \
 	    echo "  $$step: exit $$code after $$seconds s"; \
 	    [ "$$code" = 0 ] || status=FAIL; \
