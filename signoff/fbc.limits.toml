@@ -2,7 +2,7 @@
 # Corners are the kit's defaults (SS, TT, FF) with the default 5% OCV derates.
 kind = "block"
 kit = "asap7"
-cells = 94000                      # twice the planned 47,000 cells (six engines)
+cells = 47000                      # planned size: about 47,000 cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
