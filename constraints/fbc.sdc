@@ -174,6 +174,10 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # Ring reset: bounded as the core reset, by the ring period.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+set ring_reset_in_core [expr {$ring_test_budget + $core_period - $core_test_budget}]
+# Ring reset into the core's own synchronizer: its input delay counts from
+# ring_clk, so the bound adds it to what rst_n has inside the block.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk] $ring_reset_in_core
 # Asynchronous resets: see the bounds above.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

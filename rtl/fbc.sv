@@ -42,35 +42,39 @@ module fbc #(
 
   logic rst;
   logic ring_rst;
-  logic core_rst_in_ring;
+  logic core_rst_seen_in_ring;
   logic ring_rst_in_core;
 
   fbc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .reset     (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .reset      (rst),
+    .reset_seen ()
   );
 
   fbc_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .scan_mode (scan_mode),
-    .reset     (ring_rst)
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .reset      (ring_rst),
+    .reset_seen ()
   );
 
   fbc_reset_sync u_core_reset_in_ring (
-    .clk       (ring_clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .reset     (core_rst_in_ring)
+    .clk        (ring_clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .reset      (),
+    .reset_seen (core_rst_seen_in_ring)
   );
 
   fbc_reset_sync u_ring_reset_in_core (
-    .clk       (clk),
-    .rst_n     (ring_rst_n),
-    .scan_mode (scan_mode),
-    .reset     (ring_rst_in_core)
+    .clk        (clk),
+    .rst_n      (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .reset      (ring_rst_in_core),
+    .reset_seen ()
   );
 
   // SIGNALS
@@ -461,32 +465,32 @@ module fbc #(
   // RING SLICE
 
   fbc_ring u_ring (
-    .ring_clk            (ring_clk),
-    .ring_rst            (ring_rst),
-    .core_rst_in_ring    (core_rst_in_ring),
-    .clk                 (clk),
-    .rst                 (rst),
-    .ring_rst_in_core    (ring_rst_in_core),
-    .test_enable         (scan_en),
-    .ring_in_valid       (ring_in_valid),
-    .ring_in_ready       (ring_in_ready_q),
-    .ring_in_data        (ring_in_data),
-    .ring_out_valid      (ring_out_valid_q),
-    .ring_out_ready      (ring_out_ready),
-    .ring_out_data       (ring_out_data),
-    .close_valid         (close_valid),
-    .close_count_raw     (close_count_raw),
-    .close_count_dpcm    (close_count_dpcm),
-    .close_count_palette (close_count_palette),
-    .status_tlast_error  (status_tlast_error),
-    .status_sof_error    (status_sof_error),
-    .status_size_error   (status_size_error),
-    .control_capture     (control_capture),
-    .count_pending       (count_pending),
-    .enable              (enable),
-    .force_raw           (force_raw),
-    .tiles_across        (tiles_across),
-    .tiles_down          (tiles_down)
+    .ring_clk              (ring_clk),
+    .ring_rst              (ring_rst),
+    .core_rst_seen_in_ring (core_rst_seen_in_ring),
+    .clk                   (clk),
+    .rst                   (rst),
+    .ring_rst_in_core      (ring_rst_in_core),
+    .test_enable           (scan_en),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_ready         (ring_in_ready_q),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid_q),
+    .ring_out_ready        (ring_out_ready),
+    .ring_out_data         (ring_out_data),
+    .close_valid           (close_valid),
+    .close_count_raw       (close_count_raw),
+    .close_count_dpcm      (close_count_dpcm),
+    .close_count_palette   (close_count_palette),
+    .status_tlast_error    (status_tlast_error),
+    .status_sof_error      (status_sof_error),
+    .status_size_error     (status_size_error),
+    .control_capture       (control_capture),
+    .count_pending         (count_pending),
+    .enable                (enable),
+    .force_raw             (force_raw),
+    .tiles_across          (tiles_across),
+    .tiles_down            (tiles_down)
   );
 
 endmodule

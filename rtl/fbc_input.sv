@@ -48,7 +48,8 @@ module fbc_input #(
   logic       hunting_q;                 // waiting for a frame start
   logic [4:0] position_q;                // index of the next beat of the open block
   logic       last_tile_q;
-  logic       resources_q;               // next slot and engine are free
+  logic       resources_q;               // next two slots and engines are free
+  logic       reserve_q;                 // next slot and engine are free
   logic       release_block;
   logic       reopen_block;
 
@@ -201,7 +202,7 @@ module fbc_input #(
   assign pad_over = pad_final | (~padding_q & ~take_held);
   assign held_pending = take_held | (held_q & ~held_go_q);
   assign held_issue = held_go_q;
-  assign reopen_block = held_pending & pad_over & resources_q;
+  assign reopen_block = held_pending & pad_over & reserve_q;
   assign release_block = ~held_q & ((take_short & ~take_start & (beat_position_q == 5'd30)) | (padding_q & (pad_position_q == 5'd30)));
 
   always_ff @(posedge clk) begin
@@ -316,13 +317,15 @@ module fbc_input #(
   logic        row_end_q;
   logic [11:0] across_size_q;
   logic [11:0] down_size_q;
-  logic        size_small_q;
+  logic        size_small;
 
   always_ff @(posedge clk) begin
     across_size_q <= (tiles_across < 12'd2) ? 12'd1 : tiles_across - 12'd1;
     down_size_q <= (tiles_down < 12'd2) ? 12'd1 : tiles_down - 12'd1;
-    size_small_q <= (tiles_across < 12'd2) | (tiles_down < 12'd2);
   end
+
+  // SIZE_ERROR is judged at the edge that samples the size for the counters.
+  assign size_small = (tiles_across < 12'd2) | (tiles_down < 12'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,14 +359,25 @@ module fbc_input #(
 
   // SLOT AND ENGINE ALLOCATION
 
-  // Jobs free slots in block order, so the slot pointer simply rotates.
-  logic [15:0] slot_take;
-  logic [15:0] slot_release;
+  // Jobs free slots in block order, so the slot pointer simply rotates. The
+  // port opens a block only while the slot and engine after it are free too,
+  // because a frame start in mid-block must reopen at once into that pair.
+  logic [15:0]            slot_take;
+  logic [15:0]            slot_release;
+  logic [3:0]             slot_after;
+  logic [NUM_ENGINES-1:0] engine_after;
+  logic                   next_free;
+  logic                   after_free;
 
   assign slot_take = event_first ? (16'd1 << slot_pointer_q) : 16'd0;
   assign slot_release = slot_free_valid ? (16'd1 << slot_free_id) : 16'd0;
 
   logic [15:0] slot_busy_q;
+
+  assign slot_after = slot_pointer_q + 4'd1;
+  assign engine_after = {engine_pointer_q[NUM_ENGINES-2:0], engine_pointer_q[NUM_ENGINES-1]};
+  assign next_free = ~slot_busy_q[slot_pointer_q] & (|(engine_ready & engine_pointer_q));
+  assign after_free = ~slot_busy_q[slot_after] & (|(engine_ready & engine_after));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,13 +385,15 @@ module fbc_input #(
       slot_pointer_q <= '0;
       engine_pointer_q <= NUM_ENGINES'(1);
       resources_q <= 1'b0;
+      reserve_q <= 1'b0;
     end else begin
       slot_busy_q <= (slot_busy_q & ~slot_release) | slot_take;
       if (event_first) begin
         slot_pointer_q <= slot_pointer_q + 4'd1;
-        engine_pointer_q <= {engine_pointer_q[NUM_ENGINES-2:0], engine_pointer_q[NUM_ENGINES-1]};
+        engine_pointer_q <= engine_after;
       end
-      resources_q <= ~slot_busy_q[slot_pointer_q] & (|(engine_ready & engine_pointer_q));
+      resources_q <= next_free & after_free;
+      reserve_q <= next_free;
     end
   end
 
@@ -503,7 +519,7 @@ module fbc_input #(
       dpcm_wake <= open_q | beat_valid_q | padding_q | held_issue | s1_valid | s2_valid | pixel_valid;
       status_tlast_error <= tlast_error;
       status_sof_error <= sof_error;
-      status_size_error <= frame_start & size_small_q;
+      status_size_error <= frame_start & size_small;
     end
   end
 

@@ -3,7 +3,8 @@ module fbc_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_seen   // reset as sampled by clk, released with it
 );
 
   logic meta_n;
@@ -17,6 +18,13 @@ module fbc_reset_sync (
       meta_n <= 1'b1;
       held_n <= meta_n;
     end
+  end
+
+  // The reset is asserted at no clock edge. A load of a register that it
+  // leaves alone takes reset_seen instead, which rises at the first edge after
+  // the pin falls and falls at the edge at which the reset ends.
+  always_ff @(posedge clk) begin
+    reset_seen <= !meta_n;
   end
 
   // Scan capture drives the reset straight from the pin. The select is one

@@ -2,7 +2,7 @@
 module fbc_ring (
   input  logic        ring_clk,
   input  logic        ring_rst,
-  input  logic        core_rst_in_ring,
+  input  logic        core_rst_seen_in_ring,
   input  logic        clk,
   input  logic        rst,
   input  logic        ring_rst_in_core,
@@ -38,11 +38,12 @@ module fbc_ring (
   localparam logic [5:0] ADDRESS_COUNT_PALETTE = 6'h06;
 
   // HANDSHAKE RESETS
-  // Both transfers restart when either domain is reset.
+  // Both transfers restart when either domain is reset. The core reset leaves
+  // the ring registers alone, so the ring side takes it as sampled by ring_clk.
   logic ring_side_reset;
   logic core_side_reset;
 
-  assign ring_side_reset = ring_rst | core_rst_in_ring;
+  assign ring_side_reset = ring_rst | core_rst_seen_in_ring;
   assign core_side_reset = rst | ring_rst_in_core;
 
   // RING NODE

@@ -38,12 +38,14 @@ module fbc_ring_control_transfer (
   logic [11:0] hold_down;
   logic        pending;
   logic        changed;
+  logic        load;
   logic        start;
 
   assign pending = request ^ acknowledge_sync;
   assign changed = {program_force_raw, program_enable, program_down, program_across}
                 != {hold_force_raw, hold_enable, hold_down, hold_across};
-  assign start = !ring_reset & !pending & (restart | changed);
+  assign load = !pending & (restart | changed);
+  assign start = !ring_reset & load;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -55,8 +57,10 @@ module fbc_ring_control_transfer (
     end
   end
 
+  // The reset is asserted at no clock edge and leaves the held word alone, so
+  // it stays out of the load, which repeats the start's without the reset.
   always_ff @(posedge ring_clk) begin
-    if (start) begin
+    if (load) begin
       hold_enable <= program_enable;
       hold_force_raw <= program_force_raw;
       hold_across <= program_across;

@@ -27,8 +27,9 @@ module fbc_ring_count_transfer (
   // The core side is pending until the acknowledge, which is the ring side's
   // seen toggle, comes back equal to request.
   //
-  // Either reset clears the toggles and synchronizers on both sides at once,
-  // which abandons a transfer at whatever cycle it had reached. The snapshot
+  // Either reset clears the toggles and synchronizers on both sides, the ring
+  // side one ring_clk edge after the core reset reaches it, which abandons a
+  // transfer at whatever cycle it had reached. The snapshot
   // has no reset and only a close with no transfer pending loads it, so the
   // ring side can never take a snapshot that is changing, even at the edge
   // where the reset arrives. A close made while the ring side is still in reset
@@ -42,14 +43,30 @@ module fbc_ring_count_transfer (
   logic        overrun;
   logic [2:0]  errors;
   logic [15:0] frames;
+  logic [15:0] frames_kept;
   logic [15:0] frames_next;
   logic [3:0]  sticky;
+  logic        counted_q;
+  logic        reset_seen_q;
+  logic        withdraw;
 
+  // The frame count and the snapshot are left alone by a core reset, which is
+  // asserted at no clk edge, so the reset stays out of their loads. A close
+  // at an edge where the core was already in reset is counted there and taken
+  // back at the next edge, from the reset as sampled at the first. The
+  // toggle's own reset blocks the start.
+  always_ff @(posedge clk) begin
+    counted_q <= close_valid & !frames_reset;
+    reset_seen_q <= core_reset;
+  end
+
+  assign withdraw = counted_q & reset_seen_q;
   assign pending = request ^ acknowledge_sync;
-  assign start = !core_reset & close_valid & !pending;
+  assign start = close_valid & !pending;
   assign overrun = close_valid & pending;
   assign errors = {status_size_error, status_sof_error, status_tlast_error};
-  assign frames_next = frames + 16'd1;
+  assign frames_kept = frames - 16'(withdraw);
+  assign frames_next = frames + 16'(!withdraw);
 
   // The frame count and the snapshot change only at a close or a ring reset,
   // so their clock stops between frames.
@@ -57,7 +74,7 @@ module fbc_ring_count_transfer (
 
   fbc_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (close_valid | frames_reset),
+    .enable      (close_valid | frames_reset | withdraw),
     .test_enable (test_enable),
     .gated_clk   (snapshot_clk)
   );
@@ -66,8 +83,10 @@ module fbc_ring_count_transfer (
   always_ff @(posedge snapshot_clk) begin
     if (frames_reset) begin
       frames <= 16'd0;
-    end else if (close_valid & !core_reset) begin
+    end else if (close_valid) begin
       frames <= frames_next;
+    end else if (withdraw) begin
+      frames <= frames_kept;
     end
   end
 
