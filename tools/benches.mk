@@ -133,3 +133,38 @@ bench-period-fault-wake-ring-phase: $(CELL_MODELS)
 	@$(EXPECT_FAILURE) $(BENCH_PERIOD_FAULT_DIR)/$@.log 'clock edges: clk and ring_clk edges meet' \
 	  $(BENCH_PERIOD_FAULT_DIR)/wake-ring-phase/run.log -- \
 	  $(call bench_period_run,wake-ring-phase,fbc_tb_wake,$(BENCH_PERIOD_WAKE_FILES),-DFBC_TB_SLEEP_UNITS -DFBC_TB_SLEEP_SUMMARY +test=enable)
+
+# FRAMING BENCH
+# Directed runs of the input stage at its ports: a frame start in mid-block
+# with every block slot in use, and SIZE_ERROR at a frame start that meets a
+# new FRAME_SIZE. FRAMING_RTL_DIR points the runs at another copy of the RTL,
+# such as an older release, with the same file names, and each copy has a
+# folder of its own. A run passes on exit 0 with BENCH PASS as its last line.
+FRAMING_RTL_DIR ?= rtl
+FRAMING_RTL_FILES = $(patsubst rtl/%,$(FRAMING_RTL_DIR)/%,$(RTL_FILES))
+FRAMING_BENCH_DIR = build/framing_bench/$(subst /,_,$(patsubst /%,%,$(FRAMING_RTL_DIR)))$(GRADE_SUFFIX)
+FRAMING_BENCH_RUNS ?= test=held_start test=size_error
+FRAMING_BENCH_TIMEOUT ?= 600
+FRAMING_BENCH_RUN = $(SIM) sim -f $(CELL_MODELS) $(MACRO_MODELS) $(FRAMING_RTL_FILES) tests/framing_tb.sv \
+  --top fbc_framing_tb --seed 1 $(SIM_OPTIONS)
+
+.PHONY: framing-bench
+framing-bench: $(CELL_MODELS)
+	@mkdir -p $(FRAMING_BENCH_DIR)
+	@failed=0; \
+	for run in $(FRAMING_BENCH_RUNS); do \
+	  log=$(FRAMING_BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  start=$$(date +%s%N); \
+	  timeout $(FRAMING_BENCH_TIMEOUT) $(FRAMING_BENCH_RUN) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log \
+	     || [ "$$(grep -v '^ *Time:' $$log | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	    grep -m 3 'BENCH FAIL' $$log; \
+	    printf 'framing-bench: %-18s FAIL (exit %s, %s ms), see %s\n' "$$args" $$status $$ms $$log; \
+	    failed=1; \
+	  else \
+	    printf 'framing-bench: %-18s pass (%s ms)\n' "$$args" $$ms; \
+	  fi; \
+	done; \
+	exit $$failed
