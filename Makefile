@@ -85,7 +85,7 @@ test:
 
 test-steps: bench test-rtl place early equiv floorplan-check slvt-check test-checks
 
-test-rtl: model-test .WAIT wake-bench .WAIT bench-period-faults .WAIT lockstep .WAIT lockstep-fault .WAIT lockstep-stop-fault
+test-rtl: model-test .WAIT wake-bench .WAIT bench-period-faults .WAIT framing-bench .WAIT lockstep .WAIT lockstep-fault .WAIT lockstep-stop-fault
 
 .PHONY: bench
 bench:
