@@ -83,7 +83,7 @@ TEST_LOCKSTEP_JOBS ?= 2
 test:
 	@$(MAKE) --no-print-directory --output-sync=target -j $(TEST_JOBS) LOCKSTEP_JOBS=$(TEST_LOCKSTEP_JOBS) test-steps
 
-test-steps: bench test-rtl place early equiv floorplan-check slvt-check test-checks
+test-steps: bench test-rtl place early equiv floorplan-check slvt-check test-checks reset-loads-check reset-bounds-check
 
 test-rtl: model-test .WAIT wake-bench .WAIT bench-period-faults .WAIT framing-bench .WAIT lockstep .WAIT lockstep-fault .WAIT lockstep-stop-fault
 
@@ -123,7 +123,8 @@ IDLE_POWER_CASE ?= test-check-idle-power
 
 CHECK_CASES = floorplan-pin-edge floorplan-pin-inside floorplan-macro floorplan-spare-mix floorplan-spare-reach \
   floorplan-utilization floorplan-store-channel floorplan-store-gap floorplan-regfile-slot floorplan-engine-share \
-  floorplan-slot-density slvt scan-trace scan-shift scan-gates xcheck xcheck-awake clock-skew clock-unclocked
+  floorplan-slot-density slvt scan-trace scan-shift scan-gates xcheck xcheck-awake clock-skew clock-unclocked \
+  reset-loads reset-bounds
 
 .PHONY: test-checks $(addprefix test-check-,$(CHECK_CASES))
 test-checks: $(addprefix test-check-,$(CHECK_CASES)) $(IDLE_POWER_CASE)
@@ -258,6 +259,26 @@ test-check-xcheck: $(BROKEN_DIR)/no_reset.v
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/$@.log 'm_axis_tvalid is unknown' $(BROKEN_DIR)/xcheck/netlist.log -- \
 	  $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$< XCHECK_DIR=$(BROKEN_DIR)/xcheck
 
+# The reset cases patch a copy of rtl/ or of the constraints under build/.
+RESET_CASE_DIR = $(RESET_CHECKS_DIR)/cases
+
+# $(call reset_case_copy,CASE,FOLDER,PATCH): FOLDER copied into the case's folder, with the patch applied
+reset_case_copy = rm -rf $(RESET_CASE_DIR)/$(1) && mkdir -p $(RESET_CASE_DIR)/$(1) && cp -r $(2) $(RESET_CASE_DIR)/$(1)/ \
+  && ( cd $(RESET_CASE_DIR)/$(1) && GIT_CEILING_DIRECTORIES=$$(realpath ..) git apply -p1 $(abspath $(3)) ) \
+  || { echo "test-check-$(1): $(3) does not apply to $(2)/"; exit 1; }
+
+test-check-reset-loads:
+	@$(call reset_case_copy,reset-loads,rtl,tests/cases/checks/reset_load.patch)
+	@$(EXPECT_FAILURE) $(RESET_CASE_DIR)/$@.log 'VIOLATION u_ring.u_count_transfer.update_frames' -- \
+	  $(MAKE) --no-print-directory reset-loads-check RESET_LOADS_RTL_DIR=$(RESET_CASE_DIR)/reset-loads/rtl \
+	  RESET_LOADS_DIR=$(RESET_CASE_DIR)/reset-loads/out
+
+test-check-reset-bounds: $(SYNTH_NETLIST)
+	@$(call reset_case_copy,reset-bounds,constraints,tests/cases/checks/reset_bound.patch)
+	@$(EXPECT_FAILURE) $(RESET_CASE_DIR)/$@.log 'FAIL ring_rst_n -> u_ring_reset_in_core' -- \
+	  $(MAKE) --no-print-directory reset-bounds-check RESET_BOUNDS_SDC=$(RESET_CASE_DIR)/reset-bounds/constraints/fbc.sdc \
+	  RESET_BOUNDS_DIR=$(RESET_CASE_DIR)/reset-bounds/out -o $(SYNTH_NETLIST)
+
 # SYNTHESIS
 
 .PHONY: synth
@@ -307,8 +328,8 @@ release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 
 # What the sign-off command does not measure: floorplan rules, SLVT share,
 # clock skew and insertion delay, scan shift through every chain on the final
-# netlist, the engine-count range, the lockstep against release 1.3, and for
-# each grade at its period the
+# netlist, the engine-count range, the lockstep against release 1.3, the reset
+# loads, and for each grade at its period the reset bounds, the
 # four-state reset check, the seven-engine bench, the core sleep checker on
 # both netlists, the idle power ratio, the wake paths and the committed views. Each grade's
 # checks all run, and the target fails at the end, naming those that failed.
@@ -321,9 +342,11 @@ own-checks: $(FINAL_DEF)
 	$(MAKE) test-elab
 	$(MAKE) lockstep-eco LOCKSTEP_JOBS=4
 	$(MAKE) lockstep-eco-fault LOCKSTEP_JOBS=4
+	$(MAKE) reset-loads-check
 	@failed=; \
 	for grade in $(CHECK_GRADES); do \
 	  echo "own-checks: grade $$grade"; \
+	  $(MAKE) reset-bounds-check GRADE=$$grade || failed="$$failed reset-bounds@$$grade"; \
 	  $(MAKE) xcheck GRADE=$$grade || failed="$$failed xcheck@$$grade"; \
 	  $(MAKE) test-engines7 GRADE=$$grade || failed="$$failed test-engines7@$$grade"; \
 	  $(MAKE) sleep-netlists SLEEP_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)" GRADE=$$grade \
@@ -334,6 +357,41 @@ own-checks: $(FINAL_DEF)
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: every grade passed ($(CHECK_GRADES))"
+
+# RESET CHECKS
+# Every flop that an asynchronously asserted reset reaches must be cleared by
+# it, on the RTL. On the synthesized netlist, each reset port's assertion must
+# reach the clear pins of its synchronizers within one period of their own
+# clock, at GRADE's period.
+RESET_CHECKS_DIR = build/reset_checks
+RESET_LOADS_RTL_DIR ?= rtl
+RESET_LOADS_DIR ?= $(RESET_CHECKS_DIR)/loads
+RESET_BOUNDS_NETLIST ?= $(SYNTH_NETLIST)
+RESET_BOUNDS_LIBERTY ?= $(SYNTH_DIR)/liberty.txt
+RESET_BOUNDS_SDC ?= constraints/fbc.sdc
+RESET_BOUNDS_DIR ?= $(RESET_CHECKS_DIR)
+RESET_BOUNDS_LOG = $(RESET_BOUNDS_DIR)/bounds$(GRADE_SUFFIX).log
+STA ?= sta
+
+.PHONY: reset-loads-check reset-bounds-check
+reset-loads-check:
+	@mkdir -p $(RESET_LOADS_DIR)
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_reset_loads.py --rtl $(wildcard $(RESET_LOADS_RTL_DIR)/*.sv) \
+	  --liberty $(CHECK_LIBERTY) --threads $(CHECK_THREADS) --out $(RESET_LOADS_DIR) > $(RESET_LOADS_DIR)/report.txt 2>&1; status=$$?; \
+	  cat $(RESET_LOADS_DIR)/report.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET LOADS PASS' $(RESET_LOADS_DIR)/report.txt; then \
+	    echo "reset-loads-check: FAIL (exit $$status) on $(RESET_LOADS_RTL_DIR), see $(RESET_LOADS_DIR)/report.txt"; exit 1; \
+	  fi
+
+reset-bounds-check: $(RESET_BOUNDS_NETLIST)
+	@mkdir -p $(RESET_BOUNDS_DIR)
+	@RESET_LIBERTY="$$(cat $(RESET_BOUNDS_LIBERTY))" RESET_NETLIST=$(RESET_BOUNDS_NETLIST) RESET_SDC=$(RESET_BOUNDS_SDC) \
+	  RESET_PERIOD_PS=$(GRADE_PERIOD_PS) RESET_REPORT=$(RESET_BOUNDS_DIR)/bounds$(GRADE_SUFFIX).txt \
+	  timeout $(CHECK_TIMEOUT) $(STA) -no_init -exit -threads $(CHECK_THREADS) scripts/reset_bounds.tcl > $(RESET_BOUNDS_LOG) 2>&1; status=$$?; \
+	  grep '^reset bounds:\|^RESET BOUNDS' $(RESET_BOUNDS_LOG) || grep -v '^Warning' $(RESET_BOUNDS_LOG) | tail -n 5; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET BOUNDS PASS' $(RESET_BOUNDS_LOG); then \
+	    echo "reset-bounds-check: FAIL (exit $$status) on $(RESET_BOUNDS_SDC), see $(RESET_BOUNDS_LOG)"; exit 1; \
+	  fi
 
 # MODEL
 
