@@ -18,6 +18,12 @@ LOCKSTEP_BENCH = tests/lockstep/fbc_lockstep_tb.sv
 # Releases before 1.4 read CONTROL[2] as 0 and ignore it, so against them every
 # CONTROL write goes out with bit 2 cleared.
 LOCKSTEP_PLUSARGS ?= +no_stop_on_error
+# Every reference here predates the fixes to the input's block slots, the size
+# read at a frame start and the core reset as the ring side sees it, where the
+# current RTL differs on purpose. The stimulus then keeps clear of those corners
+# in every run, whatever LOCKSTEP_PLUSARGS holds. It is emptied only for a
+# reference that has the fixes.
+LOCKSTEP_CORNERS ?= +avoid_fixed_corners
 LOCKSTEP_MODELS = $(wildcard sim/*.sv)
 
 # REFERENCE EXPORT
@@ -49,7 +55,7 @@ $(LOCKSTEP_LIBRARY):
 # with its pass line, and the set passes when every seed does.
 LOCKSTEP_SIM = $(SIM) sim -f $(LOCKSTEP_DIR)/reference/files.f $(LOCKSTEP_RTL) $(LOCKSTEP_MODELS) -f $(LOCKSTEP_LIBRARY) \
   $(LOCKSTEP_BENCH) --top fbc_lockstep_tb --timescale 1ns/1ps --threads 1 --build-threads 1 +cycles=$(LOCKSTEP_CYCLES) \
-  $(LOCKSTEP_PLUSARGS)
+  $(LOCKSTEP_PLUSARGS) $(LOCKSTEP_CORNERS)
 LOCKSTEP_SEED_LIST = $(shell seq $(LOCKSTEP_FIRST_SEED) $$(( $(LOCKSTEP_FIRST_SEED) + $(LOCKSTEP_SEEDS) - 1 )))
 
 .PHONY: lockstep lockstep-seeds
