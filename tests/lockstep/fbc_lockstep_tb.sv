@@ -13,6 +13,11 @@ module fbc_lockstep_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int IDLE_LOOKING = 3;              // clk cycles without input or output valid
   localparam int QUIET = 400;                   // idle clk cycles after which no block is left in flight
+  localparam int SLOT_LIMIT = 12;               // allocated block slots at which the DMA must take words
+  localparam int RESET_HOLD = 64;               // clk cycles of m_axis_tready low before rst_n falls
+  localparam int SIZE_QUIET = 128;              // clk cycles without a frame start before a fenced size write
+  localparam int SIZE_FENCE = 16;               // ring_clk cycles that the fence lasts after the write is taken
+  localparam int ENABLE_SETTLED = 40;           // ring_clk cycles after which a cleared ENABLE has reached the core
 
   // REGISTERS
   localparam int CONTROL = 0;
@@ -25,7 +30,8 @@ module fbc_lockstep_tb;
   localparam int RING = 2;
   localparam int RING_OUT = 3;
   localparam int RESETS = 4;
-  localparam int STREAMS = 5;
+  localparam int WITHHELD = 5;                  // pin noise while a beat is withheld
+  localparam int STREAMS = 6;
 
   // SHARED INPUTS
   logic        clk;
@@ -126,6 +132,7 @@ module fbc_lockstep_tb;
   longint unsigned run_cycles = 100000;
   string reference_name = "1.1";
   bit no_stop_on_error = 1'b0;                 // CONTROL[2] forced to 0 in every CONTROL write
+  bit avoid_fixed_corners = 1'b0;              // stimulus kept clear of the corners fixed after release 1.5
   longint unsigned stream_state [STREAMS];
   longint unsigned ring_phase_fs = 0;
 
@@ -135,6 +142,36 @@ module fbc_lockstep_tb;
   bit reprogram = 1'b0;                        // set by a ring reset for the ring master
   bit size_sent = 1'b0;
   int reenable_left = 0;                       // ring_clk cycles until a cleared ENABLE is set again
+
+  // FIXED CORNERS
+  // The current RTL differs on purpose from every release up to 1.5 in four
+  // corners. Against such a release the stimulus keeps clear of them, and these
+  // are no longer exercised:
+  // - A stall that fills 15 or 16 block slots. The DMA raises m_axis_tready
+  //   whenever SLOT_LIMIT slots are allocated, and the pixel source offers no
+  //   beat above that.
+  // - A frame start at the edge at which a FRAME_SIZE with a dimension below 2
+  //   reaches the core or is replaced there. No frame start is offered from
+  //   SIZE_QUIET clk cycles before such a write until SIZE_FENCE ring_clk cycles
+  //   after the slice takes it.
+  // - A core reset that falls near a close or while its count transfer crosses
+  //   to the ring, and with it a close counted at the first edge of a core reset.
+  //   m_axis_tready is low for RESET_HOLD clk cycles before rst_n falls, unless
+  //   ring_rst_n fell first and holds the ring side in reset.
+  bit dma_ready = 1'b1;                        // m_axis_tready as the DMA draws it
+  bit reset_hold = 1'b0;                       // m_axis_tready held low for rst_n
+  bit size_fence = 1'b0;                       // frame starts withheld for a size write
+  bit size_write_offered = 1'b0;               // the packet offered writes this slice's FRAME_SIZE
+  bit fenced_offered = 1'b0;                   // the packet offered is a fenced size write
+  int fence_left = 0;                          // ring_clk cycles until the fence lifts
+  int since_frame_start = SIZE_QUIET;          // clk cycles since a beat with s_axis_tuser[0] was taken
+  int enable_clear_cycles = 0;                 // ring_clk cycles that ENABLE has been clear on the ring
+  int most_slots = 0;
+  longint unsigned ready_raised = 0;
+  longint unsigned slot_waits = 0;
+  longint unsigned start_waits = 0;
+  int reset_holds = 0;
+  int fenced_writes = 0;
 
   // handshakes at the last edge, for the drivers
   bit pixel_taken = 1'b0;
@@ -261,7 +298,11 @@ module fbc_lockstep_tb;
 
   always @(posedge clk) begin
     pixel_taken <= s_axis_tvalid && ref_s_axis_tready;
+    if (s_axis_tvalid && ref_s_axis_tready && s_axis_tuser[0]) since_frame_start = 0;
+    else if (since_frame_start < SIZE_QUIET) since_frame_start++;
     if (core_checking) begin
+      if (slots_allocated() > most_slots) most_slots = slots_allocated();
+      if (m_axis_tready && !dma_ready) ready_raised++;
       if (s_axis_tvalid && ref_s_axis_tready) begin
         beats++;
         if (s_axis_tuser[0]) frame_starts++;
@@ -325,6 +366,7 @@ module fbc_lockstep_tb;
       end
     end
     if (!ring_rst_n) ring_word = '0;
+    enable_clear_cycles = ring_word[24] ? 0 : enable_clear_cycles + 1;
   end
 
   // CLOCKS
@@ -361,6 +403,10 @@ module fbc_lockstep_tb;
   bit streaming = 1'b0;                        // a frame without gaps inside it
   int busy_frames = 0;                         // frames left that follow each other without gaps
   int runt_frames = 0;                         // frames left that end early in their first tile
+  bit staged = 1'b0;                           // the next beat is drawn but not yet offered
+  logic [31:0] staged_tdata;
+  logic        staged_tlast;
+  logic        staged_tuser;
 
   function automatic logic [7:0] channel(input int value);
     return 8'(value < 0 ? 0 : (value > 255 ? 255 : value));
@@ -435,11 +481,12 @@ module fbc_lockstep_tb;
     end
 
     // beats that the input discards while it waits for a frame start
+    staged = 1'b1;
     if (tiles_left == 0 && tile_pixel == 0 && stray_left > 0) begin
       stray_left--;
-      s_axis_tdata = draw(PIXELS);
-      s_axis_tlast = chance(PIXELS, 100);
-      s_axis_tuser = 1'b0;
+      staged_tdata = draw(PIXELS);
+      staged_tlast = chance(PIXELS, 100);
+      staged_tuser = 1'b0;
       gap_kind = 0;
       return;
     end
@@ -450,9 +497,9 @@ module fbc_lockstep_tb;
     end
     sof = (tile_pixel == 0 && frame_first && !sof_missing) || tile_pixel == sof_at;
     last = tile_pixel == tlast_at;
-    s_axis_tdata = {8'(draw(PIXELS)), pixel_value(tile_pixel)};
-    s_axis_tlast = last;
-    s_axis_tuser = sof;
+    staged_tdata = {8'(draw(PIXELS)), pixel_value(tile_pixel)};
+    staged_tlast = last;
+    staged_tuser = sof;
     gap_kind = 0;
     tile_pixel++;
 
@@ -494,6 +541,21 @@ module fbc_lockstep_tb;
     endcase
   endfunction
 
+  // A withheld beat keeps its place in the stream, and the pins carry noise from
+  // a stream of their own, so the pixels and gaps drawn stay as without the rule.
+  function automatic bit beat_withheld();
+    if (!avoid_fixed_corners) return 1'b0;
+    if (slots_allocated() > SLOT_LIMIT) begin
+      slot_waits++;
+      return 1'b1;
+    end
+    if (size_fence && staged_tuser) begin
+      start_waits++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic drive_pixels();
     int gap_left;
     gap_left = pixel_gap();
@@ -507,14 +569,47 @@ module fbc_lockstep_tb;
         s_axis_tdata = draw(PIXELS);
         s_axis_tlast = draw(PIXELS) & 1;
         s_axis_tuser = draw(PIXELS) & 1;
+        continue;
+      end
+
+      if (!staged) next_beat();
+      if (beat_withheld()) begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = draw(WITHHELD);
+        s_axis_tlast = draw(WITHHELD) & 1;
+        s_axis_tuser = draw(WITHHELD) & 1;
       end else begin
-        next_beat();
+        staged = 1'b0;
+        s_axis_tdata = staged_tdata;
+        s_axis_tlast = staged_tlast;
+        s_axis_tuser = staged_tuser;
         s_axis_tvalid = 1'b1;
       end
     end
   endtask
 
   // DMA SIDE
+
+  function automatic int slots_allocated();
+    return $countones(u_new.u_input.slot_busy_q);
+  endfunction
+
+  function automatic void drive_ready();
+    if (avoid_fixed_corners && reset_hold) m_axis_tready = 1'b0;
+    else if (avoid_fixed_corners && slots_allocated() >= SLOT_LIMIT) m_axis_tready = 1'b1;
+    else m_axis_tready = dma_ready;
+  endfunction
+
+  // The pin is driven again at every negedge, since the slots and the reset
+  // hold can override the drawn value in any cycle.
+  task automatic hold_ready(input int cycles);
+    drive_ready();
+    repeat (cycles - 1) begin
+      @(negedge clk);
+      drive_ready();
+    end
+    @(negedge clk);
+  endtask
 
   task automatic drive_dma();
     int length;
@@ -523,27 +618,27 @@ module fbc_lockstep_tb;
       roll = between(DMA, 0, 999);
       if (roll < 450) begin
         length = between(DMA, 1, 3000);
-        m_axis_tready = 1'b1;
-        repeat (length) @(negedge clk);
+        dma_ready = 1'b1;
+        hold_ready(length);
       end else if (roll < 750) begin
         length = between(DMA, 1, 10);
-        m_axis_tready = 1'b0;
-        repeat (length) @(negedge clk);
+        dma_ready = 1'b0;
+        hold_ready(length);
       end else if (roll < 900) begin
         length = between(DMA, 10, 400);
         repeat (length) begin
-          m_axis_tready = chance(DMA, 500);
-          @(negedge clk);
+          dma_ready = chance(DMA, 500);
+          hold_ready(1);
         end
       end else if (roll < 975) begin
         length = between(DMA, 10, 3000);
-        m_axis_tready = 1'b0;
-        repeat (length) @(negedge clk);
+        dma_ready = 1'b0;
+        hold_ready(length);
       end else begin
         length = between(DMA, 3001, 6000);
         long_stalls++;
-        m_axis_tready = 1'b0;
-        repeat (length) @(negedge clk);
+        dma_ready = 1'b0;
+        hold_ready(length);
       end
     end
   endtask
@@ -616,14 +711,56 @@ module fbc_lockstep_tb;
     return between(RING, 200, 4000);
   endfunction
 
+  // SIZE FENCE
+
+  function automatic bit writes_size(input logic [43:0] data);
+    return data[43:38] == 6'b010000 && data[37:32] == FRAME_SIZE;
+  endfunction
+
+  function automatic bit size_small(input logic [23:0] size);
+    return size[11:0] < 12'd2 || size[23:12] < 12'd2;
+  endfunction
+
+  // A frame start offered before the fence was raised must have been taken, and
+  // any block that it opened in mid-block issued, before the write goes out. One
+  // left waiting at a port that a cleared ENABLE has closed stays there until a
+  // later transfer, because the fenced write leaves ENABLE as it is.
+  function automatic bit no_frame_start_pending();
+    if (since_frame_start < SIZE_QUIET) return 1'b0;
+    if (!(s_axis_tvalid && s_axis_tuser[0])) return 1'b1;
+    return enable_clear_cycles >= ENABLE_SETTLED;
+  endfunction
+
+  task automatic fence_size_write();
+    fenced_writes++;
+    size_fence = 1'b1;
+    fence_left = 0;
+    if (!no_frame_start_pending()) begin
+      ring_in_valid = 1'b0;
+      while (!no_frame_start_pending()) @(negedge ring_clk);
+    end
+    fenced_offered = 1'b1;
+  endtask
+
   task automatic drive_ring();
     int gap_left;
+    logic [43:0] data;
+    logic [23:0] size_before;
     gap_left = 0;
     forever begin
       @(negedge ring_clk);
       if (reenable_left > 0) begin
         reenable_left--;
         if (reenable_left == 0) reprogram = 1'b1;
+      end
+      if (packet_taken) begin
+        size_write_offered = 1'b0;
+        if (fenced_offered) fence_left = SIZE_FENCE + 1;
+        fenced_offered = 1'b0;
+      end
+      if (fence_left > 0) begin
+        fence_left--;
+        if (fence_left == 0) size_fence = 1'b0;
       end
       if (ring_in_valid && !packet_taken) continue;
       if (ring_in_valid) gap_left = packet_gap();
@@ -633,7 +770,13 @@ module fbc_lockstep_tb;
         ring_in_valid = 1'b0;
         ring_in_data = {12'(draw(RING)), draw(RING)};
       end else begin
-        ring_in_data = next_packet();
+        data = next_packet();
+        size_before = ring_rst_n ? ring_word[23:0] : 24'h0;
+        if (avoid_fixed_corners && writes_size(data) && (size_small(size_before) || size_small({data[27:16], data[11:0]}))) begin
+          fence_size_write();
+        end
+        size_write_offered = writes_size(data);
+        ring_in_data = data;
         ring_in_valid = 1'b1;
       end
     end
@@ -677,6 +820,7 @@ module fbc_lockstep_tb;
   task automatic pulse_core_reset(input int cycles);
     if (quiet()) resets_in_quiet++;
     rst_n = 1'b0;
+    reset_hold = 1'b0;
     wait_clear(cycles * 2 * CLK_HALF + real'(between(RESETS, 0, 999)) * 1.0e-3 * 2 * CLK_HALF);
     rst_n = 1'b1;
     restart_frame = chance(RESETS, 500);
@@ -685,6 +829,13 @@ module fbc_lockstep_tb;
   task automatic pulse_ring_reset(input int cycles);
     if (quiet()) resets_in_quiet++;
     ring_rst_n = 1'b0;
+    // A size write waiting at the slice is taken after the reset, over the cleared size.
+    if (avoid_fixed_corners && size_write_offered && !fenced_offered) begin
+      fenced_writes++;
+      size_fence = 1'b1;
+      fence_left = 0;
+      fenced_offered = 1'b1;
+    end
     wait_clear(cycles * 2 * RING_HALF + real'(between(RESETS, 0, 999)) * 1.0e-3 * 2 * RING_HALF);
     ring_rst_n = 1'b1;
     size_sent = 1'b0;
@@ -692,19 +843,38 @@ module fbc_lockstep_tb;
   endtask
 
   // Of two resets together, the second falls while the first is still asserted.
+  // Each reset is drawn whole before its wait, in the order in which the draws
+  // were made after it, so a seed's resets stay where they were and the hold
+  // before rst_n can start inside the wait.
   task automatic drive_resets();
+    int wait_cycles;
+    int offset;
     int core_length;
     int ring_length;
     int kind;
+    bit core_first;
     realtime lead;
     forever begin
-      if (chance(RESETS, 700)) repeat (between(RESETS, 3000, 40000)) @(negedge clk);
-      else repeat (between(RESETS, 200, 3000)) @(negedge clk);
-      wait_clear(real'(between(RESETS, 0, 999)) * 1.0e-3 * 2 * CLK_HALF);
-
+      if (chance(RESETS, 700)) wait_cycles = between(RESETS, 3000, 40000);
+      else wait_cycles = between(RESETS, 200, 3000);
+      offset = between(RESETS, 0, 999);
       core_length = CORE_RESET_CYCLES + extra_cycles(8, 200);
       ring_length = RING_RESET_CYCLES + extra_cycles(4, 40);
       kind = between(RESETS, 0, 2);
+      core_first = kind == 0;
+      if (kind == 2) core_first = chance(RESETS, 500);
+
+      if (avoid_fixed_corners && core_first) begin
+        repeat (wait_cycles - RESET_HOLD) @(negedge clk);
+        reset_holds++;
+        reset_hold = 1'b1;
+        drive_ready();
+        repeat (RESET_HOLD) @(negedge clk);
+      end else begin
+        repeat (wait_cycles) @(negedge clk);
+      end
+      wait_clear(real'(offset) * 1.0e-3 * 2 * CLK_HALF);
+
       case (kind)
         0: begin
           core_resets++;
@@ -716,7 +886,7 @@ module fbc_lockstep_tb;
         end
         default: begin
           both_resets++;
-          if (chance(RESETS, 500)) begin
+          if (core_first) begin
             lead = real'(between(RESETS, 0, 999)) * 1.0e-3 * 2 * CLK_HALF * core_length;
             fork
               pulse_core_reset(core_length);
@@ -778,6 +948,7 @@ module fbc_lockstep_tb;
     if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 100000;
     if (!$value$plusargs("reference=%s", reference_name)) reference_name = "1.1";
     no_stop_on_error = $test$plusargs("no_stop_on_error");
+    avoid_fixed_corners = $test$plusargs("avoid_fixed_corners");
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_state[stream] = mix(mix(64'(seed)) + 64'(stream));
       if (stream_state[stream] == 0) stream_state[stream] = 1;
@@ -835,6 +1006,12 @@ module fbc_lockstep_tb;
              longest_idle);
     if (no_stop_on_error) begin
       $display("lockstep: %0d CONTROL writes offered, bit 2 cleared in %0d of them", control_writes, stop_bits_cleared);
+    end
+    if (avoid_fixed_corners) begin
+      $display("lockstep: at most %0d slots allocated, m_axis_tready raised in %0d cycles, beats withheld in %0d cycles at the slot limit",
+               most_slots, ready_raised, slot_waits);
+      $display("lockstep: %0d core resets after a hold, %0d FRAME_SIZE writes fenced, frame starts withheld in %0d cycles",
+               reset_holds, fenced_writes, start_waits);
     end
     if (beats == 0 || words == 0 || responses == 0 || quiet_stretches == 0) begin
       $display("LOCKSTEP FAIL");
