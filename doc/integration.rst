@@ -117,6 +117,12 @@ Resets
 - ``ring_rst_n`` alone returns every register to 0, discards a packet held in the slice and closes the input at the next block boundary. Blocks already taken are still coded and sent.
 - The SoC may assert and release the two resets in any order, since each is passed to the other domain. Releasing ``ring_rst_n`` first and programming the registers before or after ``rst_n`` ends both work. The interface specification (Resets) gives the edges at which the ports come out of reset.
 
+``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, and ``ring_in_ready`` and ``ring_out_valid`` as soon as ``ring_rst_n`` falls, at no clock edge. A neighbour that stays out of reset (the blender, the DMA, the next ring node or the other instance) must take such a fall as a valid or ready withdrawn without a transfer:
+
+- A transfer counts only at a clock edge at which valid and ready were both high.
+- The DMA and the next ring node must not rely on ``m_axis_tvalid`` or ``ring_out_valid`` staying high until the word or packet is taken, across a reset of the block.
+- The fall is not launched by a clock, and the timing models have no arc for it, so a neighbour's register that samples the port can see it anywhere in the cycle. The SoC must make that sample safe, for example by resetting the neighbour together with the block or by asserting the block's reset only while the handshake on the port is idle. Between the two instances, draining the ring before a ring reset (see Register ring) is enough, because a drained slice has ``ring_out_valid`` low already and reads ``ring_out_ready`` only while it holds a packet.
+
 Scan
 ====
 

@@ -92,7 +92,7 @@ Ports
      - 
      - Scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
-Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` where valid and ready are both high. Every output is driven by a register. ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is asserted, and ``ring_in_ready`` and ``ring_out_valid`` are low while ``ring_rst_n`` is asserted, so no transfer is accepted or offered while the logic behind the port is in reset.
+Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` where valid and ready are both high. Every output comes from a register. ``s_axis_tready`` and ``m_axis_tvalid`` are also gated by the core reset, and ``ring_in_ready`` and ``ring_out_valid`` by the ring reset. Each of the four falls as soon as its reset pin falls, at no clock edge, and stays low while the logic behind the port is in reset, so no transfer is accepted or offered then. Such a fall withdraws the valid or ready without a transfer.
 
 Pixel input
 ===========
@@ -101,7 +101,9 @@ Pixels arrive one per beat. A tile (a block) is 32 pixels, 8 across and 4 down, 
 
 The input frames blocks by counting 32 accepted pixels. It also counts tiles against the frame size, ``TILES_ACROSS`` times ``TILES_DOWN``, taken at the frame's first pixel. A frame starts at an accepted beat with ``s_axis_tuser[0]`` set, while the input is waiting for a frame start. ``s_axis_tlast`` must be set on pixel 31 of every tile and only there. ``s_axis_tuser[0]`` must be set on pixel 0 of the first tile of a frame and only there. When the frame's last tile has been taken, the input waits for the next frame start.
 
-``s_axis_tready`` changes only at block boundaries, apart from reset. A new block is taken when the ring has enabled the block, a block slot is free, and the engine that will code the block can take it. Once a block's first pixel is accepted, the block is taken whole, with ``s_axis_tready`` high for every one of its pixels. With ``m_axis_tready`` held high the block sustains one pixel per clock indefinitely. While the input waits for a frame start and the block is enabled, ``s_axis_tready`` is high, and each beat without ``s_axis_tuser[0]`` is accepted and discarded.
+``s_axis_tready`` changes only at block boundaries, apart from padding (see Framing errors), reset and the one case below. A new block is taken from the port when the ring has enabled the block, and the block slot and engine that the block will take and the slot and engine after them are all free. The second pair is kept for a frame start in mid-block, whose new block opens in that pair at once after the padding, so ``s_axis_tready`` rises right after the padding. Once a block's first pixel is accepted, the block is taken whole, with ``s_axis_tready`` high for every one of its pixels. With ``m_axis_tready`` held high the block sustains one pixel per clock indefinitely. While the input waits for a frame start and a new block can be taken, ``s_axis_tready`` is high, and each beat without ``s_axis_tuser[0]`` is accepted and discarded.
+
+No pair is kept for a block that a frame start in mid-block has opened. If that block receives a frame start in mid-block itself while no slot or no engine is free, ``s_axis_tready`` stays low after the padding until a slot and an engine are free, and no pixel is lost. This is the only case in which ``s_axis_tready`` is low inside a block other than padding and reset.
 
 Framing errors
 --------------
@@ -129,14 +131,16 @@ A beat that breaks the rules above is a framing error. It sets a sticky status b
      - The beat starts a new frame. The open frame is closed when the new frame's first block leaves.
    * - ``s_axis_tuser[0]`` clear on the pixel that should start a frame
      - none
-     - The input is waiting for a frame start, so the beat is discarded.
+     - The input is waiting for a frame start, so the beat is discarded. A beat discarded while the input waits for a frame start sets no status bit, whatever its ``s_axis_tlast``.
 
-Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both error bits are checked on the same beat. Where both apply, both bits are set and the ``s_axis_tuser[0]`` rule decides the outcome. A padded block is coded like any other.
+Padding takes one clock for each padded pixel, with ``s_axis_tready`` low. Both error bits are checked on the same beat. For a beat with ``s_axis_tuser[0]`` in mid-block, ``s_axis_tlast`` is checked at its place in the block that it ends. Where both apply, both bits are set and the ``s_axis_tuser[0]`` rule decides the outcome. A padded block is coded like any other.
 
 Frame size
 ----------
 
-The frame size is read from the core's copy of ``FRAME_SIZE`` at each frame start. A dimension below 2 tiles, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles. The packer spends at least 14 cycles on every block, so even while a backlog drains after a DMA stall, frames of legal size close at least 56 ``clk`` cycles apart, which is longer than the count transfer to the ring.
+The frame size is read from the core's copy of ``FRAME_SIZE`` at each frame start, at the edge given under Raw-only mode. A dimension below 2 tiles in that read, zero included, is taken as 2, and ``SIZE_ERROR`` is set. The smallest frame is therefore 2 x 2 tiles.
+
+Frames of legal size close at least 29 ``clk`` cycles apart (24.4 ns). Up to three packed blocks wait at the output during a stall on ``m_axis_tready`` (the output register, its skid register and the packer's word register) and leave on consecutive cycles when the stall ends, while every later block takes the packer at least 14 cycles. The count transfer to the ring is pending for at most 3 ``ring_clk`` plus 2 ``clk`` cycles (16.7 ns, about 20 ``clk`` cycles), or 4 plus 3 (22.5 ns, about 27) with the extra edge that silicon can add at each crossing. It has therefore ended before the next close for any ``ring_clk`` period below 6.5 ``clk`` periods (5.47 ns).
 
 Coding
 ======
@@ -240,7 +244,7 @@ A block leaves as ``ceil(size / 64)`` words, 12 at most, with ``m_axis_tlast`` o
      - start of frame
      - set on every word of a frame's first block
 
-Blocks leave in the order in which they arrived. ``m_axis_tvalid``, once high, stays high with the same data until the word is taken. A stall on ``m_axis_tready`` fills the internal queues, then the 16 block slots, and then holds ``s_axis_tready`` low at the next block boundary; no block is lost.
+Blocks leave in the order in which they arrived. ``m_axis_tvalid``, once high, stays high with the same data until the word is taken or ``rst_n`` falls. A stall on ``m_axis_tready`` holds ``s_axis_tready`` low at the next block boundary once 15 of the 16 block slots are allocated, since the 16th is kept for a frame start in mid-block (see Pixel input). A slot is freed when the packer has read its block, so packed blocks waiting at the output hold none. No block is lost.
 
 While ``m_axis_tvalid`` is low, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 and ``m_axis_tdata`` repeats the last word sent. There are two exceptions. Until the first ``clk`` edge after ``rst_n`` falls, ``m_axis_tlast`` and ``m_axis_tuser`` can still show the word that the reset dropped. After a core reset, ``m_axis_tdata`` is undefined until the first word leaves.
 
@@ -347,9 +351,9 @@ Writing 1 to a ``STATUS`` bit clears it. Where a write that clears a bit meets a
 Enable, raw-only mode and frame size
 ------------------------------------
 
-``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed word (the three fields) differs from the word last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary, and ``FORCE_RAW`` and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
+``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` reach the core together, as one transfer. The ring side starts a transfer whenever none is pending and the programmed word (the three fields) differs from the word last sent, and once after a reset of either domain. The core uses ``ENABLE`` at the next block boundary, and ``FORCE_RAW`` and ``FRAME_SIZE`` at the next frame start. A transfer takes up to 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. The core's copies change at the third ``clk`` edge after the ``ring_clk`` edge at which a transfer starts. Software should write ``FRAME_SIZE`` before it sets ``ENABLE``, since a transfer can carry the new enable with the old size. While ``ENABLE`` is clear, the input finishes the block that it has started and then holds ``s_axis_tready`` low. Blocks already taken are coded and sent.
 
-Clearing ``ENABLE`` in mid-frame leaves the frame open. If the core's copy of ``ENABLE`` is clear in any cycle in which the input is between blocks, the input waits for a frame start once ``ENABLE`` is set again, and the open frame is closed when the new frame's first block leaves. If ``ENABLE`` is set again before the block in progress ends, the frame goes on as if ``ENABLE`` had stayed set.
+Clearing ``ENABLE`` in mid-frame leaves the frame open. If the core's copy of ``ENABLE`` is clear in any cycle in which the input is between blocks, the input waits for a frame start once ``ENABLE`` is set again, and the open frame is closed when the new frame's first block leaves. A cycle between blocks is one in which no block is open and no beat is accepted. If ``ENABLE`` is set again before the block in progress ends, the frame goes on as if ``ENABLE`` had stayed set.
 
 Raw-only mode
 -------------
@@ -373,7 +377,7 @@ The transfer is timed by edges:
 - The four read-only registers and ``STATUS`` change at the third ``ring_clk`` edge after it. Only edges at which the ring side is out of reset count, so a close counted before the ring side has left a reset waits for it.
 - The transfer stays pending until the second ``clk`` edge after the registers change. A close counted at that edge or earlier finds it pending.
 
-These counts, and those under Resets, are for synchronizers that take a changed input at the next edge, as in simulation. In silicon each crossing can take one edge more.
+These counts, the control transfer's (see Enable, raw-only mode and frame size) and those under Resets are for synchronizers that take a changed input at the next edge, as in simulation. In silicon each crossing can take one edge more.
 
 Status bits
 -----------
@@ -389,9 +393,11 @@ Status bits
    * - ``SOF_ERROR``
      - ``s_axis_tuser[0]`` is set on a pixel other than a frame's first
    * - ``SIZE_ERROR``
-     - a frame starts with a dimension of ``FRAME_SIZE`` below 2
+     - the frame size read at a frame start has a dimension below 2
    * - ``COUNT_OVERRUN``
      - a frame closes while the previous close is still crossing to the ring
+
+``TLAST_ERROR`` and ``SOF_ERROR`` count as raised at the first ``clk`` edge after the one that accepts their beat, and ``SIZE_ERROR`` at the edge at which the frame size is read, so a close counted at that edge or earlier does not carry the bit and a later one does.
 
 Stop on error
 -------------
@@ -408,7 +414,7 @@ Special cases:
 
 - Bits already in ``STATUS`` never stop the block, whether they were there when ``STOP_ON_ERROR`` was set or a later transfer carries none. A transfer that brings a bit that ``STATUS`` already holds does stop it.
 - A close that finds the previous transfer pending sends nothing. Its ``COUNT_OVERRUN`` is carried by the next transfer, which then stops the block.
-- A ring reset clears ``STOP_ON_ERROR`` with the other registers. A core reset leaves it as it is, and a count transfer that the core reset abandons stops nothing.
+- A ring reset clears ``STOP_ON_ERROR`` with the other registers. A core reset leaves it as it is. A count transfer that the core reset abandons stops nothing, and one that it does not abandon stops the block as usual (see Resets).
 
 Resets
 ======
@@ -424,26 +430,28 @@ Each domain has its own reset, asserted asynchronously and released in step with
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copies of ``ENABLE`` and ``FORCE_RAW`` are cleared, the open frame's counts are lost and a pending count transfer is abandoned. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the core keeps its frame count, so the next transfer carries every close counted since the last ring reset, even one whose own transfer the reset abandoned. The core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
+     - Every block in flight is dropped. A block being sent on ``m_axis`` stops where it is, without ``m_axis_tlast``. The core's copies of ``ENABLE`` and ``FORCE_RAW`` are cleared, the open frame's counts are lost, and a pending count transfer is taken or abandoned at the edges given below. The ring registers keep their values, ``FRAMES_CLOSED`` included, and the core keeps its frame count, so the next transfer carries every close counted since the last ring reset, even one whose own transfer the reset abandoned. The core's sticky status bits that were not yet sent are cleared, and the ring side sends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` again once the core's reset has ended, so the input stays closed until they arrive. The input then waits for a frame start.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Every register returns to 0 and a packet held in the slice is discarded. The core's copies of ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` are cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A frame start in mid-block still opens its new block (see Framing errors), and that frame takes the cleared size, 2 x 2, and is coded normally, unless new values have reached the core by then. A count transfer in flight is abandoned, the core's unsent status bits are cleared, and a frame that closes before the end of the ring reset has reached the core is not counted. The ring side then sends the reset word (``ENABLE`` and ``FORCE_RAW`` clear) to the core.
+     - Every register returns to 0 and a packet held in the slice is discarded. The core's copies of ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` are cleared at the first ``clk`` edge after ``ring_rst_n`` falls, so the input closes at the next block boundary after that edge, and blocks already taken are still coded and sent. A frame start in mid-block still opens its new block (see Framing errors), and that frame takes the cleared size, 2 x 2, and is coded normally, unless new values have reached the core by then. A count transfer whose registers have not changed when ``ring_rst_n`` falls is abandoned, and the core's unsent status bits are cleared. A close that would be counted at a ``clk`` edge from the first after ``ring_rst_n`` falls until the end of the ring reset in the core is lost, because the core's frame count is held at 0. A frame still open at the end of the ring reset counts all its blocks when it closes. The ring side then sends the reset word (``ENABLE`` and ``FORCE_RAW`` clear) to the core.
    * - both
      - both lengths
      - Everything returns to its reset state.
 
 A ring reset discards any packet that the slice holds, because valid and ready protect only packets that have not yet been taken. A ring master must therefore drain the ring before it resets a slice, or time out and repeat its request.
 
-Each domain sees either reset from the moment the pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
+The core sees either reset, and the ring side its own, from the moment the pin falls until the second rising edge of the domain's own clock after the pin is released, because of the synchronizers. The ring side takes the core reset as sampled by ``ring_clk``, from the first ``ring_clk`` edge after ``rst_n`` falls until the second ``ring_clk`` edge after its release. A clock may stop after a release, and the reset then ends in that domain at its second edge whenever it comes.
 
 - ``ring_in_ready`` rises after the second rising edge of ``ring_clk`` that follows the release of ``ring_rst_n``, so a packet offered from the first cycle after the release is taken at the third edge.
 - After ``rst_n``, the ring side resends ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` at its first ``ring_clk`` edge out of reset. Counting from the first ``clk`` edge that comes after the resend and after the end of the core reset, ``s_axis_tready`` rises at the fourth edge if ``ENABLE`` is set, so a beat offered from the release on is taken at the fifth.
-- A close is lost if the core is in either reset at the edge where it would be counted (see Frame counts and status). A count transfer whose registers have not yet changed is abandoned when either pin falls. A status bit raised while the core is in either reset is lost.
+- A count transfer whose registers change at the first ``ring_clk`` edge after ``rst_n`` falls is taken whole at that edge, where the four read-only registers and ``STATUS`` change and ``STOP_ON_ERROR`` can clear ``ENABLE`` with them. A transfer whose registers have not changed by then is abandoned.
+- A close is lost if the core is in either reset at the edge where it would be counted (see Frame counts and status).
+- A status bit raised while the core is in either reset is lost.
 
 Power
 =====
 
-From release 1.2 the core stops its own clock when it has no work. Nothing of this is visible at the ports: every output, ``s_axis_tready`` included, behaves in every ``clk`` cycle as in release 1.1, and no register or reset rule changes.
+From release 1.2 the core stops its own clock when it has no work. Nothing of this is visible at the ports: every output, ``s_axis_tready`` included, behaves in every ``clk`` cycle as it would with a free-running clock, and no register or reset rule depends on it.
 
 The engines, the DPCM coder and the packer gate their clocks by their own work, as in 1.0. The input stage, the decision, the output stage and the control of the two stores are clocked through root gates whose enable is
 

@@ -137,7 +137,7 @@ Clocks and resets
 
 ``clk`` enters at the centre of the south edge. Root clock gates near the root stop each engine, the packer and the DPCM coder, and the raw and candidate stores gate their data registers and macro clocks. From release 1.2 three more root gates, the core gates, stop the input stage, the decision, and the output stage with the control of the stores whenever the core has no work. Every gate's test enable is ``scan_en``. The free-running tree reaches only the core side of the ring crossings, the reset synchronizers, the wake logic and the gates themselves. In each corner the clock arrivals at the registers of one clock lie within 30 ps of each other. The SRAM clock pins hang on the register leaves, one buffer further down, and are not held to that spread.
 
-Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
+Each reset enters through ``fbc_reset_sync``, with asynchronous assertion and synchronous release, and is bypassed by ``scan_mode``. All other flops use synchronous resets, because ASAP7's scan flops have none. Each domain's reset is also synchronized into the other domain, so the two handshakes start again cleanly after a reset of either domain alone. The ring side takes the core reset as sampled by ``ring_clk`` (``reset_seen``, from the first edge after ``rst_n`` falls), because that reset leaves the ring registers as they are and must not stop some of their loads and not others between two edges. The minimum reset lengths in the interface specification cover the two synchronizer stages, the clock gate latency and one edge of synchronous reset, with margin.
 
 Clock gates
 -----------
