@@ -705,7 +705,7 @@ releases:
 # The integration notes list every spare of the layout by kind and place.
 .PHONY: spare-inventory
 spare-inventory: $(FINAL_DEF)
-	python3 scripts/spare_inventory.py $< --title "Spare cells of release 1.5" > doc/spares.rst.new
+	python3 scripts/spare_inventory.py $< --title "Spare cells of the compact derivative" > doc/spares.rst.new
 	mv doc/spares.rst.new doc/spares.rst
 
 .PHONY: clean
