@@ -62,19 +62,19 @@ fbc-compact,bench_cycles,7685
 fbc-compact,bench_idle_end_ns,6069.56
 fbc-compact,bench_idle_start_ns,4385.56
 fbc-compact,bench_pixels_per_cycle,1
-fbc-compact,cell_area_um2,7372.11
+fbc-compact,cell_area_um2,7375.29
 fbc-compact,core_area_um2,17831.9
 fbc-compact,die_area_um2,19035.6
-fbc-compact,excepted_endpoints,3532
-fbc-compact,exceptions,12
-fbc-compact,hold_slack_ns,0.009659
-fbc-compact,max_delays_ns,15.8417
+fbc-compact,excepted_endpoints,2879
+fbc-compact,exceptions,13
+fbc-compact,hold_slack_ns,0.009825
+fbc-compact,max_delays_ns,17.723
 fbc-compact,period_ns,0.8417
-fbc-compact,power_mw,74.8509
-fbc-compact,setup_slack_ns,0.036608
-fbc-compact,synth_cells,43225
-fbc-compact,timed_endpoints,38403
-fbc-compact,wire_length_um,322378
+fbc-compact,power_mw,74.9139
+fbc-compact,setup_slack_ns,0.029866
+fbc-compact,synth_cells,43873
+fbc-compact,timed_endpoints,38408
+fbc-compact,wire_length_um,340561
 fbc-eco1,bench_busy_end_ns,4029.39
 fbc-eco1,bench_busy_start_ns,150.297
 fbc-eco1,bench_cycles,7685
