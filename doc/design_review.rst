@@ -67,7 +67,7 @@ The plan was reviewed before design work, from the statement of work and the pla
      - The size check allows 1.5 times the planned 47,000 cells, a ceiling of 70,500 synthesized cells, which an eight-engine design (about 65,700 cells by the unit sizes of run 01) would still meet.
      - low
      - None in the ceiling. The elaboration check refuses any engine count outside 5 to 7, and the ceiling holds the total above the estimate for seven engines (about 59,000 cells).
-     - Elaboration fails for 4 and 8 engines and passes for 5 to 7 (``make test-elab``). Sign-off ``size`` (43,225 synthesized cells in run 28). Cell count per unit in run 01.
+     - Elaboration fails for 4 and 8 engines and passes for 5 to 7 (``make test-elab``). Sign-off ``size`` against the bar of 47,000 planned cells (43,873 synthesized cells in run 31). Cell count per unit in run 01.
    * - C1
      - After a core-only reset, enable crosses in about 3 core cycles while the frame size needs the ring side to see the reset end first, so the first frame runs with the reset size and all later marks and counts shift.
      - high
@@ -347,19 +347,19 @@ Four faults of the release 1.5 RTL concern the input's block slots, the size rea
      - A frame start in mid-block arrives while every block slot is in use. The held beat opens its new block, and ``s_axis_tready`` then stays low inside that block until the packer frees a slot, where the specification takes an opened block whole.
      - high
      - The input takes a block from the port only while the slot and engine that it will take and the pair after them are free, and keeps the second pair for a frame start in mid-block, whose new block opens at once after the padding. A stall on ``m_axis_tready`` therefore lets 15 blocks in through the port. A block opened by a held frame start has no pair kept, and a frame start in mid-block inside it waits after the padding until a slot and an engine are free, which the specification states as the one exception (Pixel input).
-     - The framing bench (``make framing-bench``, ``tests/framing_tb.sv``), run ``held_start``.
+     - The framing bench (``make framing-bench``, ``tests/framing_tb.sv``), run ``held_start``: fails on release 1.5's source and passes on the repair (run 30), in CI. The lockstep against 1.1 and 1.3 keeps its stimulus clear of this corner.
    * - F2
      - ``SIZE_ERROR`` is judged on the core's copy of ``FRAME_SIZE`` one edge older than the read that frames the tiles, so a control transfer that lands between the two edges sets the bit for a frame taken at a legal size, or misses it for one taken as 2 x 2.
      - medium
      - ``SIZE_ERROR`` is judged on the same read as the tiles, at the first ``clk`` edge after the one that accepts the frame's first beat, or, for a frame start in mid-block, at the edge at which the held beat opens the new block, where ``FORCE_RAW`` is read as well. The bit counts as raised at that edge.
-     - The framing bench (``make framing-bench``, ``tests/framing_tb.sv``), run ``size_error``.
+     - The framing bench (``make framing-bench``, ``tests/framing_tb.sv``), run ``size_error``: fails on release 1.5's source and passes on the repair (run 30), in CI.
    * - F3
      - A reset of one domain, asserted asynchronously, gates the loads of registers that it does not clear: the ring registers that a count transfer updates (the read-only registers, ``STATUS`` and a ``STOP_ON_ERROR`` clear of ``ENABLE``), the control transfer's held word, and the core's frame count and count snapshot. A reset pin that falls close to a clock edge can stop some of these loads and not others, which tears an update.
      - high
      - No reset gates the load of a register that it leaves alone. The ring side takes the core reset as sampled by ``ring_clk``, from the first edge after ``rst_n`` falls, so a count transfer is taken whole at that edge or abandoned, and the held word loads without the reset term. The core's frame count and count snapshot load with no reset term. A close counted at an edge at which the core is already in reset is taken back from the frame count at the next edge, from the reset as sampled at the first, so the close is lost as the interface specification (Resets) gives.
-     - The reset-load check (``make reset-loads-check``, ``scripts/check_reset_loads.py``), and ``make test-check-reset-loads``, which must see it fail on a planted fault.
+     - The reset-load check (``make reset-loads-check``, ``scripts/check_reset_loads.py``), and ``make test-check-reset-loads``, which must see it fail on a planted fault. Run 30: 16 registers on release 1.5's source, none on the repair; run 31 in the own checks. The sign-off bench's ``resets`` run caught a first version that counted the close.
    * - F4
      - The constraints bound the assertion of ``ring_rst_n`` by the ring period on every path, the one into the core's own ring-reset synchronizer included, so the bound lets the core see the ring reset almost six ``clk`` periods after the pin falls, later than the first ``clk`` edge at which the specification clears the core's copies and frame count.
      - medium
      - Inside the block, the assertion of ``ring_rst_n`` must reach the core's ring-reset synchronizer within the core period less the input budget, as ``rst_n`` does, and the ring's synchronizers within the ring period less its budget.
-     - The reset-bound check (``make reset-bounds-check``, ``scripts/reset_bounds.tcl``), and ``make test-check-reset-bounds``, which must see it fail.
+     - The reset-bound check (``make reset-bounds-check``, ``scripts/reset_bounds.tcl``), and ``make test-check-reset-bounds``, which must see it fail. Run 30: 3,768.3 ps against 841.7 ps on release 1.5's constraints, 649.6 ps on the repair; run 31 in the own checks.

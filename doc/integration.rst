@@ -4,7 +4,7 @@ Integration notes
 
 The SoC carries two instances of the same macro, one per graphics plane. Nothing in the macro tells the two apart: each sits on its own place in the register ring, and the ring master addresses it by hop count.
 
-Two parts serve two SoCs. The standard part (release 1.4, 184.84 x 118.80 um) serves the SoC whose floorplan was laid out for releases 1.0 to 1.4, at 1.188 or 1.25 GHz. The compact derivative (release 1.5, 172.80 x 110.16 um, 1.188 GHz only) serves the second SoC, whose place for the block is smaller. Both have the same function, ports, clocks, modes, port budgets and pin edges, and ``CONTROL[2]`` ``STOP_ON_ERROR``; their LEFs, timing models and constraints differ, and the pin positions along each edge differ (section Release 1.5). The notes below describe the derivative, which main holds, unless a section names a release; the standard part's views and notes stand at its release commit.
+Two parts serve two SoCs. The standard part (release 1.4, 184.84 x 118.80 um) serves the SoC whose floorplan was laid out for releases 1.0 to 1.4, at 1.188 or 1.25 GHz. The compact derivative (release 1.6, 172.80 x 110.16 um, 1.188 GHz only) serves the second SoC, whose place for the block is smaller. Both have the same ports, clocks, modes, port budgets and pin edges, and ``CONTROL[2]`` ``STOP_ON_ERROR``; their LEFs, timing models and constraints differ, and the pin positions along each edge differ (section Release 1.6). The derivative's RTL also carries the repair of four faults that the standard part keeps: a frame start in mid-block with every block slot in use holds ``s_axis_tready`` low inside a block, ``SIZE_ERROR`` is judged on a size one edge old, a reset pin that falls near a clock edge can tear an update of the ring registers or of the frame count, and ``ring_rst_n`` is bounded into the core by the ring period. The interface specification describes the derivative. The notes below describe the derivative, which main holds, unless a section names a release; the standard part's views and notes stand at its release commit.
 
 Placing the two instances
 =========================
@@ -53,7 +53,7 @@ Timing models
 Supply
 ======
 
-VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the block, 16 for VDD and 17 for VSS, every 10.8 um. The SoC's M9 grid or bumps must meet every strap. Inside the block the static drop is 1.84% (12.9 mV, run 28), with ideal supplies on every M9 strap. The drops add, so the SoC's grid may take at most 1.16% of the 3% limit up to the block's straps. The figure rests on the SRAMs' Liberty power plus the stated 2 mW a regfile and 5 mW a store, and is an estimate for that reason. The standard part's drop is 1.72% (run 24).
+VDD and VSS are on vertical M9 straps 1.6 um wide over the full height of the block, 16 for VDD and 17 for VSS, every 10.8 um. The SoC's M9 grid or bumps must meet every strap. Inside the block the static drop is 1.84% (12.9 mV, run 31), with ideal supplies on every M9 strap. The drops add, so the SoC's grid may take at most 1.16% of the 3% limit up to the block's straps. The figure rests on the SRAMs' Liberty power plus the stated 2 mW a regfile and 5 mW a store, and is an estimate for that reason. The standard part's drop is 1.72% (run 24).
 
 Clocks
 ======
@@ -291,17 +291,17 @@ Spare cells for later ECOs
 
 The base holds 141 clusters of the same LVT gates (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``), 146.0 um2 or 2.04% of the standard-cell area, and one ``TIELOx1`` a cluster, whose net holds every untaken spare input low; outputs are open, and gates and ties are dont_touch. Clusters cover both halves of each engine column, the west band beside the input stage and the DPCM coder, the east band beside the decision, packer and output stage, the pin edges of both stores and the ring slice, and every register lies within 14.7 um of one. 37 spare scan flops (``SDFHx1``, RVT) sit only beside control logic, each on the clock of the unit beside it and in that clock's scan chain: 21 on the output stage's gate (the output stage's own cluster 5, the stores' control 10, the store pin edges 6), 5 on the input stage's gate, 5 on the decision's and 6 on ``ring_clk`` at the ring slice. None is on the free-running core tree. The ECO of 1.4 took 19 gates and one ``ring_clk`` flop; a later ECO should take a flop by its clock first and then by distance, and lift the cluster's tie from each input it connects. The inventory of 1.4's spares, with the cells that its ECO took, stands at its release commit (``doc/spares.rst``).
 
-Release 1.5
+Release 1.6
 ===========
 
-Release 1.5 is the compact derivative: release 1.4's function with ``STOP_ON_ERROR`` folded into the RTL (``CONTROL[2]`` reads back and works as in 1.4's ECO), on a new outline for a smaller place in the second SoC. Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge follow the new floorplan (pin table above).
+Release 1.6 is the compact derivative: release 1.4's function with ``STOP_ON_ERROR`` folded into the RTL (``CONTROL[2]`` reads back and works as in 1.4's ECO) and the four faults above repaired, on a new outline for a smaller place in the second SoC. Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge follow the new floorplan (pin table above), as in release 1.5.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 32 32
 
    * - Item
-     - Release 1.5, derivative
+     - Release 1.6, derivative
      - Release 1.4, standard part
    * - Die
      - 172.80 x 110.16 um (19,036 um2)
@@ -325,26 +325,26 @@ Release 1.5 is the compact derivative: release 1.4's function with ``STOP_ON_ERR
      - 1.188 GHz (``fbc-compact_func.sdc``)
      - 1.188 and 1.25 GHz
    * - Setup slack at SS, sign-off
-     - +36.6 ps
+     - +29.9 ps
      - +62.9 ps (base), +62.9 ps (ECO)
    * - Hold slack at FF / SS, sign-off
-     - +9.7 / +23.5 ps
+     - +9.8 / +26.2 ps
      - +4.8 / +25.6 ps (base), +5.5 / +24.4 ps (ECO)
    * - ``clk`` insertion delay, mean at the registers
-     - 180.6 ps SS, 135.7 ps TT, 110.5 ps FF
+     - 186.6 ps SS, 139.9 ps TT, 113.8 ps FF
      - 188.3 ps SS, 114.8 ps FF (ECO)
    * - ``ring_clk`` insertion delay
-     - 92.1 ps SS, 57.2 ps FF
+     - 94.1 ps SS, 58.7 ps FF
      - 64.6 ps SS, 39.0 ps FF (ECO)
    * - Port registers from the mean arrival, SS
-     - 9.7 ps (limit 42.1 ps)
+     - 9.0 ps (limit 42.1 ps)
      - 10.8 ps
 
-The insertion delays come from sign-off's ``clocks`` check (``clock_arrival`` figures of run 28). The SoC's tree should clock the neighbours of the derivative about 8 ps earlier at SS than those of the standard part, and its ring neighbours about 28 ps later. The timing models match the block's flat timing in the two-instance top (``make views-check``, run 28).
+The insertion delays come from sign-off's ``clocks`` check (``clock_arrival`` figures of run 31). The SoC's tree should clock the neighbours of the derivative about 2 ps earlier at SS than those of the standard part, and its ring neighbours about 30 ps later. The timing models match the block's flat timing in the two-instance top (``make views-check``, run 31).
 
 Spare cells for later ECOs
 --------------------------
 
-The derivative holds 140 clusters of the same LVT gates as 1.4 (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``) with one ``TIELOx1`` each, 144.9 um2 or 2.02% of the standard-cell area, and every register lies within 12.9 um of a cluster. Its 37 spare scan flops sit as in 1.4: 5 at each control unit's own cluster, 3 at each store's pin edge and 6 on ``ring_clk`` at the ring slice, in the west band; 31 are on gated core clocks and none on the free-running core tree, each in its clock's scan chain. No spare is taken. The inventory below is generated from the final layout by ``make spare-inventory``.
+The derivative holds 137 clusters of the same LVT gates as 1.4 (two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``AO22x1``) with one ``TIELOx1`` each, 141.8 um2 or 1.97% of the standard-cell area, and every register lies within 17.4 um of a cluster (run 31). Its 37 spare scan flops sit as in 1.4: 5 at each control unit's own cluster, 3 at each store's pin edge and 6 on ``ring_clk`` at the ring slice, in the west band; 31 are on gated core clocks and none on the free-running core tree, each in its clock's scan chain. No spare is taken. The inventory below is generated from the final layout by ``make spare-inventory``.
 
 .. include:: spares.rst

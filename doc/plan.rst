@@ -34,7 +34,7 @@ Targets
    * - Idle power
      - standard-cell power with the clock running and no input for 2,000 cycles at most 15% of the sustained figure
    * - Outline
-     - rectangle, about 1.6:1, wide east-west, die at most 19,100 um2 (the compact derivative, release 1.5); the standard part of releases 1.0 to 1.4 starts at 54%
+     - rectangle, about 1.6:1, wide east-west, die at most 19,100 um2 (the compact derivative, releases 1.5 and 1.6); the standard part of releases 1.0 to 1.4 starts at 54%
    * - Layers
      - signals on M1 to M7, M8 and M9 for power
    * - Static IR drop
@@ -178,9 +178,9 @@ Core gates
 
 The core gates (``u_input_gate``, ``u_decide_gate``, ``u_output_gate``) share one enable, ``awake | s_axis_tvalid | rst``, from ``fbc_wake``. ``awake`` is a register that a core reset sets, and it is set at every edge that follows a cycle with a wake term (interface specification, Power). A two-cycle counter then holds it for a hold-off of two cycles after the last such cycle. The hold-off is the longest chain of gated registers that still moves once every wake term has dropped. A slot freed by the packer reaches ``s_axis_tready`` through ``resources_q`` and ``ready_q``, two edges. The last word to leave ``m_axis`` is counted through ``left_q`` and then ``eof_close_q``, whose fall at the second edge ends the close pulse to the count transfer. A hold-off of one cycle leaves that pulse high, which closes a frame twice. A longer hold-off would cost only idle power.
 
-Every other register of the gated units either holds its value while the core has no work, or changes only to values that no output reads before it is loaded again. The input register ``beat_data_q`` is one of those: with a free clock it takes ``s_axis_tdata`` whenever ``s_axis_tready`` is high, but only a beat that is accepted is ever read, and the edge that accepts one is always clocked. The lockstep check compares the outputs with those of the folded 1.1 RTL in every cycle.
+Every other register of the gated units either holds its value while the core has no work, or changes only to values that no output reads before it is loaded again. The input register ``beat_data_q`` is one of those: with a free clock it takes ``s_axis_tdata`` whenever ``s_axis_tready`` is high, but only a beat that is accepted is ever read, and the edge that accepts one is always clocked. The lockstep check compares the outputs with those of the folded 1.1 RTL in every cycle, with its stimulus kept clear of the corners that release 1.6 changed.
 
-``s_axis_tvalid`` enters the enable without a register, so the edge that takes a beat offered to a sleeping core is clocked, and ``s_axis_tready`` behaves as in 1.1. Its path runs from the west pins to the gates beside the ``clk`` pin, about 170 um, and is checked at the gate's clock pin near the root. The budget is the clock period plus the gate's early clock arrival, less the port registers' mean arrival (``at_mean_arrival``), the 320 ps input delay, the uncertainty and the gate's setup time, about 270 ps. The layout buffers it, and ``make wake-paths`` reports its slack.
+``s_axis_tvalid`` enters the enable without a register, so the edge that takes a beat offered to a sleeping core is clocked, and ``s_axis_tready`` behaves as with a free-running clock. Its path runs from the west pins to the gates beside the ``clk`` pin, about 170 um, and is checked at the gate's clock pin near the root. The budget is the clock period plus the gate's early clock arrival, less the port registers' mean arrival (``at_mean_arrival``), the 320 ps input delay, the uncertainty and the gate's setup time, about 270 ps. The layout buffers it, and ``make wake-paths`` reports its slack.
 
 The core side of the control transfer takes a new ``ENABLE``, ``FORCE_RAW`` and ``FRAME_SIZE`` on the free clock, and its capture is a wake term, so the input stage sees a changed copy at the next edge as it would with a free clock. A ring reset as the core sees it clears the copies and is a wake term for the same reason. The count transfer's handshake, both reset synchronizers and the wake logic stay on the free clock, so a count acknowledge needs no wake. The count snapshot and the frame count load only at a close or a ring reset, and a gate of their own stops them in between, which takes 108 of the ring slice's 144 flops on ``clk`` off the free tree. The ring slice's registers on ``ring_clk`` keep their own free clock, because at a sixth of the core's frequency they draw about 0.06 mW in idle.
 
@@ -216,7 +216,7 @@ The flow swaps every flop for its scan twin after the floorplan and stitches cha
 Floorplan
 =========
 
-Main holds the compact derivative of release 1.5. Its outline is its own requirement: the die is at most 19,100 um2, 13% below the standard part's 21,959 um2, about 1.6:1 and wide east-west. Both sides of the core are whole steps of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both. The starting utilization follows from the folded design's synthesized area by the 1.0 formula, the cell area with 10% added for scan plus the macros, over the core:
+Main holds the compact derivative, release 1.6, on the floorplan of release 1.5. Its outline is its own requirement: the die is at most 19,100 um2, 13% below the standard part's 21,959 um2, about 1.6:1 and wide east-west. Both sides of the core are whole steps of the 0.27 um rows and the 0.048 um M4 tracks (2.16 um), so every macro can sit on both. The starting utilization follows from the folded design's synthesized area by the 1.0 formula, the cell area with 10% added for scan plus the macros, over the core:
 
 .. list-table::
    :header-rows: 1
