@@ -250,5 +250,23 @@ Each row is a run that decided something. Setup is at SS and hold at FF, in the 
      - 
      - 
      - 21,959
+   * - 30
+     - repair of the held frame start, ``SIZE_ERROR``, the reset loads and the ring reset bound (e56fa2f), laid out once on the derivative's floorplan and settings
+     - final; sign-off
+     - +17.0 (+29.9 sign-off)
+     - 0
+     - +9.9 (FF)
+     - 5
+     - 0 (router)
+     - 19,036
+   * - 31
+     - release 1.6 on a clean clone of 1e84fb6: ``make signoff`` with the record, own checks and release bars
+     - final; sign-off
+     - +29.9, sign-off
+     - 0
+     - +9.8 (FF), sign-off
+     - 5
+     - 0 (router)
+     - 19,036
 
-The records of runs 01 to 05 and 07 to 29 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 28 for the derivative (name ``fbc-compact``), of run 24 for the 1.4 base under both configurations (``fbc``, ``fbc-1g25``) and for its ECO (``fbc-eco2``, ``fbc-1g25-eco2``), kept for reference since those configurations are built from 1.4's commit, and of run 16 for release 1.1 (``fbc-eco1``). Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
+The records of runs 01 to 05 and 07 to 31 are in this folder, and run 06 is summarized in ``06-freeze-signoff.rst``. ``signoff.csv`` holds the sign-off command's own record of run 31 for the derivative (name ``fbc-compact``), of run 24 for the 1.4 base under both configurations (``fbc``, ``fbc-1g25``) and for its ECO (``fbc-eco2``, ``fbc-1g25-eco2``), kept for reference since those configurations are built from 1.4's commit, and of run 16 for release 1.1 (``fbc-eco1``). Runs 08, 09 and 12 changed no layout: they measured idle power on known activity, wrote and checked the hand-off views, and showed each own check failing on a broken input.
