@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Main holds release 1.5, the compact derivative. Each earlier release is built from its release commit by its own target, which exports or clones that commit under ``build/releases/`` and runs its own targets there: ``make release-1.0`` and ``make release-1.1`` from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1), ``make release-1.2`` from c695b2d, ``make release-1.3`` from c107e48 and ``make release-1.4`` from 88a3895. The exports of 1.0 to 1.3 are no git checkout and have no locked files beside them, so their lock check has nothing to compare and is not applicable. Release 1.4 is a clone with its history, since its ECO's lockstep check reads release 1.3 from git. ``make releases`` runs all five, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Releases 1.1 and 1.4 also need ``patch``.
+Main holds release 1.6, the compact derivative. Each earlier release is built from its release commit by its own target, which exports or clones that commit under ``build/releases/`` and runs its own targets there: ``make release-1.0`` and ``make release-1.1`` from commit 8cf6fec, where the 1.1 change was still a patch applied to a copy (``make signoff`` and ``make release`` for 1.0, ``make eco-signoff`` and ``make eco-release`` for 1.1), ``make release-1.2`` from c695b2d, ``make release-1.3`` from c107e48 and ``make release-1.4`` from 88a3895. Release 1.5 has no target of its own: ``make signoff`` and ``make release`` in a clone of commit 223d2b0 build and judge it. The exports of 1.0 to 1.3 are no git checkout and have no locked files beside them, so their lock check has nothing to compare and is not applicable. Release 1.4 is a clone with its history, since its ECO's lockstep check reads release 1.3 from git. ``make releases`` runs all five, 1.0 before 1.1, since 1.1 is an ECO on the 1.0 database. Releases 1.1 and 1.4 also need ``patch``.
 
 Release 1.0
 ===========
@@ -199,7 +199,7 @@ Known weaknesses
 Release 1.5
 ===========
 
-Release 1.5 is the compact derivative, which main holds from the commit that records run 28 on. It is release 1.4's function on a new outline for a second SoC, at 1.188 GHz: ``STOP_ON_ERROR`` is folded into ``rtl/`` and ``tb/`` (byte for byte 1.4's patched copy, run 25), and the layout is new, on a die of 172.80 x 110.16 um (19,036 um2, against the standard part's 21,959 um2). Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge, the LEF, the timing models and the constraints are new. The standard part stays release 1.4, built from its commit by ``make release-1.4``.
+Release 1.5 is the compact derivative as recorded by run 28, up to commit 223d2b0. It is release 1.4's function on a new outline for a second SoC, at 1.188 GHz: ``STOP_ON_ERROR`` is folded into ``rtl/`` and ``tb/`` (byte for byte 1.4's patched copy, run 25), and the layout is new, on a die of 172.80 x 110.16 um (19,036 um2, against the standard part's 21,959 um2). Ports, clocks, modes, port budgets and pin edges are 1.4's; the pin positions along each edge, the LEF, the timing models and the constraints are new. The standard part stays release 1.4, built from its commit by ``make release-1.4``.
 
 Verdict
 -------
@@ -227,13 +227,63 @@ Views
 How it is built
 ---------------
 
-From a clone of main: ``make signoff`` and ``make release`` (``README.rst``, Building).
+From a clone of commit 223d2b0: ``make signoff`` and ``make release`` (that commit's ``README.rst``, Building).
 
 Known weaknesses
 ----------------
 
+- The four faults that release 1.6 repairs (below).
 - Global routing leaves two gcell edges over by one track each at the engines' result OR tree, which detailed routing clears.
 - The engines and the west band's units are held by fences through global placement; the floorplan check's locality rule then holds by construction (100% in each slot), and measures only how far legalization and repair moved them.
 - The ``clk`` chains begin and end on ring slice registers in the west band, up to 225 um from their scan pins.
 - Wire length is 11% above the standard part's on 13% less die.
 - Those of 1.4 and 1.2 stand where they concern the function (README, Status).
+
+Release 1.6
+===========
+
+Release 1.6 is the compact derivative that main holds: release 1.5's outline, floorplan and layout settings, with four faults of its RTL and constraints repaired (commit e56fa2f) and the layout run again from synthesis (run 30). The outline, pins and LEF are 1.5's; the timing models and the constraints are new.
+
+- A frame start in mid-block reopens right after its padding. The port takes a block only while the slot and engine after the block's own are free, so a stall on ``m_axis_tready`` lets 15 blocks in from the port, where 1.5 took 16 and could then hold ``s_axis_tready`` low inside the block that a held frame start opened.
+- ``SIZE_ERROR`` is judged on the same read of ``FRAME_SIZE`` as the tiles.
+- No asynchronously asserted reset gates the load of a register that it leaves alone. The ring side takes the core reset from the first ``ring_clk`` edge after ``rst_n`` falls, so a count transfer whose registers change at that edge now completes.
+- ``ring_rst_n`` is bounded into the core's own synchronizer as ``rst_n`` is.
+
+The interface specification states the new edges and the one case in which ``s_axis_tready`` is still low inside a block. Software sees no other change.
+
+Verdict
+-------
+
+Release 1.6 is signed off under ``fbc-compact``, with the mutants item open at the release bars as in 1.2 to 1.5 (run 31).
+
+On a clean clone of commit 1e84fb6 with an empty build folder (run 31), one ``make signoff`` ran the sign-off command, which ended SIGNOFF PASS in its first pass (29 passed, ``faults`` 25 of 25), and then every own check, which all passed, the sustained power at 21.911 mW against 21.997 mW and idle at 2.3%. ``make release`` ended SIGNOFF FAIL on mutants alone (29 passed), with the same survivors as 1.2 to 1.5, under the ``tool:`` row of ``fbc-compact``.
+
+Views
+-----
+
+``make views`` writes these files from the final layout of commit e56fa2f (runs 30 and 31); the development build and two clean clones gave the same sums. The LEF is 1.5's, byte for byte.
+
+.. code-block:: text
+
+   eecb67299a26b51b9db881956702326b335a35ad9474bb2c455e88001ff8690b  fbc.gds
+   0f0d15f067c66f9009e4fec9a9ac56986bec7dd0a371ef00633fec1cdf0d74cf  fbc.v
+   2eb459f885102bff9cecc3bdf39022f9014c5439b84cac849c0d465dfd64be7c  fbc.spef
+   0dd293ad210d20980176803694673f4d868c7728ea5b93df2c782a230df28561  fbc.lef
+   b3188d199fafa0af7d91bbb1743baad933707db88721975ced4091f3fdeccf43  fbc_slow.lib
+   d04b6c4db36afdeae595609ff4a7421a796bfb7ca8b5313707ab56f1db62920a  fbc_fast.lib
+   44f5d22ddfeaabca35798524205f2a5390600995597797524c5466bc23a44334  fbc-compact_func.sdc
+   b254fa94319d8655e406549c21175d8857f06cea1c3b81d7c768e916bba69a2e  fbc_shift.sdc
+
+How it is built
+---------------
+
+From a clone of main: ``make signoff`` and ``make release`` (``README.rst``, Building).
+
+Known weaknesses
+----------------
+
+- A block opened by a frame start in mid-block has no slot kept for it. A second frame start in mid-block inside it, while no slot or engine is free, holds ``s_axis_tready`` low after its padding until one is (interface specification, Pixel input).
+- A torn load cannot be shown in a zero-delay simulation. The reset-load check proves on the RTL that no such load remains, and no gate-level simulation with delays was run.
+- The lockstep against earlier releases keeps its stimulus clear of the four changed corners (at most 12 slots in use, no small frame size landing at a frame start, no count transfer crossing when ``rst_n`` falls), so those corners are compared with no older release.
+- Global routing leaves five gcell edges over by one track each, which detailed routing clears.
+- Those of 1.5 stand where they concern the layout, and those of 1.4 and 1.2 where they concern the function (README, Status).
