@@ -92,7 +92,7 @@ Ports
      - 
      - Scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
-Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` where valid and ready are both high. Every output comes from a register. ``s_axis_tready`` and ``m_axis_tvalid`` are also gated by the core reset, and ``ring_in_ready`` and ``ring_out_valid`` by the ring reset. Each of the four falls as soon as its reset pin falls, at no clock edge, and stays low while the logic behind the port is in reset, so no transfer is accepted or offered then. Such a fall withdraws the valid or ready without a transfer.
+Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` where valid and ready are both high. Every output comes from a register with no logic after it, except four: ``s_axis_tready`` and ``m_axis_tvalid`` are their registers gated by the core reset, and ``ring_in_ready`` and ``ring_out_valid`` by the ring reset. Each of the four falls as soon as its reset pin falls, at no clock edge, and stays low while the logic behind the port is in reset, so no transfer is accepted or offered then. Such a fall withdraws the valid or ready without a transfer.
 
 Pixel input
 ===========
